@@ -1,0 +1,102 @@
+// ============================================================================
+// vpu_sensor_if.sv
+// Sensor capture, droop alarm and stop broadcast
+// ============================================================================
+module vpu_sensor_if (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       scan_en,
+
+  input  logic [1:0] droop,
+  input  logic [9:0] temp,
+
+  input  logic       alarm_enable,
+  input  logic [1:0] alarm_level,
+
+  output logic [1:0] droop_sample,
+  output logic [9:0] temp_sample,
+  output logic       alarm_event,
+  output logic [3:0] lane_droop_stop,
+  output logic       stop_top
+);
+
+  // ==========================================================================
+  // Capture and alarm
+  // ==========================================================================
+  logic alarm_next;
+  logic alarm_q;
+
+  assign alarm_next = alarm_enable & (droop_sample >= alarm_level);
+
+  always_ff @(posedge clk) begin
+    droop_sample <= droop;
+    temp_sample  <= temp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alarm_q     <= 1'b0;
+      alarm_event <= 1'b0;
+    end else begin
+      alarm_q     <= alarm_next;
+      alarm_event <= alarm_next & ~alarm_q;
+    end
+  end
+
+  // ==========================================================================
+  // Stop broadcast
+  // ==========================================================================
+  // The four lane flops and the top copy hold the same value. The keep
+  // attribute stops synthesis from merging them, so that each can be placed
+  // next to the logic it stops.
+  logic top_copy_q;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_droop_stop[lane] <= 1'b0;
+      end else begin
+        lane_droop_stop[lane] <= alarm_q;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      top_copy_q <= 1'b0;
+      stop_top   <= 1'b0;
+    end else begin
+      top_copy_q <= alarm_q;
+      stop_top   <= top_copy_q;
+    end
+  end
+
+  // ==========================================================================
+  // Alarm latency check
+  // ==========================================================================
+  // expected_stop[n] holds the alarm condition on the sensor output n+1 cycles
+  // ago. It is compared only after the alarm settings and reset have been
+  // steady for four cycles. The lane flops must follow in cycle t+3 and
+  // stop_top, with the lanes' pin flops, in cycle t+4.
+  logic [3:0] expected_stop;
+  logic [2:0] settings_q;
+  logic [2:0] steady_cycles;
+
+  always_ff @(posedge clk) begin
+    expected_stop <= {expected_stop[2:0], alarm_enable & (droop >= alarm_level)};
+    settings_q    <= {alarm_enable, alarm_level};
+    if (reset || settings_q != {alarm_enable, alarm_level}) begin
+      steady_cycles <= 3'd0;
+    end else if (steady_cycles != 3'd4) begin
+      steady_cycles <= steady_cycles + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && steady_cycles == 3'd4) begin
+      assert (lane_droop_stop == {4{expected_stop[2]}});
+      assert (stop_top == expected_stop[3]);
+    end
+  end
+
+endmodule
