@@ -1,0 +1,155 @@
+##########################
+Bakewell-VPU Design Review
+##########################
+
+=========
+1  Review
+=========
+
+The plan was reviewed twice, by readers who had no part in it and who had only
+the requirements and the plan. They worked concrete cases through it: area and
+pin counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. The first
+review gave findings R1 to R12 and the second gave cases C1 to C6. Each case
+held for the plan as it then stood, and each fix below is part of the
+Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
+
+===========
+2  Findings
+===========
+
+The findings, their fixes and the checks that cover them are given in the
+following table. Testbench runs are named by their plusargs, and checks that do
+not exist yet are marked as such.
+
+====  ==============================================  =========  ======================================  ========================================
+ID    Failing case                                    Severity   Fix                                     Covered by
+====  ==============================================  =========  ======================================  ========================================
+R1    A widening FMA reads v0 word m near cycle 4m    serious    The scoreboard keeps the read progress  ``+test=hazards`` (a load into, and a
+      of its 32-cycle run and the next operation                 of every older reader, and a write of   repack of, a register an older FMA
+      loads v0. With only writers tracked, the load              word k waits until each has read word   reads), ``+test=random``.
+      issues at once and overwrites words 3 to 7                 k.
+      before the FMA reads them. A repack inserted
+      for a later FP32 reader of a BF16 register
+      fails alike.
+
+R2    v4 holds 32-bit data. A 16-bit load with vl =   serious    A write that covers part of a register  ``+test=hazards`` (short loads, FMAs and
+      64 rewrites beats 0 to 3 in the 16-bit layout,             at a width other than its tag first     slides at a new width, each followed by
+      leaves beats 4 to 7 in the 32-bit one and sets             repacks the destination.                a full store), ``+test=random``.
+      the tag to 16. A full store of v4 then puts
+      old bytes 130 and 131 at bytes 136 and 137.
+      Short FMAs and slides up fail alike.
+
+R3    The collector packs two FP32 results into one   moderate   The figure counts the cycles in which   ``+test=workload``, its line ``FIGURE
+      word, so a fully busy lane writes a word in                the FMA's last stage delivers a valid   lane_result_pct`` and the sign-off goal
+      half the cycles, and a figure based on written             result (``cmp_result``,                 of at least 90.
+      words reads 50%.                                           ``PERF_RESULTk``).
+
+R4    A BF16 word feeds four FMA issue cycles, so     moderate   The bound and its counting are          Assertions in ``vpu_lane_collector``
+      with a long FMA a second queued word lands                 defined, the FMA has four stages, the   (bound per operand word, write four
+      past the 10-cycle bound. At a depth of 4 or 8              templates fix the reads, and            cycles after the last issue) and
+      some entries can never be filled, and choosing             ``OQ_DEPTH`` is 2.                      ``vpu_lane_operand_queue`` (no
+      the depth by cell count would add logic to                                                         overflow). Coverage of every queue entry
+      reach a size.                                                                                      is not run yet.
+
+R5    A slide-up word meets an FMA write on its       moderate   Two-entry write buffers for loads and   ``+test=hazards`` (slides and loads on
+      bank, loses, and has nowhere to wait. A                    for slide and repack writes. Lane 0     the banks of a running FMA, then chained
+      chained store timed from the issue schedule                reports each write when it is           stores), assertion in
+      then reads the old word.                                   presented, and the top chains on the    ``vpu_lane_write_arbiter``.
+                                                                 report.
+
+R6    With ``scan_en`` registered in the lane, the    serious    ``scan_en`` and ``clk`` are exempt      Scan shift simulation through every
+      first shift edge captures functional data in               from the pin-register rule.             chain on the final netlists: not built
+      every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     yet. Shift-mode timing in sign-off: not
+      edge, and the enable flop then follows the                 enables and clock-gate test enables     run yet.
+      pattern bits.                                              and timed in shift mode.
+
+R7    An FP32 FMA is stopped after element 5 for 30   serious    The stop freezes all lane paths that    ``+test=droop`` (alarms in FMA-to-store
+      to 40 cycles. A chained store that is not                  the top times, the top's issue and      and FMA-to-load chains), assertions in
+      stopped reads words 3 to 7 of the result                   scoreboard stop in the same cycle, the  ``vpu_sensor_if`` (stop timing) and
+      before they are written, and a chained load                10-cycle bound counts unstopped         ``vpu_lane_collector`` (bound in
+      overwrites sources that the FMA has still to               cycles, and the 4-cycle bound is kept.  unstopped cycles).
+      read.
+
+R8    ``reg_ack`` rises at clk edge c and ``rst_n``   serious    The clk side of the handshake resets    ``+test=reset_core`` (core reset while
+      falls 0.3 ns later, clearing the acknowledge               on ``reg_rst_n`` alone. No new access   an acknowledge is high, an access during
+      flops at the next edge. A reg_clk edge catches             starts during a core reset, and         the reset, traffic from the first cycle
+      the 1.1 ns pulse in about 22% of cases and                 ``rst_n`` synchronized into reg_clk     after it), ``+test=reset_reg``.
+      acknowledges with read data 0 during the                   holds off new acknowledges until the
+      reset, or misses it and the access repeats.                core reset ends.
+
+R9    Scan adds about 7% of area, and each SRAM       serious    Growth of 1.30 for the first outline.   First trial placement, with cell count
+      input needs 3 to 5 hold buffers. With the tree             The outline and ``OQ_DEPTH`` are set    and utilization recorded in ``runs/``:
+      and repair, growth is nearer 30% than 15%, so              again from the first trial placement,   not run yet.
+      an 84 x 96 um lane lands at 58% to 62% and the             counting scan and hold buffers. SRAM
+      block at 120,000 to 126,000 cells.                         clock pins hang on the register tree
+                                                                 with their launching flops next to
+                                                                 them.
+
+R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   IR analysis of the lane in sign-off: not
+      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   run yet. Check of the placed lane
+      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    against the M6 reservation: not built
+      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 yet.
+      lane's whole 1.0% share.
+
+R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top with no
+      east-west trunks. The reserved M6 over lane 1              M6 and on the lanes' reserved M6, M7    overflow: not built yet.
+      offers about 375 usable tracks against at                  for north-south hops only, and a track
+      least 422 nets from lane 0.                                count for each cut.
+
+R12   The budget table took sensor figures from its   moderate   The sensor's figures are all taken at   The sensor's Liberty views in
+      internal clock while the sensor section gave               its pins, the tree reaches the          ``views/sensor`` (70 ps clock tree
+      them at its pins. With the pin clocked 70 ps               sensor's clock pin 70 ps early, and     path). Flat timing at both corners: not
+      early, the input budget is 958 ps, not 1,028               the budgets are 958 ps into the sensor  run yet.
+      ps, and a hold check at the wrong reference                and 1,038 ps out of it.
+      shows 70 ps that do not exist.
+
+C1    With ``st_ready`` low and the store queue       serious    An FMA group that writes word k is      ``+test=hazards`` (store queue filled
+      full, a store of v8 has read words 0 to 2 and              launched only after every older store,  with ``st_ready`` low, a stalled store
+      stalls. The next operation, v8 = v1 x v2, has              slide, move and repack has read word    of v8 ahead of an FMUL into v8, an FMADD
+      its sources ready, issues and writes all of                k, so the wait falls before operand     into v10 behind a slide of it).
+      v8, so the store later sends the new product.              fetch.
+      A slide or repack that loses bank reads to FMA
+      operands fails alike.
+
+C2    A load of v8 at width 32 waits 100 cycles for   serious    A write of word k waits until every     ``+test=hazards`` (a load of v30 with
+      ``ld_valid``. The next operation, an FP32 FMUL             older writer of the register has        its beats held back ahead of a short
+      into v8 with vl = 8, does not read v8, needs               written word k. An FMA applies the      FMUL into v30, and the reverse order, at
+      no repack and has no older reader, so it                   wait before operand fetch.              both widths).
+      writes word 0 at once, and the late load data
+      overwrites it. The reverse order fails alike.
+
+C3    A stop freezes the lanes but not the top's      serious    ``stop_top`` is taken one flop after    ``+test=droop`` (alarms in FMA-to-store,
+      paths to them. Two slide beats in the top's                the top's copy, in step with the        FMA-to-load and slide-to-store chains,
+      network are presented to frozen lane inputs                lanes' pin flops, and freezes the       with every completion counted),
+      and lost, load beats alike, and a completion               operation fan-out, the load, store and  assertions in ``vpu_sensor_if`` and
+      held on a frozen lane output is seen in every              slide engines, the queue sides facing   ``vpu_scoreboard``.
+      stopped cycle. The top's copy of the broadcast             the lanes, the report captures, the
+      flop also changes one cycle before the lanes'              scoreboard and the completion stage.
+      input flops.
+
+C4    A widening FMA with vd = v2 and a BF16 source   serious    A widening FMA with vs1 or vs2 in {vd,  ``+test=hazards`` (three such
+      v3 reads v3 at 16 bits as a source and at 32               vd+1, vs3, vs3+1} is illegal. It        operations), ``+test=classes`` (every
+      bits as part of its pair. Each repack undoes               writes no register and gives one        illegal form), the reference model's
+      the other, so the operation never issues and               completion with the error flag, in the  unit tests.
+      dispatch blocks, and a single check would read             decode and in the reference model.
+      one operand in the wrong layout.
+
+C5    ``reg_rst_n`` falls 20 ps before a clk edge     serious    Each reset is synchronized on both      ``+test=reset_reg`` (a write cut by a
+      during a write of the sensor threshold. An                 edges by two plain flops without        port reset ends with the old or the new
+      asynchronously asserted reset drops at once                asynchronous clear. The minimum pulse   value). Clock-domain crossing check in
+      and violates setup at the handshake and                    is three clk periods for ``rst_n`` and  sign-off: not run yet. Four-state reset
+      write-strobe flops, and the threshold                      four reg_clk periods for                simulation: not built yet.
+      register, which the port reset does not clear,             ``reg_rst_n``.
+      can keep a partial value. ``rst_n`` disturbs
+      the handshake alike.
+
+C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane`` is a load of its      IR analysis of the top with the lane
+      SRAMs (16 mW) and the sensor (0.28 mW) but no              measured workload power, banks          loads and the sensor pin check: not
+      load for the lanes, which hold 96,000 of the               included, spread over its M6 supply     built yet.
+      111,000 cells and 24 mW of banks. The top can              pins in the top's analysis. The
+      pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all
+      several times larger, and the sensor's 2%                  four lanes active.
+      result is too low alike.
+====  ==============================================  =========  ======================================  ========================================
+
