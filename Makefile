@@ -1,0 +1,141 @@
+# ============================================================================
+# Makefile
+# Implementation flow of vpu_lane and vpu_top
+# ============================================================================
+
+BUILD    ?= build
+THREADS  ?= 8
+
+YOSYS    := yosys -c
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+STAGE    := flow/lib/stage.sh
+
+LANE     := $(BUILD)/vpu_lane
+TOP      := $(BUILD)/vpu_top
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL     := $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL      := $(sort $(wildcard rtl/top/*.sv))
+SENSOR_VIEWS := $(sort $(wildcard views/sensor/*.lib views/sensor/*.lef))
+
+SYNTH_FLOW   := flow/lib/platform.tcl flow/lib/synth.tcl
+OPEN_FLOW    := flow/lib/platform.tcl flow/lib/open.tcl
+SCAN_FLOW    := $(OPEN_FLOW) flow/lib/scan.tcl
+PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl
+REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
+
+.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-abstract lane-checks
+.PHONY: top-synth top-scan top-floorplan top-place top-report top-checks
+.PHONY: flow ci-flow check-floorplan
+
+flow: lane-report top-report
+
+# ----------------------------------------------------------------------------
+# vpu_lane
+# ----------------------------------------------------------------------------
+
+lane-synth: export BLOCK := vpu_lane
+lane-synth: export BLOCK_DIR := $(LANE)
+lane-synth:
+	@$(STAGE) $(LANE) synth "$(COMMON_RTL) $(LANE_RTL) $(SYNTH_FLOW) flow/vpu_lane/setup.tcl" \
+	  $(YOSYS) flow/lib/synth.tcl
+	@grep -E " cells$$|Chip area" $(LANE)/synth_stat.rpt
+
+lane-scan: export BLOCK := vpu_lane
+lane-scan: export BLOCK_DIR := $(LANE)
+lane-scan: lane-synth
+	@$(STAGE) $(LANE) scan "$(LANE)/synth.stamp $(SCAN_FLOW) flow/vpu_lane/setup.tcl" \
+	  $(OPENROAD) flow/lib/scan.tcl
+
+lane-floorplan: export BLOCK := vpu_lane
+lane-floorplan: export BLOCK_DIR := $(LANE)
+lane-floorplan: lane-scan
+	@$(STAGE) $(LANE) floorplan "$(LANE)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/floorplan.tcl flow/vpu_lane/pdn.tcl" \
+	  $(OPENROAD) flow/lib/floorplan.tcl
+
+lane-place: export BLOCK := vpu_lane
+lane-place: export BLOCK_DIR := $(LANE)
+lane-place: lane-floorplan
+	@$(STAGE) $(LANE) place "$(LANE)/floorplan.stamp $(PLACE_FLOW) flow/vpu_lane/setup.tcl flow/vpu_lane/func.sdc" \
+	  $(OPENROAD) flow/lib/place.tcl
+
+lane-report: export BLOCK := vpu_lane
+lane-report: export BLOCK_DIR := $(LANE)
+lane-report: export QT_QPA_PLATFORM := offscreen
+lane-report: lane-place
+	@MODE=func  $(STAGE) $(LANE) report_func  "$(LANE)/place.stamp $(REPORT_FLOW) flow/vpu_lane/func.sdc" \
+	  $(OPENROAD) flow/lib/report.tcl
+	@MODE=shift $(STAGE) $(LANE) report_shift "$(LANE)/place.stamp $(REPORT_FLOW) flow/vpu_lane/shift.sdc" \
+	  $(OPENROAD) flow/lib/report.tcl
+	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(LANE)/report_func.log $(LANE)/report_shift.log
+
+lane-checks: export BLOCK := vpu_lane
+lane-checks: export BLOCK_DIR := $(LANE)
+lane-checks: lane-place
+	MODE=func  $(OPENROAD) flow/lib/checks.tcl
+	MODE=shift $(OPENROAD) flow/lib/checks.tcl
+
+lane-abstract: export BLOCK := vpu_lane
+lane-abstract: export BLOCK_DIR := $(LANE)
+lane-abstract: lane-place
+	@$(STAGE) $(LANE) abstract "$(LANE)/place.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc" \
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
+
+# ----------------------------------------------------------------------------
+# vpu_top
+# ----------------------------------------------------------------------------
+
+top-synth: export BLOCK := vpu_top
+top-synth: export BLOCK_DIR := $(TOP)
+top-synth:
+	@$(STAGE) $(TOP) synth "$(COMMON_RTL) $(TOP_RTL) rtl/lane/vpu_lane.sv $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
+	  $(YOSYS) flow/lib/synth.tcl
+	@grep -E " cells$$|Chip area" $(TOP)/synth_stat.rpt
+
+top-scan: export BLOCK := vpu_top
+top-scan: export BLOCK_DIR := $(TOP)
+top-scan: top-synth lane-abstract
+	@$(STAGE) $(TOP) scan "$(TOP)/synth.stamp $(LANE)/abstract.stamp $(SCAN_FLOW) flow/vpu_top/setup.tcl" \
+	  $(OPENROAD) flow/lib/scan.tcl
+
+top-floorplan: export BLOCK := vpu_top
+top-floorplan: export BLOCK_DIR := $(TOP)
+top-floorplan: top-scan
+	@$(STAGE) $(TOP) floorplan "$(TOP)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl" \
+	  $(OPENROAD) flow/lib/floorplan.tcl
+
+top-place: export BLOCK := vpu_top
+top-place: export BLOCK_DIR := $(TOP)
+top-place: top-floorplan
+	@$(STAGE) $(TOP) place "$(TOP)/floorplan.stamp $(PLACE_FLOW) flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) flow/lib/place.tcl
+
+top-report: export BLOCK := vpu_top
+top-report: export BLOCK_DIR := $(TOP)
+top-report: export QT_QPA_PLATFORM := offscreen
+top-report: top-place
+	@MODE=func  $(STAGE) $(TOP) report_func  "$(TOP)/place.stamp $(REPORT_FLOW) flow/vpu_top/func.sdc" \
+	  $(OPENROAD) flow/lib/report.tcl
+	@MODE=shift $(STAGE) $(TOP) report_shift "$(TOP)/place.stamp $(REPORT_FLOW) flow/vpu_top/shift.sdc" \
+	  $(OPENROAD) flow/lib/report.tcl
+	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(TOP)/report_func.log $(TOP)/report_shift.log
+
+top-checks: export BLOCK := vpu_top
+top-checks: export BLOCK_DIR := $(TOP)
+top-checks: top-place
+	MODE=func  $(OPENROAD) flow/lib/checks.tcl
+	MODE=shift $(OPENROAD) flow/lib/checks.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: lane-checks
+	@$(MAKE) --no-print-directory check-floorplan

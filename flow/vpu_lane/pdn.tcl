@@ -1,0 +1,73 @@
+# ============================================================================
+# pdn.tcl
+# vpu_lane power grid and M6 reservation
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------------
+
+# The M6 straps are the lane's supply pins. They cross the whole lane, the
+# FMA included, and the reserved M6 bands lie between them.
+define_pdn_grid -name lane -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# The bank supplies are M4 bars across the macro, reached by the M5 straps.
+define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# M6 reservation
+# ----------------------------------------------------------------------------
+
+# One band in the middle of every gap between M6 strap pairs, as a routing
+# blockage. Together they hold the reserved share of the M6 tracks, and the
+# top routes its east-west trunks there.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set strap_edges {}
+foreach net {VDD VSS} {
+  foreach swire [[$db_block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m6_layer} {
+        continue
+      }
+      lappend strap_edges [list [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set strap_edges [lsort -integer -index 0 [lsort -unique $strap_edges]]
+
+set die_box     [$db_block getDieArea]
+set band_height [expr {round($m6_strap_pitch * $m6_reserved * $dbu / 2) * 2}]
+set track_pitch [expr {round(0.064 * $dbu)}]
+set last_top    [$die_box yMin]
+set bands       0
+foreach edge [concat $strap_edges [list [list [$die_box yMax] [$die_box yMax]]]] {
+  set gap [expr {[lindex $edge 0] - $last_top}]
+  set height [expr {min($band_height, $gap - 4 * $track_pitch)}]
+  if {$height >= 2 * $track_pitch} {
+    set middle [expr {($last_top + [lindex $edge 0]) / 2}]
+    odb::dbObstruction_create $db_block $m6_layer [$die_box xMin] [expr {$middle - $height / 2}] \
+      [$die_box xMax] [expr {$middle + $height / 2}]
+    incr bands
+  }
+  set last_top [expr {max($last_top, [lindex $edge 1])}]
+}
+utl::report "M6 reservation: $bands bands"

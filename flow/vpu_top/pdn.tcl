@@ -1,0 +1,58 @@
+# ============================================================================
+# pdn.tcl
+# vpu_top power grid
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Strip and die grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps serve the strip. M7 runs over the whole die and
+# lands on the lanes' M6 straps, and the M8/M9 mesh holds the block's pins.
+# The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+define_pdn_grid -name top -pins {M8 M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name lanes -macro -cells vpu_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# Data-queue SRAMs
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Sensor
+# ----------------------------------------------------------------------------
+
+# The sensor has its own M7 straps from the mesh down to its M6 pins. The
+# strip's straps stop at its halo, so no standard cell shares them.
+define_pdn_grid -name sensor -macro -cells droop_thermal_sensor -halo "$sensor_halo $sensor_halo $sensor_halo $sensor_halo"
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.128 -pitch 4.0 -offset 1.0
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sensor -layers {M7 M8}
+
+pdngen
