@@ -17,6 +17,7 @@ module vpu_tb;
   localparam int REG_TIMEOUT  = 400;
 
   localparam logic [31:0] ID_VALUE = 32'h42565055;
+  localparam logic [3:0]  OPCODE_FWMACC = 4'd4;
 
   localparam logic [5:0] CSR_ID            = 6'h00;
   localparam logic [5:0] CSR_SENSOR_CTRL   = 6'h01;
@@ -809,33 +810,44 @@ module vpu_tb;
     logic [31:0] results [4];
     logic [31:0] lowest;
     real         share;
-    bit          started;
+    int          first_fma;
+    int          last_fma;
     int          run_cycle;
     int          first_cycle;
     int          last_cycle;
 
     load_case("workload");
 
-    // Counters run from the write, so traffic starts at its acknowledge
-    // rather than at the end of the handshake
-    started = 1'b0;
-    fork
-      begin
-        reg_write(CSR_PERF_CTRL, 32'h3);
-        started = 1'b1;
+    // Measurement window
+    first_fma = -1;
+    last_fma  = -1;
+    for (int index = 0; index < op_total; index++) begin
+      if (op_list[index][3:0] == OPCODE_FWMACC) begin
+        if (first_fma < 0) begin
+          first_fma = index;
+        end
+        last_fma = index;
       end
-    join_none
-    wait (reg_ack);
-    run_cycle = cycle;
+    end
+    if (first_fma < 0 || last_fma - first_fma < 8) begin
+      error("workload case holds too few widening operations to measure");
+    end
+
+    // The counters cover the sustained loop only: they start once the
+    // prologue's loads have completed and stop once the second-to-last
+    // widening operation has completed, so the register-port latency at
+    // either end falls inside the loop and not in the fill or the drain.
     start_traffic(0, 0, 0, 0);
-    wait (started);
-    wait (cmp_next >= 1);
+    wait (cmp_next >= first_fma);
+    run_cycle = cycle;
+    reg_write(CSR_PERF_CTRL, 32'h3);
     first_cycle = cycle;
-    wait_completions();
+    wait (cmp_next >= last_fma);
     last_cycle = cycle;
     reg_write(CSR_PERF_CTRL, 32'h0);
-    $display("workload: acknowledge at cycle %0d, first completion %0d, last completion %0d, counters stopped by %0d",
+    $display("workload: counters started at cycle %0d (acknowledged %0d), stop requested at %0d, acknowledged %0d",
              run_cycle, first_cycle, last_cycle, cycle);
+    wait_completions();
     finish_traffic();
     check_counts();
 
@@ -851,8 +863,10 @@ module vpu_tb;
         lowest = results[lane];
       end
     end
-    if (operations != 32'(cmp_total)) begin
-      error($sformatf("PERF_OPS %0d, expected %0d", operations, cmp_total));
+    // The window opens and closes within a register access of the
+    // completions that start and stop it
+    if (int'(operations) < last_fma - first_fma - 3 || int'(operations) > last_fma - first_fma + 3) begin
+      error($sformatf("PERF_OPS %0d, expected %0d +/- 3", operations, last_fma - first_fma));
     end
     share = (cycles == 0) ? 0.0 : 100.0 * real'(lowest) / real'(cycles);
     $display("workload: %0d cycles, lane results %0d %0d %0d %0d",
