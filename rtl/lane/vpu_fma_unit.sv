@@ -257,6 +257,7 @@ module vpu_fma_unit #(
   logic [3:0]            slot_on_top;
   logic [3:0]            slot_far;
   logic [9:0]            slot_shift [4];
+  logic [SHIFT_BITS-1:0] slot_shift_amount [4];
   logic                  addend_on_top;
   logic                  shift_far;
   logic [SHIFT_BITS-1:0] shift;
@@ -299,14 +300,15 @@ module vpu_fma_unit #(
       .sum_plus_one ()
     );
 
-    assign slot_on_top[slot] = signed'(slot_shift[slot]) <= TOP_SHIFT;
-    assign slot_far[slot]    = signed'(slot_shift[slot]) >= FAR_SHIFT;
+    assign slot_shift_amount[slot] = slot_shift[slot][SHIFT_BITS-1:0];
+    assign slot_on_top[slot]       = signed'(slot_shift[slot]) <= TOP_SHIFT;
+    assign slot_far[slot]          = signed'(slot_shift[slot]) >= FAR_SHIFT;
   end
 
   always_comb begin
     shift = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      shift = shift | ({SHIFT_BITS{slot_select[slot]}} & slot_shift[slot][SHIFT_BITS-1:0]);
+      shift = shift | ({SHIFT_BITS{slot_select[slot]}} & slot_shift_amount[slot]);
     end
   end
 
@@ -350,15 +352,9 @@ module vpu_fma_unit #(
     end
   end
 
-  always_comb begin
-    if (addend_on_top) begin
-      addend_window = top_window;
-    end else if (shift_far) begin
-      addend_window = {(3*N+2){subtract}};
-    end else begin
-      addend_window = shift_stage[SHIFT_BITS][4*N+1:N];
-    end
-  end
+  assign addend_window = addend_on_top ? top_window
+                       : shift_far     ? {(3*N+2){subtract}}
+                       :                 shift_stage[SHIFT_BITS][4*N+1:N];
 
   // Bits of the addend shifted below the window only set the sticky bit,
   // which is found from the trailing-zero count instead of an OR tree.
@@ -511,15 +507,9 @@ module vpu_fma_unit #(
   assign negative    = stage1_subtract & total[WINDOW];
   assign result_sign = negative ? stage1_addend_sign : stage1_product_sign;
 
-  always_comb begin
-    if (negative) begin
-      magnitude = ~total[WINDOW-1:0];
-    end else if (stage1_subtract) begin
-      magnitude = total_plus_one[WINDOW-1:0];
-    end else begin
-      magnitude = total[WINDOW-1:0];
-    end
-  end
+  assign magnitude = negative        ? ~total[WINDOW-1:0]
+                   : stage1_subtract ? total_plus_one[WINDOW-1:0]
+                   :                   total[WINDOW-1:0];
 
   // Stage 2 registers
   logic stage2_valid;
@@ -616,21 +606,17 @@ module vpu_fma_unit #(
 
   assign aligned = 25'(normalized[WINDOW-1 -: N+1]) << (24 - N);
 
-  always_comb begin
-    if (stage2_result_fp32) begin
-      filled    = aligned[24:1];
-      lsb       = aligned[1];
-      round_bit = aligned[0];
-    end else if (stage2_result_fp16) begin
-      filled    = {aligned[24:14], 13'h1fff};
-      lsb       = aligned[14];
-      round_bit = aligned[13];
-    end else begin
-      filled    = {aligned[24:17], 16'hffff};
-      lsb       = aligned[17];
-      round_bit = aligned[16];
-    end
-  end
+  assign filled = stage2_result_fp32 ? aligned[24:1]
+                : stage2_result_fp16 ? {aligned[24:14], 13'h1fff}
+                :                      {aligned[24:17], 16'hffff};
+
+  assign lsb = stage2_result_fp32 ? aligned[1]
+             : stage2_result_fp16 ? aligned[14]
+             :                      aligned[17];
+
+  assign round_bit = stage2_result_fp32 ? aligned[0]
+                   : stage2_result_fp16 ? aligned[13]
+                   :                      aligned[16];
 
   // Biased exponent and its range checks for both rounding carries
   assign normalized_exponent = stage2_exponent - 10'(leading_zeros);
@@ -751,21 +737,22 @@ module vpu_fma_unit #(
   logic [31:0] packed_largest;
   logic [31:0] sign_bit;
 
+  assign packed_normal = stage3_result_fp32 ? {stage3_sign, final_exponent, rounded[22:0]}
+                       : stage3_result_fp16 ? {16'h0000, stage3_sign, final_exponent[4:0], rounded[22:13]}
+                       :                      {16'h0000, stage3_sign, final_exponent, rounded[22:16]};
+
   always_comb begin
     if (stage3_result_fp32) begin
-      packed_normal        = {stage3_sign, final_exponent, rounded[22:0]};
       packed_nan           = 32'h7fc00000;
       packed_inf_magnitude = 32'h7f800000;
       packed_largest       = 32'h7f7fffff;
       sign_bit             = 32'h80000000;
     end else if (stage3_result_fp16) begin
-      packed_normal        = {16'h0000, stage3_sign, final_exponent[4:0], rounded[22:13]};
       packed_nan           = 32'h00007e00;
       packed_inf_magnitude = 32'h00007c00;
       packed_largest       = 32'h00007bff;
       sign_bit             = 32'h00008000;
     end else begin
-      packed_normal        = {16'h0000, stage3_sign, final_exponent, rounded[22:16]};
       packed_nan           = 32'h00007fc0;
       packed_inf_magnitude = 32'h00007f80;
       packed_largest       = 32'h00007f7f;

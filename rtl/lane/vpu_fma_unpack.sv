@@ -26,33 +26,24 @@ module vpu_fma_unpack #(
   // The significand is right-aligned in its own precision, except for a
   // BF16 operand marked high, which takes the FP32 position. The hidden bit
   // is set even for a zero, whose product is masked later.
-  always_comb begin
-    if (fp32) begin
-      sign             = raw[31];
-      exponent         = raw[30:23];
-      fraction         = raw[22:0];
-      exponent_ones    = &raw[30:23];
-      significand_full = {1'b1, raw[22:0]};
-    end else if (fp16) begin
-      sign             = raw[15];
-      exponent         = {3'b000, raw[14:10]};
-      fraction         = {raw[9:0], 13'b0};
-      exponent_ones    = &raw[14:10];
-      significand_full = {13'b0, 1'b1, raw[9:0]};
-    end else if (high) begin
-      sign             = raw[15];
-      exponent         = raw[14:7];
-      fraction         = {raw[6:0], 16'b0};
-      exponent_ones    = &raw[14:7];
-      significand_full = {1'b1, raw[6:0], 16'b0};
-    end else begin
-      sign             = raw[15];
-      exponent         = raw[14:7];
-      fraction         = {raw[6:0], 16'b0};
-      exponent_ones    = &raw[14:7];
-      significand_full = {16'b0, 1'b1, raw[6:0]};
-    end
-  end
+  assign sign = fp32 ? raw[31] : raw[15];
+
+  assign exponent = fp32 ? raw[30:23]
+                  : fp16 ? {3'b000, raw[14:10]}
+                  :        raw[14:7];
+
+  assign fraction = fp32 ? raw[22:0]
+                  : fp16 ? {raw[9:0], 13'b0}
+                  :        {raw[6:0], 16'b0};
+
+  assign exponent_ones = fp32 ? &raw[30:23]
+                       : fp16 ? &raw[14:10]
+                       :        &raw[14:7];
+
+  assign significand_full = fp32 ? {1'b1, raw[22:0]}
+                          : fp16 ? {13'b0, 1'b1, raw[9:0]}
+                          : high ? {1'b1, raw[6:0], 16'b0}
+                          :        {16'b0, 1'b1, raw[6:0]};
 
   assign significand = significand_full[N-1:0];
 
