@@ -4,10 +4,10 @@
 # ============================================================================
 
 BUILD    ?= build
-THREADS  ?= 8
+NUM_THREADS ?= 8
 
 YOSYS    := yosys -c
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 STAGE    := flow/lib/stage.sh
 
 LANE     := $(BUILD)/vpu_lane
@@ -26,13 +26,14 @@ SYNTH_FLOW   := flow/lib/platform.tcl flow/lib/synth.tcl
 OPEN_FLOW    := flow/lib/platform.tcl flow/lib/open.tcl
 SCAN_FLOW    := $(OPEN_FLOW) flow/lib/scan.tcl
 PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl
+CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-abstract lane-checks
-.PHONY: top-synth top-scan top-floorplan top-place top-report top-checks
-.PHONY: flow ci-flow check-floorplan
+.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-abstract lane-checks
+.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-checks
+.PHONY: flow ci-flow check-floorplan early
 
-flow: lane-report top-report
+flow: lane-report lane-route top-report top-clock
 
 # ----------------------------------------------------------------------------
 # vpu_lane
@@ -73,6 +74,20 @@ lane-report: lane-place
 	  $(OPENROAD) flow/lib/report.tcl
 	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(LANE)/report_func.log $(LANE)/report_shift.log
 
+lane-clock: export BLOCK := vpu_lane
+lane-clock: export BLOCK_DIR := $(LANE)
+lane-clock: lane-place
+	@$(STAGE) $(LANE) clock "$(LANE)/place.stamp $(CLOCK_FLOW) flow/vpu_lane/setup.tcl flow/vpu_lane/clock.tcl flow/vpu_lane/func.sdc" \
+	  $(OPENROAD) flow/vpu_lane/clock.tcl
+	@grep -hE "^worst slack|^tns|^SLVT|^Mean register|^Hung" $(LANE)/clock.log
+
+lane-route: export BLOCK := vpu_lane
+lane-route: export BLOCK_DIR := $(LANE)
+lane-route: lane-clock
+	@$(STAGE) $(LANE) route "$(LANE)/clock.stamp $(CLOCK_FLOW) flow/lib/route.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/func.sdc" \
+	  $(OPENROAD) flow/lib/route.tcl
+	@grep -hE "^worst slack|^tns|^Total |^SLVT" $(LANE)/route.log
+
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)
 lane-checks: lane-place
@@ -81,8 +96,8 @@ lane-checks: lane-place
 
 lane-abstract: export BLOCK := vpu_lane
 lane-abstract: export BLOCK_DIR := $(LANE)
-lane-abstract: lane-place
-	@$(STAGE) $(LANE) abstract "$(LANE)/place.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc" \
+lane-abstract: lane-clock
+	@$(STAGE) $(LANE) abstract "$(LANE)/clock.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc" \
 	  sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
 
 # ----------------------------------------------------------------------------
@@ -124,6 +139,13 @@ top-report: top-place
 	  $(OPENROAD) flow/lib/report.tcl
 	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(TOP)/report_func.log $(TOP)/report_shift.log
 
+top-clock: export BLOCK := vpu_top
+top-clock: export BLOCK_DIR := $(TOP)
+top-clock: top-place
+	@$(STAGE) $(TOP) clock "$(TOP)/place.stamp $(CLOCK_FLOW) flow/vpu_top/setup.tcl flow/vpu_top/clock.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) flow/vpu_top/clock.tcl
+	@grep -hE "^worst slack|^tns|^SLVT|^Mean register|^Hung| on .*driver arrival" $(TOP)/clock.log
+
 top-checks: export BLOCK := vpu_top
 top-checks: export BLOCK_DIR := $(TOP)
 top-checks: top-place
@@ -139,3 +161,9 @@ check-floorplan:
 
 ci-flow: lane-checks
 	@$(MAKE) --no-print-directory check-floorplan
+
+# The top is judged on its synthesized netlist, because CI places only the
+# lane.
+early: lane-place top-synth
+	signoff run signoff/vpu_lane.toml --early $(LANE)/placed.odb
+	signoff run signoff/vpu_top.toml --early $(TOP)/synth.v

@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 
 # One corner per session: with several loaded, every model would get the
 # slow corner's clock-to-output.
-read_db $out_dir/placed.odb
+read_db $out_dir/clock.odb
 read_timing_views $corner
 
 # ----------------------------------------------------------------------------
@@ -68,7 +68,46 @@ if {$corner eq "SS"} {
 # The model is written without port drivers, because write_timing_model
 # counts the clock port's driver into every arc.
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_mode_sdc func
 set_parasitics
 estimate_parasitics -placement
 write_timing_model -library_name ${block}_$corner $out_dir/${block}_$corner.lib
+
+# The model's arcs already count the lane's clock insertion (its setup
+# values are negative), yet OpenSTA also applies the min and max clock tree
+# paths that it writes on the clock pin. At the top's placement that read
+# -95 ps of hold on lane outputs, and +18 ps without them, so those two
+# groups are removed.
+set model [open $out_dir/${block}_$corner.lib]
+set lines [split [read $model] \n]
+close $model
+set kept {}
+set group {}
+set depth 0
+foreach line $lines {
+  if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
+    set group [list $line]
+    set depth 1
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0 && ![regexp {timing_type : (min|max)_clock_tree_path;} [join $group \n]]} {
+      lappend kept {*}$group
+    }
+    continue
+  }
+  lappend kept $line
+}
+set model [open $out_dir/${block}_$corner.lib w]
+puts -nonewline $model [join $kept \n]
+close $model
+
+# The top's tree reaches the block's clock pin early by this insertion.
+if {$corner eq "SS"} {
+  set insertion [open $out_dir/${block}_insertion.txt w]
+  puts $insertion [format %.1f [mean_clock_arrival clk]]
+  close $insertion
+}

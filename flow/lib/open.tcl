@@ -16,16 +16,18 @@ proc read_physical_views {} {
   }
 }
 
-# One corner per session. The standard cells go first, because the first
-# Liberty file sets the SDC units (ps, fF).
-proc read_timing_views {corner} {
+# One corner per session, unless the session defines corners and names
+# the one to load. The standard cells go first, because the first Liberty
+# file sets the SDC units (ps, fF).
+proc read_timing_views {corner {scene ""}} {
   global sram_libs black_box_libs platform_dir
   source $platform_dir/liberty_suppressions.tcl
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach lib [cell_libs $corner {LVT RVT SLVT}] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
   }
   foreach lib [concat $sram_libs [black_box_corner_libs $corner]] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
   }
 }
 
@@ -56,6 +58,62 @@ proc open_stage {db} {
 proc read_mode_sdc {mode} {
   global block
   read_sdc flow/$block/$mode.sdc
+}
+
+# Share of standard cells in SLVT, taps left out
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  utl::report [format "SLVT share:   %6.1f %% (%d of %d cells, taps left out)" \
+    [expr {100.0 * $slvt / max($cells, 1)}] $slvt $cells]
+}
+
+# Standard cells by kind, Vt share and utilization
+proc report_cells {} {
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDbUnitsPerMicron]
+  set counts [dict create total 0 scan 0 flop 0 gate 0 tap 0 buffer 0 macro 0]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      dict incr counts macro
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    dict incr counts total
+    switch -glob $name {
+      SDF*    { dict incr counts scan }
+      DFF*    { dict incr counts flop }
+      ICG*    { dict incr counts gate }
+      TAPCELL* { dict incr counts tap }
+      BUF* - HB* { dict incr counts buffer }
+    }
+  }
+  set core [$db_block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  utl::report [format "Cells:        %6d (scan flops %d, other flops %d, clock gates %d, taps %d, buffers %d)" \
+    [dict get $counts total] [dict get $counts scan] [dict get $counts flop] [dict get $counts gate] \
+    [dict get $counts tap] [dict get $counts buffer]]
+  utl::report [format "Macros:       %6d" [dict get $counts macro]]
+  report_vt_share
+  utl::report [format "Cell area:    %8.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+  utl::report [format "Utilization:  %6.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 proc object_names {objects} {

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven placement and scan stitching
+# Timing-driven placement, scan stitching and repair
 # ============================================================================
 
 source flow/lib/open.tcl
@@ -13,6 +13,8 @@ read_mode_sdc func
 unset_case_analysis [get_ports scan_en]
 set_parasitics
 set_dont_use $place_dont_use
+set_dont_use $fixed_vt_dont_use
+set_dont_use $slvt_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # ----------------------------------------------------------------------------
@@ -37,6 +39,20 @@ buffer_ports
 repair_design
 
 # ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# SLVT is freed only here, so that it goes where sizing and buffering in
+# LVT and RVT fall short. Freeing it also frees the barred SLVT cells, so
+# both bars are set again.
+detailed_placement
+estimate_parasitics -placement
+unset_dont_use $slvt_cells
+set_dont_use $place_dont_use
+set_dont_use $fixed_vt_dont_use
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
@@ -44,5 +60,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_vt_share
 
 write_db $out_dir/placed.odb

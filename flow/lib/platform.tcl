@@ -58,6 +58,14 @@ set dont_use_cells {
 # Placement and repair may use every Vt and resize scan flops.
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHL* DLL*}
 
+# Flops and clock gates stay LVT. SLVT is held back until setup repair,
+# which may use it for logic.
+set fixed_vt_dont_use {
+  SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+}
+set slvt_cells {*_ASAP7_75t_SL}
+
 # Scan twin of each flop that synthesis can leave
 set scan_twins {
   DFFHQNx1 SDFHx1

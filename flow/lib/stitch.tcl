@@ -44,8 +44,11 @@ proc port_net {name} {
 }
 
 # Each clock domain gets its chains in columns of equal flop count, west to
-# east. A chain climbs the west half of its column and comes down the east
-# half, so both ends lie at the south edge near the scan pins.
+# east. Inside a column the flops are taken one clock branch (the net on
+# their clock pins) at a time, in order of the branches' mean height, each
+# branch climbing or descending in turn. Neighbours in a chain then share a
+# branch almost everywhere, so the skew between gated branches reaches only
+# the few shift paths that cross from one branch to the next.
 proc stitch_scan_chains {chains} {
   set db_block [ord::get_db_block]
 
@@ -56,7 +59,8 @@ proc stitch_scan_chains {chains} {
     }
     set port [clock_port [$inst findITerm CLK]]
     set location [$inst getLocation]
-    dict lappend domains $port [list [lindex $location 0] [lindex $location 1] $inst]
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    dict lappend domains $port [list [lindex $location 0] [lindex $location 1] $inst $branch]
   }
   foreach port [dict keys $domains] {
     if {![dict exists $chains $port]} {
@@ -70,13 +74,33 @@ proc stitch_scan_chains {chains} {
     set total [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
       set column [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-      set half [expr {[llength $column] / 2}]
-      set up   [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
-      set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
+      set branches {}
+      foreach flop $column {
+        dict lappend branches [lindex $flop 3] $flop
+      }
+      set heights {}
+      dict for {branch members} $branches {
+        set sum 0
+        foreach member $members {
+          incr sum [lindex $member 1]
+        }
+        lappend heights [list [expr {double($sum) / [llength $members]}] $branch]
+      }
+      set ordered {}
+      set climbing 1
+      foreach entry [lsort -real -index 0 $heights] {
+        set members [dict get $branches [lindex $entry 1]]
+        if {$climbing} {
+          lappend ordered {*}[lsort -integer -index 1 $members]
+        } else {
+          lappend ordered {*}[lsort -integer -decreasing -index 1 $members]
+        }
+        set climbing [expr {!$climbing}]
+      }
 
       set index [lindex $indices $chain]
       set net [port_net "scan_in\[$index\]"]
-      foreach flop [concat $up $down] {
+      foreach flop $ordered {
         set inst [lindex $flop 2]
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]

@@ -130,6 +130,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
+# Read data leaves from the clk side's read register and is held until the
+# acknowledge has crossed back, two reg_clk edges later. Its bound is one
+# core cycle inside the block on top of the port's own budget, because the
+# clock-to-clock bound above would otherwise count the output delay against
+# the core cycle.
+set_max_delay [expr {1111 + $register_max}] -ignore_clock_latency -from [get_clocks clk] -to [get_ports reg_rdata*]
+
 # ----------------------------------------------------------------------------
 # Sensor interface
 # ----------------------------------------------------------------------------
@@ -139,4 +146,17 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # that its internal registers line up with them. This latency stands for the
 # tree until it is built, and leaves 1038 ps out of the sensor and 958 ps
 # into it.
-set_clock_latency -70 [get_pins u_sensor/clk]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -70 [get_pins u_sensor/clk]
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# Each lane's clock pin is reached early by the insertion of the lane's own
+# tree, which the flow reads from the lane's views. Before the top's tree is
+# built this latency stands for it.
+if {[info exists ::lane_clock_insertion] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -$::lane_clock_insertion [get_pins u_lane*/clk]
+}

@@ -25,6 +25,13 @@ set lane_dir           [file join [file dirname $out_dir] vpu_lane]
 set black_box_lefs     [list $lane_dir/vpu_lane.lef views/sensor/droop_thermal_sensor.lef]
 set black_box_libs     [list $lane_dir/vpu_lane_SS.lib views/sensor/droop_thermal_sensor_SS.lib]
 
+# Mean register arrival inside the lane at SS, in ps
+if {[file exists $lane_dir/vpu_lane_insertion.txt]} {
+  set insertion_file [open $lane_dir/vpu_lane_insertion.txt]
+  set lane_clock_insertion [string trim [read $insertion_file]]
+  close $insertion_file
+}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -43,9 +50,32 @@ set sram_row_y         4.32
 set sram_spacing       22.0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The sensor's clock pin is reached this much before the mean register
+# arrival, in ps, to line its internal registers up with the top's flops.
+set sensor_clock_insertion 70
+
+# The SRAMs are clocked this much before the mean register arrival, in ps.
+# Their inputs need 50 ps of hold plus the 10% derate, which the tree then
+# gives for free. On a leaf net ahead of the delay chains they came up to
+# 260 ps early and missed setup on their read enables, and at the mean
+# arrival hold repair ran out of buffers on their write data.
+set sram_clock_early   80
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set setup_margin       0
+set max_utilization    85
 set min_route_layer    M2
 set max_route_layer    M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set picture_width      1600

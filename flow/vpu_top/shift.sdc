@@ -101,4 +101,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The sensor's clock pin is reached 70 ps before the flops. This latency
 # stands for the tree until it is built.
-set_clock_latency -70 [get_pins u_sensor/clk]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -70 [get_pins u_sensor/clk]
+}

@@ -1,0 +1,275 @@
+# ============================================================================
+# clock.tcl
+# Shared clock tree steps
+# ============================================================================
+
+# Flops and clock gates are LVT, and so is the tree.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell  BUFx2_ASAP7_75t_L
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Sessions with two corners
+# ----------------------------------------------------------------------------
+
+proc open_corners {db corners} {
+  global out_dir
+  define_corners {*}$corners
+  read_db $out_dir/$db
+  foreach corner $corners {
+    read_timing_views $corner $corner
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins kept off the tree
+# ----------------------------------------------------------------------------
+
+# Returns {iterm net} pairs for the named clock pins of every instance of
+# a master, and disconnects them.
+proc detach_clock_pins {master_name pins} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  utl::report "Detached [llength $detached] clock pins of $master_name"
+  return $detached
+}
+
+# Nets of the built tree, reached from the clock port through its buffers
+proc tree_nets {port} {
+  set found {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Tree nets that drive flop clock pins, with their drivers' locations
+proc leaf_nets {port} {
+  set leaves {}
+  foreach net [tree_nets $port] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] isCore]} {
+        incr sinks
+      }
+    }
+    if {$driver ne "" && $sinks} {
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaves
+}
+
+# Each detached pin joins the leaf net whose buffer lies nearest to it.
+proc hang_on_leaves {detached port} {
+  set leaves [leaf_nets $port]
+  if {![llength $leaves]} {
+    utl::error FLW 40 "No leaf nets in the clock tree"
+  }
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+  }
+  utl::report "Hung [llength $detached] clock pins on leaf nets"
+}
+
+# Latest arrival of a clock's rising edge at a pin, in ps. The worst path
+# can be the falling edge, which is counted back by half a period.
+proc pin_arrival {pin clock} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  set time [sta::time_sta_ui [$path arrival]]
+  if {[$path edge] eq "v"} {
+    set time [expr {$time - [sta::time_sta_ui [[sta::find_clock $clock] period]] / 2}]
+  }
+  return $time
+}
+
+# Each detached pin joins the tree net whose driver the clock reaches
+# closest to the wanted arrival without passing it, and among the nets
+# within a buffer's delay of that one, the nearest. The root net stands in
+# where even it comes too late.
+proc hang_early {detached clock corner early} {
+  set target [expr {[mean_clock_arrival $clock $corner] - $early}]
+  set nets {}
+  foreach net [tree_nets $clock] {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend nets [list $net 0.0 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [pin_arrival [get_pins [$iterm getName]] $clock]
+        if {$arrival ne ""} {
+          lappend nets [list $net $arrival {*}[[$iterm getInst] getLocation]]
+        }
+      }
+    }
+  }
+  set nets [lsort -real -index 1 $nets]
+  set latest [lindex $nets 0 1]
+  foreach entry $nets {
+    if {[lindex $entry 1] <= $target} {
+      set latest [lindex $entry 1]
+    }
+  }
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach entry $nets {
+      lassign $entry net arrival net_x net_y
+      if {$arrival > $latest || $arrival < $latest - 20.0} {
+        continue
+      }
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    utl::report [format "%s on %s, driver arrival %.1f ps against %.1f ps" \
+      [$iterm getName] [$best getName] $latest $target]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# Registers of one clock grouped by the clock branch that they hang on: the
+# clock gate above them, or for registers on no gate, the tree net on their
+# clock pin. Each branch maps to {mean arrival in ps, pins that a delay goes
+# in front of}. Macros are left out.
+proc clock_branches {clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  set loads {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [$pin instance]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL" || ![regexp " $clock \[v^\] " [$path tag]]} {
+      continue
+    }
+    set time [pin_arrival $pin $clock]
+    set branch ""
+    foreach step [$path pins] {
+      set step_inst [$step instance]
+      if {$branch eq "" && [string match ICG* [get_name [$step_inst cell]]]} {
+        set branch [get_full_name $step_inst]
+        set load [get_full_name $step_inst]/CLK
+      }
+    }
+    if {$branch eq ""} {
+      set branch "net [get_full_name [get_nets -of_objects $pin]]"
+      set load [get_full_name $pin]
+    }
+    dict lappend times $branch $time
+    if {![dict exists $loads $branch] || $load ni [dict get $loads $branch]} {
+      dict lappend loads $branch $load
+    }
+  }
+  set branches {}
+  dict for {branch values} $times {
+    dict set branches $branch [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [dict get $loads $branch]]
+  }
+  return $branches
+}
+
+# The builder balances the gates' clock pins but not the trees behind them,
+# and builds the ungated registers' tree apart, so some branches come out up
+# to 130 ps before others. Each early branch gets a chain of delay buffers
+# in front of its gate, or of its registers' clock pins, in steps of about
+# one buffer's delay, until it is within a step of the latest branch.
+proc balance_clock_branches {clock buffer passes} {
+  set step  20.0
+  set added 0
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set branches [clock_branches $clock]
+    set latest [tcl::mathfunc::max {*}[lmap entry [dict values $branches] {lindex $entry 0}]]
+    dict for {branch entry} $branches {
+      lassign $entry arrival loads
+      set count [expr {int(($latest - $arrival) / $step)}]
+      for {set i 0} {$i < $count} {incr i} {
+        set net_option {}
+        if {[llength $loads] > 1} {
+          set net_option [list -net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]]
+        }
+        set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]] getLocation]
+        insert_buffer -buffer_cell $buffer {*}$net_option -load_pins $loads \
+          -location [lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+          -buffer_name clock_delay -net_name clock_delay
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set means [lmap entry [dict values [clock_branches $clock]] {lindex $entry 0}]
+  utl::report [format "Clock branches: %d delay buffers, branch means %.1f to %.1f ps" $added \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_clock_tree {clock corner} {
+  utl::report [format "Mean register arrival of %s at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+}
+
+# Skew and latency of every clock. Both commands fail when given -clocks.
+proc report_clock_spread {} {
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+}
+
+proc report_corner_slack {} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

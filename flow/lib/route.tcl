@@ -1,0 +1,52 @@
+# ============================================================================
+# route.tcl
+# Global routing and repair on its parasitics
+# ============================================================================
+
+source flow/lib/open.tcl
+source flow/lib/clock.tcl
+open_corners clock.odb {SS FF}
+
+set ::clock_tree_built 1
+read_mode_sdc func
+unset_case_analysis [get_ports scan_en]
+set_parasitics
+set_dont_use $place_dont_use
+set_dont_use $fixed_vt_dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 and M3 carry the cell pins' access, so they get the larger cut.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_route_layer 0.15
+
+global_route -allow_congestion -verbose \
+  -congestion_report_file $out_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# Routed wires are longer than the placement estimate on the FMA's carry
+# chains, so setup is repaired again here, and hold after it.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repaired.rpt
+check_placement -verbose
+global_connect
+write_db $out_dir/route.odb
+
+estimate_parasitics -global_routing
+report_corner_slack
+report_cells

@@ -1,0 +1,79 @@
+# ============================================================================
+# clock.tcl
+# vpu_top clock trees and post-tree repair
+# ============================================================================
+
+source flow/lib/open.tcl
+source flow/lib/clock.tcl
+open_corners placed.odb {SS FF}
+
+read_mode_sdc func
+set_parasitics
+set_dont_use $place_dont_use
+set_dont_use $fixed_vt_dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# ----------------------------------------------------------------------------
+# Clock pins kept off the tree
+# ----------------------------------------------------------------------------
+
+# The data-queue SRAMs, the lanes and the sensor go on the tree after it is
+# built. The builder would give the SRAMs a tree of their own, and it
+# ignores pin latencies, so it cannot reach the lanes and the sensor early.
+set sram_clock_pins   [detach_clock_pins fakeregfile_128x64 {rclk wclk}]
+set lane_clock_pins   [detach_clock_pins vpu_lane clk]
+set sensor_clock_pins [detach_clock_pins droop_thermal_sensor clk]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Dummy loads are left out: with two corners loaded the builder finds no
+# master for the inverter that it picks (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+repair_clock_nets
+estimate_parasitics -placement
+balance_clock_branches clk $clock_delay_cell 2
+
+# The pins are hung once the branches are balanced, because the balancing
+# moves the mean arrival that they are measured from.
+hang_early $sram_clock_pins   clk SS $sram_clock_early
+hang_early $lane_clock_pins   clk SS $lane_clock_insertion
+hang_early $sensor_clock_pins clk SS $sensor_clock_insertion
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+detailed_placement
+
+# The pin latencies that stood for the tree are taken off first. Reading
+# the SDC again leaves them in place, and they would count on top of the
+# tree's own early arrival at the lanes and the sensor.
+unset_clock_latency [get_pins {u_lane*/clk u_sensor/clk}]
+set ::clock_tree_built 1
+read_mode_sdc func
+unset_case_analysis [get_ports scan_en]
+report_clock_spread
+report_clock_tree clk SS
+report_clock_tree reg_clk SS
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+
+# Both corners loaded, hold buffers without SLVT
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corner_slack
+report_cells
+
+write_db $out_dir/clock.odb
