@@ -31,7 +31,7 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-abstract lane-checks
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-checks
-.PHONY: flow ci-flow check-floorplan early
+.PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench
 
 flow: lane-report lane-route top-report top-clock
 
@@ -164,6 +164,26 @@ ci-flow: lane-checks
 
 # The top is judged on its synthesized netlist, because CI places only the
 # lane.
-early: lane-place top-synth
-	signoff run signoff/vpu_lane.toml --early $(LANE)/placed.odb
-	signoff run signoff/vpu_top.toml --early $(TOP)/synth.v
+early: early-lane early-top
+
+early-lane: lane-place
+	signoff run signoff/vpu_lane.toml --early $(LANE)/placed.odb --out $(BUILD)/signoff/early_lane -j $(NUM_THREADS)
+
+early-top: top-synth
+	signoff run signoff/vpu_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top -j $(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+# The test command of every landing
+ci:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
+
+model:
+	python3 model/test_vpu_fp.py
+	python3 model/test_vpu_model.py
+	python3 model/gen_cases.py
+
+bench:
+	bash tb/run.sh

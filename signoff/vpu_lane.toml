@@ -22,6 +22,29 @@ name = "shift"
 sdc  = ["flow/vpu_lane/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every lane port is registered next to its pin and talks to a flop in the
+# top's strip one cycle away. The top keeps 800 ps for its clock-to-output, the
+# route of up to 250 um and the skew between the trees; the lane keeps
+# 1111 - 800 - 33 = 278 ps for its pin register.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
