@@ -100,8 +100,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/vpu_top/func.sdc",
-      "flow/vpu_top/shift.sdc"
+      "flow/vpu_top/func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/vpu_lane/func.sdc",
-      "flow/vpu_lane/shift.sdc"
+      "flow/vpu_lane/func.sdc"
     ]
   },
   "goal": {

@@ -6,7 +6,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 # ============================================================================

@@ -787,17 +787,35 @@ module vpu_tb;
     $display("hazards: %0d load holds", hold_count);
   endtask
 
+  // No FMA comes before the FMUL that overwrites the stalled store's register.
+  // That FMUL waits for the store only at word level, so it delivers results
+  // for the words already read.
+  task automatic check_stalled_overwrite();
+    logic [31:0] results;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(CSR_PERF_RESULT0 + 6'(lane), results);
+      $display("hazards: lane %0d delivered %0d results behind the stalled store", lane, results);
+      if (results == 0) begin
+        error($sformatf("lane %0d delivered no result while the store of the overwritten register was stalled", lane));
+      end
+    end
+  endtask
+
   task automatic test_hazards();
     load_case("hazards");
     find_load_holds(0, 0);
 
     // The case fills the store queue first, so a store stalls part way
     // through its register while st_ready is low
+    reg_write(CSR_PERF_CTRL, 32'h3);
     st_hold = 1'b1;
     start_traffic(0, 0, 0, 0);
     last_dispatch_cycle = cycle;
     wait (cycle - last_dispatch_cycle > 300 || op_next >= op_end);
     $display("hazards: st_ready released after %0d operations", op_next);
+
+    // Lane results behind the stalled store
+    check_stalled_overwrite();
     st_hold = 1'b0;
     finish_traffic();
     check_counts();
@@ -1016,13 +1034,28 @@ module vpu_tb;
     reg_expect(CSR_ERROR_STATUS, 32'h0, "error status after a clear");
   endtask
 
+  task automatic check_reset_values();
+    logic [31:0] value;
+    reg_expect(CSR_SENSOR_CTRL, 32'h0, "SENSOR_CTRL after a core reset");
+    reg_expect(CSR_ALARM_CTRL, 32'h0, "ALARM_CTRL after a core reset");
+    reg_expect(CSR_ALARM_COUNT, 32'h0, "ALARM_COUNT after a core reset");
+    reg_expect(CSR_PERF_CTRL, 32'h0, "PERF_CTRL after a core reset");
+    reg_read(CSR_PERF_CYCLES, value);
+    if (value != 32'h0) begin
+      error($sformatf("PERF_CYCLES after a core reset: %0d", value));
+    end
+  endtask
+
   task automatic test_reset_core();
     int          op_post;
     int          ld_post;
     int          st_post;
     int          cmp_post;
+    int          op_last;
+    int          ld_last;
+    int          st_last;
+    int          cmp_last;
     int          target;
-    logic [31:0] value;
     realtime     reset_time;
     bit          during_done;
 
@@ -1032,16 +1065,27 @@ module vpu_tb;
     st_post  = st_total;
     cmp_post = cmp_total;
     load_case("reset_post");
+    op_last  = op_total;
+    ld_last  = ld_total;
+    st_last  = st_total;
+    cmp_last = cmp_total;
+    load_case("reset_post_reg");
 
     // Reset in the middle of the first case
     reg_write(CSR_SENSOR_CTRL, 32'h00005A01);
     reg_write(CSR_ALARM_COUNT, 32'h00001234);
     reg_write(CSR_PERF_CTRL, 32'h1);
     start_traffic_until(0, 0, 0, 0, op_post, ld_post, st_post, cmp_post);
-    target  = $urandom_range(cmp_post / 4, (3 * cmp_post) / 4);
+    target = $urandom_range(cmp_post / 4, (3 * cmp_post) / 4);
     wait (cmp_next >= target);
     repeat ($urandom_range(0, 40)) @(negedge clk);
-    $display("reset_core: core reset after %0d of %0d completions", cmp_next, cmp_post);
+
+    // A beat waits at st_data when the reset arrives
+    st_hold = 1'b1;
+    for (int waited = 0; waited < 400 && !st_valid; waited++) begin
+      @(negedge clk);
+    end
+    $display("reset_core: core reset after %0d of %0d completions, st_valid %b", cmp_next, cmp_post, st_valid);
     core_reset_assert();
 
     // Register access while the core is in reset, which must last three
@@ -1059,19 +1103,50 @@ module vpu_tb;
     core_reset_release();
 
     // Second case from the first cycle after the reset
+    st_hold      = 1'b0;
     illegal_seen = 1'b0;
-    disp_eager = 1'b1;
-    ld_eager   = 1'b1;
-    start_traffic(op_post, ld_post, st_post, cmp_post);
+    disp_eager   = 1'b1;
+    ld_eager     = 1'b1;
+    start_traffic_until(op_post, ld_post, st_post, cmp_post, op_last, ld_last, st_last, cmp_last);
     wait (during_done);
-    reg_expect(CSR_SENSOR_CTRL, 32'h0, "SENSOR_CTRL after a core reset");
-    reg_expect(CSR_ALARM_COUNT, 32'h0, "ALARM_COUNT after a core reset");
-    reg_expect(CSR_PERF_CTRL, 32'h0, "PERF_CTRL after a core reset");
-    reg_read(CSR_PERF_CYCLES, value);
-    if (value != 32'h0) begin
-      error($sformatf("PERF_CYCLES after a core reset: %0d", value));
-    end
+    check_reset_values();
+
+    // Shortest reset, during a droop stop in the middle of the second case
+    reg_write(CSR_SENSOR_CTRL, 32'h00005A01);
+    reg_write(CSR_ALARM_CTRL, 32'h00000005);
+    target = $urandom_range(cmp_post + (cmp_last - cmp_post) / 4, cmp_post + (3 * (cmp_last - cmp_post)) / 4);
+    wait (cmp_next >= target);
+
+    // The stop is raised some 20 cycles after an FMA dispatches, which is
+    // when its results are in flight in the lanes
+    do begin
+      @(negedge clk);
+    end while (!(disp_fire && is_plain_fma(disp_op)) && op_next < op_last);
+    repeat ($urandom_range(20, 30)) @(negedge clk);
+    vpu_sensor_stim::droop_level = 2'd3;
+    repeat ($urandom_range(7, 14)) @(negedge clk);
+    $display("reset_core: core reset in a stop after %0d of %0d completions", cmp_next - cmp_post, cmp_last - cmp_post);
+    core_reset_assert();
+
+    // Released before the fourth edge, so rst_n is low at exactly three edges
+    repeat (3) @(posedge clk);
+    #(clk_period * 0.9);
+    rst_n = 1'b1;
+
+    // Third case from the first cycle after the reset, with the droop level
+    // still at 3 but the alarm enable cleared
+    illegal_seen = 1'b0;
+    disp_eager   = 1'b1;
+    ld_eager     = 1'b1;
+    start_traffic(op_last, ld_last, st_last, cmp_last);
+    wait (core_high_edges >= 5 && core_in_reg_high >= 3);
+    check_reset_values();
+    reg_write(CSR_SENSOR_CTRL, 32'h00005A01);
+    repeat (4) @(negedge clk);
+    reg_expect(CSR_SENSOR_STATUS, {6'd0, vpu_sensor_stim::temperature, 14'd0, 2'd3},
+               "sensor status with the alarm disabled by a core reset");
     finish_traffic();
+    vpu_sensor_stim::droop_level = 2'd0;
     check_counts();
     check_error_status();
 
@@ -1117,7 +1192,8 @@ module vpu_tb;
     pulse_delay(reg_period);
     reg_rst_n = 1'b0;
     reg_req   = 1'b0;
-    repeat ($urandom_range(3, 6)) @(posedge reg_clk);
+    // At least the specified four reg_clk periods, wherever the pulse starts
+    repeat ($urandom_range(5, 7)) @(posedge reg_clk);
     pulse_delay(reg_period);
     reg_rst_n = 1'b1;
     wait (regport_high_edges >= 2);

@@ -32,6 +32,11 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The sensor's views carry the one set of figures its team gives for every
+# corner, so it is derated as a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */droop_thermal_sensor]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */droop_thermal_sensor]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
