@@ -236,9 +236,11 @@ proc balance_clock_branches {clock buffer passes} {
           set net_option [list -net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]]
         }
         set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]] getLocation]
+        # Buffer and net take different stems: the same name on both breaks
+        # netlist readers and parasitic annotation.
         insert_buffer -buffer_cell $buffer {*}$net_option -load_pins $loads \
           -location [lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}] \
-          -buffer_name clock_delay -net_name clock_delay
+          -buffer_name clock_delay_buffer -net_name clock_delay_net
         incr added
       }
     }

@@ -1,0 +1,221 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of vpu_top and its lanes in OpenSTA
+# ============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting CORNER SS]
+set mode   [setting MODE func]
+set out    [setting OUT build/checks/flat_timing/$mode/$corner]
+file mkdir $out
+
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+proc finish {} {
+  global failures
+  if {[llength $failures]} {
+    puts "FLAT TIMING FAIL"
+    exit 1
+  }
+  puts "FLAT TIMING PASS"
+  exit 0
+}
+
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+  fail "corner $corner or mode $mode unknown (corners SS, TT, FF; modes func, shift)"
+  finish
+}
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+# The standard cells go first, because the first Liberty file sets the
+# units of the SDC (ps, fF).
+source flow/lib/platform.tcl
+suppress_msg 1212
+set sensor_lib views/sensor/droop_thermal_sensor_$corner.lib
+foreach lib [concat [cell_libs $corner {LVT RVT SLVT}] $sram_libs [list $sensor_lib]] {
+  if {![file exists $lib]} {
+    fail "no Liberty file $lib"
+    finish
+  }
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# The lane is linked as its netlist, so no lane Liberty view is read.
+set lane_netlist [setting LANE_NETLIST build/vpu_lane/final.v]
+set top_netlist  [setting TOP_NETLIST build/vpu_top/final.v]
+foreach netlist [list $lane_netlist $top_netlist] {
+  if {![file exists $netlist]} {
+    fail "no netlist $netlist"
+    finish
+  }
+  read_verilog $netlist
+}
+link_design vpu_top
+
+set lanes {}
+foreach cell [get_cells -filter "ref_name == vpu_lane" *] {
+  lappend lanes [get_full_name $cell]
+}
+set lanes [lsort $lanes]
+if {[llength $lanes] != 4} {
+  fail "found [llength $lanes] lane instances, not 4"
+}
+
+# A lane without a netlist would stand as an empty black box.
+foreach lane $lanes {
+  if {[llength [get_cells $lane/*]] == 0} {
+    fail "$lane has no cells, so its netlist was not linked"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set lane_spef [setting LANE_SPEF build/signoff/vpu_lane/parasitics/$corner.spef]
+set top_spef  [setting TOP_SPEF build/signoff/vpu_top/parasitics/$corner.spef]
+
+if {[file exists $lane_spef]} {
+  foreach lane $lanes {
+    read_spef -path $lane $lane_spef
+  }
+} else {
+  fail "no lane SPEF $lane_spef"
+}
+if {[file exists $top_spef]} {
+  read_spef $top_spef
+} else {
+  fail "no top SPEF $top_spef"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc flow/vpu_top/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# OpenSTA times a set_load made after read_spef wrongly until the SPEF is
+# read again, so the top's SPEF, which holds the port nets, is read twice.
+if {[file exists $top_spef]} {
+  read_spef $top_spef
+}
+
+# The top's SDC derates only its own SRAMs. The lane banks have a typical
+# view only as well, so they take the lane's 10% here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set annotation_file [open $out/annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+
+# A net that crosses a lane boundary is split between the top's SPEF and the
+# lane's, so its driver reads as partially annotated. Only loads on the
+# driver's own level count as missing, and a port that drives nothing
+# needs no parasitics.
+proc level {pin} {
+  global lanes
+  foreach lane $lanes {
+    if {[string match $lane/* $pin]} {
+      return $lane
+    }
+  }
+  return top
+}
+
+set missing  [dict create]
+set partial  {}
+set section  ""
+set driver   ""
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set section full
+  } elseif {[regexp {Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "partial"} {
+    lappend partial $driver
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    # A port's net carries the port's name.
+    if {[get_ports -quiet $driver] ne ""} {
+      set nets [get_nets -quiet $driver]
+      set others 0
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+      set others 1
+    }
+    foreach net $nets {
+      if {[llength [get_pins -quiet -of_objects $net]] > $others} {
+        dict set missing $driver 1
+      }
+    }
+  } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
+    if {[level $load] eq [level $driver]} {
+      dict set missing $driver 1
+    }
+  }
+}
+if {$section ne "partial"} {
+  fail "report_parasitic_annotation gave no driver counts (see $out/annotation.rpt)"
+}
+set boundary 0
+foreach driver $partial {
+  if {![dict exists $missing $driver]} {
+    incr boundary
+  }
+}
+puts "drivers without parasitics on their own level: [dict size $missing]"
+puts "drivers of nets that cross a lane boundary:    $boundary"
+if {[dict size $missing]} {
+  fail "[dict size $missing] drivers without parasitics, for example [lindex [dict keys $missing] 0] (see $out/annotation.rpt)"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 1 > $out/hold.rpt
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "worst setup slack  %8.1f ps  (%s %s)" $setup $mode $corner]
+puts [format "worst hold slack   %8.1f ps  (%s %s)" $hold $mode $corner]
+
+if {$setup < 0} {
+  fail [format "setup slack %.1f ps (see %s/setup.rpt)" $setup $out]
+}
+if {$hold < 0} {
+  fail [format "hold slack %.1f ps (see %s/hold.rpt)" $hold $out]
+}
+
+finish

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# The project's own checks on bad inputs
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/../.."
+out=build/checks/bad
+mkdir -p "$out"
+
+lane_netlist=${LANE_NETLIST:-build/vpu_lane/final.v}
+top_netlist=${TOP_NETLIST:-build/vpu_top/final.v}
+lane_spef=${LANE_SPEF:-build/signoff/vpu_lane/parasitics/SS.spef}
+lane_db=${LANE_DB:-build/vpu_lane/final.odb}
+lane_lef=${LANE_LEF:-build/vpu_lane/views/vpu_lane.lef}
+top_db=${TOP_DB:-build/vpu_top/final.odb}
+
+status=0
+
+# Passes when the check fails and its log names the damage
+expect_failure() {
+  local name=$1 symptom=$2
+  shift 2
+  local log=$out/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "$name: passed on a bad input ($log)"
+    status=1
+  elif grep -q -- "$symptom" "$log"; then
+    echo "$name: fails as it should"
+    grep -m 3 -- "$symptom" "$log" | sed 's/^/    /'
+  else
+    echo "$name: failed without naming the damage ($log)"
+    tail -5 "$log" | sed 's/^/    /'
+    status=1
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Scan chain cut
+# ----------------------------------------------------------------------------
+
+python3 tests/checks/cut_scan_chain.py "$lane_netlist" "$out/vpu_lane_cut.v" 700
+expect_failure scan_shift_sim "chain from scan_in" \
+  scripts/scan_shift_sim "$out/vpu_lane_cut.v" --out "$out/scan_shift"
+
+# ----------------------------------------------------------------------------
+# Register without reset
+# ----------------------------------------------------------------------------
+
+python3 tests/checks/remove_reset.py rtl "$out/rtl" top/vpu_store_queue.sv out_valid_q
+expect_failure xprop_sim "UNKNOWN st_valid" \
+  scripts/xprop_sim "$out/rtl" "$out/xprop"
+
+# ----------------------------------------------------------------------------
+# Missing SPEF
+# ----------------------------------------------------------------------------
+
+expect_failure flat_timing "no top SPEF" \
+  env CORNER=SS MODE=func LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" LANE_SPEF="$lane_spef" \
+  TOP_SPEF="$out/missing.spef" OUT="$out/flat_timing" sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Lane wire in a reserved band, sensor pins beyond their drop
+# ----------------------------------------------------------------------------
+
+LANE_DB="$lane_db" OUT="$out/vpu_lane_band.odb" \
+  openroad -no_init -no_splash -threads 1 -exit tests/checks/route_across_band.tcl > "$out/route_across_band.log" 2>&1
+python3 tests/checks/sensor_voltages.py "$out/ir" 2.6
+expect_failure check_targets "FAIL  M6 reservation" \
+  env LANE_DB="$out/vpu_lane_band.odb" LANE_CLOCK_DB="$lane_db" LANE_LEF="$lane_lef" TOP_DB="$top_db" \
+  IR_DIR="$out/ir" openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
+if ! grep -q "FAIL  IR drop at sensor pins" "$out/check_targets.log"; then
+  echo "check_targets: the drop at the sensor's pins went unreported"
+  status=1
+fi
+
+exit $status
