@@ -49,8 +49,9 @@ R4    A BF16 word feeds four FMA issue cycles, so     moderate   The bound and i
       with a long FMA a second queued word lands                 defined, the FMA has four stages, the   (bound per operand word, write four
       past the 10-cycle bound. At a depth of 4 or 8              templates fix the reads, and            cycles after the last issue) and
       some entries can never be filled, and choosing             ``OQ_DEPTH`` is 2.                      ``vpu_lane_operand_queue`` (no
-      the depth by cell count would add logic to                                                         overflow). Coverage of every queue entry
-      reach a size.                                                                                      is not run yet.
+      the depth by cell count would add logic to                                                         overflow). RTL line and branch coverage
+      reach a size.                                                                                      is 100%; each entry by itself is not
+                                                                                                         measured.
 
 R5    A slide-up word meets an FMA write on its       moderate   Two-entry write buffers for loads and   ``+test=hazards`` (slides and loads on
       bank, loses, and has nowhere to wait. A                    for slide and repack writes. Lane 0     the banks of a running FMA, then chained
@@ -59,10 +60,11 @@ R5    A slide-up word meets an FMA write on its       moderate   Two-entry write
                                                                  report.
 
 R6    With ``scan_en`` registered in the lane, the    serious    ``scan_en`` and ``clk`` are exempt      Scan shift simulation through every
-      first shift edge captures functional data in               from the pin-register rule.             chain on the final netlists: not built
-      every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     yet. Shift-mode timing in sign-off: not
-      edge, and the enable flop then follows the                 enables and clock-gate test enables     run yet.
-      pattern bits.                                              and timed in shift mode.
+      first shift edge captures functional data in               from the pin-register rule.             chain (``scripts/scan_shift_sim``):
+      every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     passes on the placed netlists of both
+      edge, and the enable flop then follows the                 enables and clock-gate test enables     levels, not yet run on final ones.
+      pattern bits.                                              and timed in shift mode.                Shift-mode timing in sign-off: not run
+                                                                                                         yet.
 
 R7    An FP32 FMA is stopped after element 5 for 30   serious    The stop freezes all lane paths that    ``+test=droop`` (alarms in FMA-to-store
       to 40 cycles. A chained store that is not                  the top times, the top's issue and      and FMA-to-load chains), assertions in
@@ -79,8 +81,9 @@ R8    ``reg_ack`` rises at clk edge c and ``rst_n``   serious    The clk side of
       reset, or misses it and the access repeats.                core reset ends.
 
 R9    Scan adds about 7% of area, and each SRAM       serious    Growth of 1.30 for the first outline.   First trial placement, with cell count
-      input needs 3 to 5 hold buffers. With the tree             The outline and ``OQ_DEPTH`` are set    and utilization recorded in ``runs/``:
-      and repair, growth is nearer 30% than 15%, so              again from the first trial placement,   not run yet.
+      input needs 3 to 5 hold buffers. With the tree             The outline and ``OQ_DEPTH`` are set    and utilization recorded in ``runs/``
+      and repair, growth is nearer 30% than 15%, so              again from the first trial placement,   (``top_place_c3934ac``,
+                                                                                                         ``lane_global_route``).
       an 84 x 96 um lane lands at 58% to 62% and the             counting scan and hold buffers. SRAM
       block at 120,000 to 126,000 cells.                         clock pins hang on the register tree
                                                                  with their launching flops next to

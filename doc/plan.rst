@@ -711,8 +711,23 @@ Die         366.19 x 146.52 um      aspect 2.50
 Strip       366.19 x 45.00 um
 ==========  ======================  ========================================
 
-The lanes start at x = 0, 93.05, 186.10 and 279.14 um. The three channels are
-6 um wide, 4 um inside the limit. They hold no cells and carry the top's M5,
+The first synthesis replaced the estimated cell area. The flow applies the
+same equation to the synthesized standard-cell area and adds a margin of two
+rows around each core, which gives the outlines in the following table
+(commit c3934ac, run ``top_place_c3934ac``). The lane lands smaller than
+planned because its logic maps to fewer cells than estimated, and the positions
+of the lanes, the SRAMs and the sensor in the die follow from these outlines by
+the rules of this section and section 9.2.
+
+==========  ======================  ====================================================
+Outline     Size                    Note
+==========  ======================  ====================================================
+Lane        77.760 x 86.400 um      from 1,940.1 um2 of cells, A = 6,525 um2 of core
+Die         333.342 x 133.650 um    aspect 2.49, four lanes, three 6 um channels, strip
+==========  ======================  ====================================================
+
+In the planning outline above, the lanes start at x = 0, 93.05, 186.10 and
+279.14 um. The three channels are 6 um wide, 4 um inside the limit. They hold no cells and carry the top's M5,
 M6 and M7 routes between the strip and the lanes.
 
 9.2  Strip
