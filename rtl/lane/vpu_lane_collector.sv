@@ -113,7 +113,12 @@ module vpu_lane_collector (
     stage_last[0]       <= issue_op_last;
     stage_high_valid[0] <= issue_valid;
     stage_reads[0]      <= issue_reads;
-    stage_stamp[0]      <= head_stamp;
+
+    // Stamps are copied element by element, because Icarus cannot assign a
+    // whole row of a two-dimensional array.
+    for (int operand = 0; operand < 3; operand++) begin
+      stage_stamp[0][operand] <= head_stamp[operand];
+    end
     for (int stage = 1; stage < 3; stage++) begin
       stage_bank[stage]     <= stage_bank[stage-1];
       stage_row[stage]      <= stage_row[stage-1];
@@ -123,7 +128,9 @@ module vpu_lane_collector (
       stage_last[stage]       <= stage_last[stage-1];
       stage_high_valid[stage] <= stage_high_valid[stage-1];
       stage_reads[stage]      <= stage_reads[stage-1];
-      stage_stamp[stage]      <= stage_stamp[stage-1];
+      for (int operand = 0; operand < 3; operand++) begin
+        stage_stamp[stage][operand] <= stage_stamp[stage-1][operand];
+      end
     end
   end
 

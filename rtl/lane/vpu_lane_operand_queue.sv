@@ -39,11 +39,16 @@ module vpu_lane_operand_queue #(
   // The push comes straight from the bank read data, with only the bank
   // select in front of these flops.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_push;
     logic clk_entry;
+
+    // Icarus rejects a genvar in an instance port expression, so the
+    // enable is named here.
+    assign entry_push = push & ~stop & (write_pointer == entry);
 
     vpu_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (push & ~stop & (write_pointer == entry)),
+      .enable      (entry_push),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );

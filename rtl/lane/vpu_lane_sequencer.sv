@@ -163,11 +163,16 @@ module vpu_lane_sequencer (
   logic [1:0] context_valid;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_context
+    logic context_load;
     logic clk_context;
+
+    // Icarus rejects a genvar in an instance port expression, so the
+    // enable is named here.
+    assign context_load = op_valid & ~stop & (op_seq == parity);
 
     vpu_clock_gate u_gate_context (
       .clk         (clk),
-      .enable      (op_valid & ~stop & (op_seq == parity)),
+      .enable      (context_load),
       .test_enable (scan_en),
       .gated_clk   (clk_context)
     );
@@ -194,17 +199,22 @@ module vpu_lane_sequencer (
   logic       launch;
   logic       launch_last;
   logic       active_n2;
+  context_t   active_context;
+
+  // Fields are read from a selected copy of the context, because Icarus
+  // fails on a field select of an indexed array element.
+  assign active_context = contexts[active];
 
   always_comb begin
     active_limit = active ? op_limit1 : op_limit0;
-    active_n2    = !contexts[active].wide && !contexts[active].triple;
+    active_n2    = !active_context.wide && !active_context.triple;
 
     // An N2 group behind a W group waits one cycle more, because its issue
     // starts three cycles after launch instead of four.
     launch_spacing = previous_wide && active_n2 ? 3'd4 : {1'b0, previous_read_last};
 
     launch      = context_valid[active] && active_limit > {1'b0, next_group} && since_launch >= launch_spacing;
-    launch_last = next_group == contexts[active].last_group;
+    launch_last = next_group == active_context.last_group;
   end
 
   always_ff @(posedge clk_run) begin
@@ -218,8 +228,8 @@ module vpu_lane_sequencer (
     end else begin
       if (launch) begin
         since_launch       <= 3'd0;
-        previous_wide      <= contexts[active].wide;
-        previous_read_last <= contexts[active].wide ? 2'd3 : contexts[active].triple ? 2'd2 : 2'd1;
+        previous_wide      <= active_context.wide;
+        previous_read_last <= active_context.wide ? 2'd3 : active_context.triple ? 2'd2 : 2'd1;
         next_group         <= launch_last ? 3'd0 : next_group + 3'd1;
       end else if (since_launch != 3'd7) begin
         since_launch <= since_launch + 3'd1;
@@ -258,18 +268,18 @@ module vpu_lane_sequencer (
   // A W group reads words 2g and 2g+1 of the accumulator pair. Both lie in
   // register vs3 + (g div 4).
   always_comb begin
-    for (int operand = 0; operand < 2; operand++) begin
-      launch_bank[operand] = contexts[active].source[operand][1:0] + next_group[1:0];
-      launch_row[operand]  = {contexts[active].source[operand], next_group[2]};
-    end
+    launch_bank[OPERAND_A] = active_context.source[OPERAND_A][1:0] + next_group[1:0];
+    launch_row[OPERAND_A]  = {active_context.source[OPERAND_A], next_group[2]};
+    launch_bank[OPERAND_B] = active_context.source[OPERAND_B][1:0] + next_group[1:0];
+    launch_row[OPERAND_B]  = {active_context.source[OPERAND_B], next_group[2]};
 
-    launch_pair_reg = contexts[active].source[OPERAND_C] + {4'd0, next_group[2]};
-    if (contexts[active].wide) begin
+    launch_pair_reg = active_context.source[OPERAND_C] + {4'd0, next_group[2]};
+    if (active_context.wide) begin
       launch_bank[OPERAND_C] = launch_pair_reg[1:0] + {next_group[0], 1'b0};
       launch_row[OPERAND_C]  = {launch_pair_reg, next_group[1]};
     end else begin
-      launch_bank[OPERAND_C] = contexts[active].source[OPERAND_C][1:0] + next_group[1:0];
-      launch_row[OPERAND_C]  = {contexts[active].source[OPERAND_C], next_group[2]};
+      launch_bank[OPERAND_C] = active_context.source[OPERAND_C][1:0] + next_group[1:0];
+      launch_row[OPERAND_C]  = {active_context.source[OPERAND_C], next_group[2]};
     end
   end
 
@@ -281,12 +291,14 @@ module vpu_lane_sequencer (
   );
 
   always_ff @(posedge clk_launch) begin
-    read_wide         <= contexts[active].wide;
-    read_last         <= contexts[active].wide ? 2'd3 : contexts[active].triple ? 2'd2 : 2'd1;
-    read_enable       <= contexts[active].read;
-    read_operand_step <= contexts[active].step;
-    read_bank         <= launch_bank;
-    read_row          <= launch_row;
+    read_wide         <= active_context.wide;
+    read_last         <= active_context.wide ? 2'd3 : active_context.triple ? 2'd2 : 2'd1;
+    read_enable       <= active_context.read;
+    read_operand_step <= active_context.step;
+    for (int operand = 0; operand < 3; operand++) begin
+      read_bank[operand] <= launch_bank[operand];
+      read_row[operand]  <= launch_row[operand];
+    end
   end
 
   always_ff @(posedge clk_run) begin
@@ -346,8 +358,8 @@ module vpu_lane_sequencer (
   always_ff @(posedge clk_run) begin
     history_parity[0] <= active;
     history_group[0]  <= next_group;
-    history_wide[0]   <= contexts[active].wide;
-    history_triple[0] <= contexts[active].triple;
+    history_wide[0]   <= active_context.wide;
+    history_triple[0] <= active_context.triple;
     history_last[0]   <= launch_last;
     for (int stage = 1; stage < 4; stage++) begin
       history_parity[stage] <= history_parity[stage-1];
@@ -418,9 +430,12 @@ module vpu_lane_sequencer (
   logic [2:0] result_word;
   logic [1:0] issue_half_quarters;
   logic       issue_parity;
+  context_t   prepare_context;
+
+  assign prepare_context = contexts[prepare_parity];
 
   always_comb begin
-    pair = contexts[prepare_parity].pair;
+    pair = prepare_context.pair;
 
     if (prepare_wide) begin
       slot = {1'b0, prepare_group, prepare_step};
@@ -430,19 +445,19 @@ module vpu_lane_sequencer (
       slot = {2'b00, prepare_group, prepare_step[0]};
     end
 
-    slot_valid     = prepare_valid && slot < contexts[prepare_parity].slots;
-    slot_active[0] = prepare_valid && slot < contexts[prepare_parity].lane_slots;
-    slot_active[1] = prepare_valid && pair && (slot | 6'd1) < contexts[prepare_parity].lane_slots;
+    slot_valid     = prepare_valid && slot < prepare_context.slots;
+    slot_active[0] = prepare_valid && slot < prepare_context.lane_slots;
+    slot_active[1] = prepare_valid && pair && (slot | 6'd1) < prepare_context.lane_slots;
 
     half_end      = prepare_step[0];
     word_end      = prepare_valid && half_end;
     half_quarters = pair ? slot_active : {2{slot_active[0]}};
 
     if (prepare_wide) begin
-      result_reg  = contexts[prepare_parity].vd + {4'd0, prepare_group[2]};
+      result_reg  = prepare_context.vd + {4'd0, prepare_group[2]};
       result_word = {prepare_group[1:0], prepare_step[1]};
     end else begin
-      result_reg  = contexts[prepare_parity].vd;
+      result_reg  = prepare_context.vd;
       result_word = prepare_group;
     end
   end
@@ -458,9 +473,9 @@ module vpu_lane_sequencer (
       issue_valid            <= slot_valid;
       issue_active           <= slot_active;
       issue_pop[OPERAND_A]   <= prepare_valid && (prepare_wide ? prepare_step == 2'd3 : half_end);
-      issue_pop[OPERAND_B]   <= prepare_valid && contexts[prepare_parity].read[OPERAND_B]
+      issue_pop[OPERAND_B]   <= prepare_valid && prepare_context.read[OPERAND_B]
                              && (prepare_wide ? prepare_step == 2'd3 : half_end);
-      issue_pop[OPERAND_C]   <= prepare_valid && contexts[prepare_parity].read[OPERAND_C] && half_end;
+      issue_pop[OPERAND_C]   <= prepare_valid && prepare_context.read[OPERAND_C] && half_end;
       issue_word_end         <= word_end;
       issue_op_last          <= word_end && prepare_last && (!prepare_wide || prepare_step[1]);
     end
@@ -468,23 +483,26 @@ module vpu_lane_sequencer (
 
   always_ff @(posedge clk_run) begin
     issue_parity         <= prepare_parity;
-    issue_kind           <= contexts[prepare_parity].kind;
-    issue_fmt            <= contexts[prepare_parity].fmt;
-    issue_rm             <= contexts[prepare_parity].rm;
+    issue_kind           <= prepare_context.kind;
+    issue_fmt            <= prepare_context.fmt;
+    issue_rm             <= prepare_context.rm;
     issue_pair           <= pair;
     issue_high_ab        <= prepare_wide ? prepare_step[1] : prepare_step[0];
     issue_odd_element    <= prepare_wide && prepare_step[0];
     issue_high_c         <= prepare_step[0];
-    issue_b_scalar       <= contexts[prepare_parity].b_scalar;
-    issue_c_scalar       <= contexts[prepare_parity].c_scalar;
-    issue_reads          <= contexts[prepare_parity].read;
+    issue_b_scalar       <= prepare_context.b_scalar;
+    issue_c_scalar       <= prepare_context.c_scalar;
+    issue_reads          <= prepare_context.read;
     issue_half_quarters  <= half_quarters;
     issue_write_bank     <= result_reg[1:0] + result_word[1:0];
     issue_write_row      <= {result_reg, result_word[2]};
     issue_write_quarters <= {half_quarters, issue_half_quarters};
   end
 
-  assign issue_scalar = contexts[issue_parity].scalar;
+  context_t issue_context;
+
+  assign issue_context = contexts[issue_parity];
+  assign issue_scalar  = issue_context.scalar;
 
   // ----------------------------------------------------------------------------
   // Checks
