@@ -42,6 +42,7 @@ signoff_step() {
 step model_fp        python3 model/test_vpu_fp.py
 step model_ops       python3 model/test_vpu_model.py
 step cases_current   bash -c 'python3 model/gen_cases.py && git diff --exit-code -- tests/cases'
+step xprop_reset     scripts/xprop_sim
 
 # Function at both levels, beside the lane's flow through global placement
 step_bg() {
@@ -49,7 +50,7 @@ step_bg() {
   shift
   ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
-step_bg signoff_top   signoff_step build/ci/signoff_top  run signoff/vpu_top.toml  --only lock,design,bench,mutants --out build/signoff/ci_top  -j 3
+step_bg signoff_top   signoff_step build/ci/signoff_top  run signoff/vpu_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top  -j 3
 step_bg signoff_lane  signoff_step build/ci/signoff_lane run signoff/vpu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane -j 3
 step flow_lane       make ci-flow NUM_THREADS="$threads"
 wait
