@@ -17,7 +17,9 @@ register behaviour `doc/interface.rst`.
 
 The picture shows the placed top level: the four lanes in a row along the north
 edge, the south strip with the four load-queue SRAMs west of the sensor and its
-halo and the four store-queue SRAMs east of it.
+halo and the four store-queue SRAMs east of it (run `top_place_c3934ac`,
+commit c3934ac). The placed lane is in `doc/images/vpu_lane_placed.png`
+(run `lane_place_repair`).
 
 ## Status
 
