@@ -10,8 +10,9 @@ FP32 per lane and cycle), loads, stores, slides and moves. The top level
 the load and store data queues (eight 128x64 SRAMs), the slide network, the
 register port and the interface to the black-box droop and thermal sensor. The
 lane (`vpu_lane`) is a hardened partition used four times, each with four
-64x64 register-file banks. The specification is `doc/plan.rst`, the port and
-register behaviour `doc/interface.rst`.
+64x64 register-file banks. The Bakewell-VPU Specification gives the design,
+its floorplan and clocking, and the Bakewell-VPU Interface Specification what
+is seen at the ports and registers (both in `doc/`).
 
 ![Placed top level](doc/images/vpu_top_placed.png)
 
@@ -57,7 +58,7 @@ the banks' typical-only view with a 10% derate, so they are estimates.
 
 ## Closed
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), design-review table (`doc/design_review.rst`, R1 to R12 and C1 to C6), integration notes.
+- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12 and C1 to C6) and the integration notes.
 - Bit-exact reference model (`model/`) and the generated bench cases.
 - The whole RTL at full size: four lanes with four banks each, eight data-queue SRAMs, the sensor as a black box with its LEF, Liberty (SS, TT, FF) and model. `OQ_DEPTH` is 2, the only depth the 10-cycle bound lets the operand path fill.
 - The self-checking testbench: ten runs, `signoff run --only lock,design,bench,mutants` passes at both levels (top: 29 of 30 mutants caught, 20 of 20 in control logic; lane: 30 of 30 and 18 of 20), coverage 100% of lines and branches at the top.
