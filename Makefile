@@ -29,11 +29,12 @@ PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl
 CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-abstract lane-checks
+.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
+.PHONY: lane-abstract lane-checks
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench
 
-flow: lane-report lane-route top-report top-clock
+flow: lane-report lane-final top-report top-clock
 
 # ----------------------------------------------------------------------------
 # vpu_lane
@@ -88,6 +89,27 @@ lane-route: lane-clock
 	  $(OPENROAD) flow/lib/route.tcl
 	@grep -hE "^worst slack|^tns|^Total |^SLVT" $(LANE)/route.log
 
+lane-detail: export BLOCK := vpu_lane
+lane-detail: export BLOCK_DIR := $(LANE)
+lane-detail: lane-route
+	@$(STAGE) $(LANE) detail "$(LANE)/route.stamp $(OPEN_FLOW) flow/lib/detail.tcl flow/vpu_lane/setup.tcl" \
+	  $(OPENROAD) flow/lib/detail.tcl
+	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(LANE)/detail.log | tail -n 3
+
+lane-gds: lane-detail
+	@$(STAGE) $(LANE) gds "$(LANE)/detail.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(LANE) vpu_lane
+
+lane-views: export BLOCK := vpu_lane
+lane-views: export BLOCK_DIR := $(LANE)
+lane-views: lane-detail
+	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
+	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
+	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
+
+lane-final: lane-gds lane-views
+
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)
 lane-checks: lane-place
@@ -98,7 +120,7 @@ lane-abstract: export BLOCK := vpu_lane
 lane-abstract: export BLOCK_DIR := $(LANE)
 lane-abstract: lane-clock
 	@$(STAGE) $(LANE) abstract "$(LANE)/clock.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc" \
-	  sh -c 'for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=clock.odb VIEW_DIR=$(LANE) $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # vpu_top

@@ -30,10 +30,13 @@ top_clock_tree (2)     2026-12-21  f6352bf + 07:26   clock         -10.6     -18
 top_clock_tree (3)     2026-12-21  f6352bf + 07:26   clock         +3.1      0         -47.6    .         .     (stopped)   .
 top_clock_tree (4)     2026-12-21  f6352bf + 07:26   clock         +2.7      0         +7.5     .         .     4,378.5     33,617
 ci_flow                2026-12-21  740c15e + 08:19   place         +3.1      0                  .         .     2,312.4     17,483
+lane_detail_route (1)  2026-12-21  c4514b4           detail route  +0.4      0         +9.8     0         .     2,506.1     19,325
+lane_detail_route (2)  2026-12-21  c4514b4           detail route  +0.2      0         +8.0     0         0     2,573.6     20,248
 ci_clean_c4514b4       2026-12-21  c4514b4           place         +3.0      0                  .         .     .           15,930
 top_place_c3934ac      2026-12-21  c3934ac           place         +4.9      0                  .         .     .           26,631
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
-did not reach. No run has reached
-detailed routing, so no DRC count exists yet.
+did not reach. The detailed-route rows give timing at global route and the
+router's own violation count after its last iteration. Run (1) was stopped
+in its first iteration, and run (2) routed clean but stopped at fill.

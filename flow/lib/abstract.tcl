@@ -8,16 +8,19 @@ set corner $::env(CORNER)
 
 # One corner per session: with several loaded, every model would get the
 # slow corner's clock-to-output.
-read_db $out_dir/clock.odb
+set view_db  $::env(VIEW_DB)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+read_db $out_dir/$view_db
 read_timing_views $corner
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-# The lane is not routed yet, so its abstract blocks M1 to M5 above the pin
-# row, and M6 between its straps and the reserved bands. The bands are left
-# free for the top's east-west trunks.
+# The abstract blocks M1 to M5 above the pin row, and M6 between the
+# straps and the reserved bands, which stay free for the top's east-west
+# trunks. Whole-layer blocks make the placed and the routed abstract alike.
 if {$corner eq "SS"} {
   set db_block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -58,7 +61,8 @@ if {$corner eq "SS"} {
     odb::dbObstruction_create $db_block $m6 [$die xMin] $low [$die xMax] [$die yMax]
   }
 
-  write_abstract_lef $out_dir/$block.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/$block.lef
+  write_verilog $view_dir/$block.v
 }
 
 # ----------------------------------------------------------------------------
@@ -71,15 +75,24 @@ set ::timing_model_view 1
 set ::clock_tree_built 1
 read_mode_sdc func
 set_parasitics
-estimate_parasitics -placement
-write_timing_model -library_name ${block}_$corner $out_dir/${block}_$corner.lib
+if {$view_db eq "final.odb"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/${block}_$corner.spef
+  read_spef $view_dir/${block}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib
 
 # The model's arcs already count the lane's clock insertion (its setup
 # values are negative), yet OpenSTA also applies the min and max clock tree
 # paths that it writes on the clock pin. At the top's placement that read
 # -95 ps of hold on lane outputs, and +18 ps without them, so those two
 # groups are removed.
-set model [open $out_dir/${block}_$corner.lib]
+set model [open $view_dir/${block}_$corner.lib]
 set lines [split [read $model] \n]
 close $model
 set kept {}
@@ -101,13 +114,13 @@ foreach line $lines {
   }
   lappend kept $line
 }
-set model [open $out_dir/${block}_$corner.lib w]
+set model [open $view_dir/${block}_$corner.lib w]
 puts -nonewline $model [join $kept \n]
 close $model
 
 # The top's tree reaches the block's clock pin early by this insertion.
 if {$corner eq "SS"} {
-  set insertion [open $out_dir/${block}_insertion.txt w]
+  set insertion [open $view_dir/${block}_insertion.txt w]
   puts $insertion [format %.1f [mean_clock_arrival clk]]
   close $insertion
 }

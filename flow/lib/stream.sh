@@ -1,0 +1,41 @@
+#!/bin/sh
+# ============================================================================
+# stream.sh
+# GDS of a routed block from its DEF
+# ============================================================================
+
+# Usage: stream.sh DIR BLOCK
+set -e
+dir=$1
+block=$2
+platform=$FLOW_HOME/platforms/asap7
+
+# KLayout technology
+# The LEF paths in the .lyt are taken relative to the DEF's folder, so the
+# file is written next to the DEF. Streamed from elsewhere, the GDS would
+# lose its vias with only a warning.
+python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
+  --template "$platform/KLayout/asap7.lyt" \
+  --output "$dir/klayout.lyt" \
+  --reference-dir "$dir" \
+  --lef-files \
+    "$platform/lef/asap7_tech_1x_201209.lef" \
+    "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+    "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+    "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+    "$platform/lef/fakeregfile_64x64.lef" \
+    "$platform/lef/fakeregfile_128x64.lef"
+
+# Merge with the cell layouts
+# The banks have no layout in the kit and stay empty cells, which the
+# merge must be told to accept.
+cell_gds="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+GDS_ALLOW_EMPTY='fakeregfile.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+  -rd design_name="$block" \
+  -rd in_def="$dir/final.def" \
+  -rd in_files="$cell_gds" \
+  -rd seal_file="" \
+  -rd layer_map="" \
+  -rd tech_file="$dir/klayout.lyt" \
+  -rd out_file="$dir/final.gds" \
+  -r "$FLOW_HOME/util/def2stream.py"
