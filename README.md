@@ -27,8 +27,10 @@ commit c3934ac). The placed lane is in `doc/images/vpu_lane_placed.png`
 The design is **not signed off**. The RTL, model, testbench, constraints and
 the flow through placement are in place at both levels; the lane has been
 taken through the clock tree and global route, the top through the clock tree.
-No level has been routed in detail, so there is no GDS, and `signoff run` has
-not yet run whole at any level. See "Open" below.
+The lane's detailed route reached 0 violations once (run `lane_detail_route`),
+but the fill step after it failed before the database was written, so no
+routed database or GDS exists at either level, and `signoff run` has not yet
+run whole at any level. See "Open" below.
 
 ## Targets and results
 
