@@ -112,3 +112,21 @@ not started. The streaming script was tried only on a DEF of the
 global-route database (no orphan cells, the banks left as empty cells),
 and the views session only up to its extraction, which found no wires
 there.
+
+Reverted bank placement
+-----------------------
+
+The move of the banks onto M5 tracks put all four banks off the 0.054 um
+site grid, and the flow's gate in CI stopped on it:
+
+.. code-block:: text
+
+   FAIL macro g_bank\[0\].u_bank.u_macro is off the site grid
+
+The site pitch (54 nm) and the M5 pitch (48 nm) share only a 6 nm step, so a
+bank mirrored about its pin edge cannot sit on both grids. The bank placement
+was returned to the site grid, which brings back the 832 off-track bank pins
+and the DRT-0255 stop in detailed routing. The next route needs a bank origin
+that satisfies both grids (the pin rows shifted by the M4 track offset alone,
+or banks not mirrored), and the detailed route has not been repeated.
+

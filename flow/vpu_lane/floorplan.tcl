@@ -59,42 +59,18 @@ source $platform_dir/openRoad/make_tracks.tcl
 # and every bank has its read and write logic on its pin side.
 set column [expr {$width / 4}]
 set bank_y [expr {$height - $bank_height}]
-
-# The bank pins are 24 nm squares at a 96 nm pitch. Off the M4 and M5
-# tracks the detailed router found no path out of some of them (DRT-0255),
-# so each bank is moved toward the centre line until its pins sit on M5
-# tracks, and the M4 tracks are shifted onto the pin rows, since the banks
-# must stay flush with the north edge.
-set pin_box   [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
-set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set m5_grid   [$db_block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_offset [lindex [$m5_grid getGridX] 0]
-set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_offset}]
-set m4_layer  [[ord::get_db_tech] findLayer M4]
-set m4_grid   [$db_block findTrackGrid $m4_layer]
-set m4_pitch  [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
-set m4_offset [expr {(round($bank_y * $dbu) + $pin_y) % $m4_pitch}]
-odb::dbTrackGrid_destroy $m4_grid
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
-  -y_offset [expr {double($m4_offset) / $dbu}] -y_pitch [expr {double($m4_pitch) / $dbu}]
-
 set index 0
 foreach bank $banks {
   set inst [lindex $bank 1]
   if {$index < 2} {
     set x [expr {$index * $column}]
     set orient MY
-    set pin_offset [expr {[$bank_master getWidth] - $pin_x}]
   } else {
     set x [expr {($index + 1) * $column - $bank_width}]
     set orient R0
-    set pin_offset $pin_x
   }
-  set track [expr {(round($x * $dbu) + $pin_offset - $m5_offset) / double($m5_pitch)}]
-  set track [expr {int($index < 2 ? ceil($track) : floor($track))}]
   $inst setOrient $orient
-  $inst setLocation [expr {$track * $m5_pitch + $m5_offset - $pin_offset}] [expr {round($bank_y * $dbu)}]
+  $inst setLocation [expr {round([snap $x $site_width] * $dbu)}] [expr {round($bank_y * $dbu)}]
   $inst setPlacementStatus FIRM
   incr index
 }
