@@ -28,9 +28,10 @@ The design is **not signed off**. The RTL, model, testbench, constraints and
 the flow through placement are in place at both levels; the lane has been
 taken through the clock tree and global route, the top through the clock tree.
 The lane's detailed route reached 0 violations once (run `lane_detail_route`),
-but the fill step after it failed before the database was written, so no
-routed database or GDS exists at either level, and `signoff run` has not yet
-run whole at any level. See "Open" below.
+with its banks moved onto the M5 tracks, but the fill step after it failed
+before the database was written, and that bank placement broke the site grid
+and was reverted. No routed database or GDS exists at either level, and
+`signoff run` has not yet run whole at any level. See "Open" below.
 
 ## Targets and results
 
@@ -70,7 +71,7 @@ the banks' typical-only view with a 10% derate, so they are estimates.
 
 ## Open
 
-- Detailed routing, antenna repair, fill and GDS at both levels; the lane's hand-off views from a routed database.
+- Detailed routing, antenna repair, fill and GDS at both levels; the lane's hand-off views from a routed database. The banks' pins lie 16 nm off the M4 and M5 tracks when the banks sit on the site grid flush with the lane's north edge, which stops the detailed router (DRT-0255); a bank origin on both grids is still to be found.
 - A whole `signoff run` at each level, with every miss listed in `signoff/pending`.
 - Flat timing across both levels with extracted parasitics, and the scan shift simulation on final netlists.
 - IR drop per rail and at the sensor's pins.
