@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/lib/open.tcl
+source flow/lib/tracks.tcl
 open_stage placed.odb
 set_parasitics
 
@@ -61,8 +62,9 @@ foreach inst [$db_block getInsts] {
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend failures "macro $name leaves the die"
   }
-  if {[$box xMin] % round($site_width * 1000) || [$box yMin] % 1} {
-    lappend failures "macro $name is off the site grid"
+  set off_track [pins_off_tracks $inst]
+  if {$off_track} {
+    lappend failures "macro $name has $off_track signal pins off the tracks of their layer"
   }
   foreach other $macros {
     set other_box [$other getBBox]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/lib/open.tcl
+source flow/lib/tracks.tcl
 open_stage scan.odb
 
 source flow/$block/floorplan.tcl

@@ -75,6 +75,24 @@ foreach bank $banks {
   incr index
 }
 
+# The bank pins are 24 nm squares at a 96 nm pitch on M4. Off the tracks
+# the detailed router found no path out of some of them (DRT-0255). The
+# banks must stay flush with the north edge, so the M4 tracks are shifted
+# onto the pin rows, and each bank moves toward the centre line until its
+# pins sit on M5 tracks. The site pitch (54 nm) and the track pitch (48 nm)
+# share only 6 nm, so the banks leave the site grid.
+lassign [first_pin [lindex $banks 0 1]] pin_x pin_y m4_layer
+lassign [track_grid $m4_layer y] m4_origin m4_pitch
+odb::dbTrackGrid_destroy [$db_block findTrackGrid $m4_layer]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 \
+  -y_offset [expr {double($pin_y % $m4_pitch) / $dbu}] -y_pitch [expr {double($m4_pitch) / $dbu}]
+
+set index 0
+foreach bank $banks {
+  align_to_tracks [lindex $bank 1] [expr {$index < 2 ? 1 : -1}] 0
+  incr index
+}
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------

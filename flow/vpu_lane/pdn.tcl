@@ -54,9 +54,12 @@ foreach net {VDD VSS} {
 }
 set strap_edges [lsort -integer -index 0 [lsort -unique $strap_edges]]
 
+# A track next to a band's edge keeps its spacing from the blockage, so
+# each band is one pitch wider at each edge than its share of the strap
+# pitch.
 set die_box     [$db_block getDieArea]
-set band_height [expr {round($m6_strap_pitch * $m6_reserved * $dbu / 2) * 2}]
 set track_pitch [expr {round(0.064 * $dbu)}]
+set band_height [expr {round($m6_strap_pitch * $m6_reserved * $dbu / 2) * 2 + 2 * $track_pitch}]
 set last_top    [$die_box yMin]
 set bands       0
 foreach edge [concat $strap_edges [list [list [$die_box yMax] [$die_box yMax]]]] {
