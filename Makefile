@@ -30,11 +30,11 @@ CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
-.PHONY: lane-abstract lane-checks
-.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-checks
-.PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench
+.PHONY: lane-abstract lane-checks lane-netlist top-netlist
+.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-gds top-final top-checks
+.PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
 
-flow: lane-report lane-final top-report top-clock
+flow: lane-report lane-final top-report top-final
 
 # ----------------------------------------------------------------------------
 # vpu_lane
@@ -56,7 +56,7 @@ lane-scan: lane-synth
 lane-floorplan: export BLOCK := vpu_lane
 lane-floorplan: export BLOCK_DIR := $(LANE)
 lane-floorplan: lane-scan
-	@$(STAGE) $(LANE) floorplan "$(LANE)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/floorplan.tcl flow/vpu_lane/pdn.tcl" \
+	@$(STAGE) $(LANE) floorplan "$(LANE)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/floorplan.tcl flow/vpu_lane/pdn.tcl" \
 	  $(OPENROAD) flow/lib/floorplan.tcl
 
 lane-place: export BLOCK := vpu_lane
@@ -108,7 +108,13 @@ lane-views: lane-detail
 	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
 	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
 
-lane-final: lane-gds lane-views
+lane-netlist: export BLOCK := vpu_lane
+lane-netlist: export BLOCK_DIR := $(LANE)
+lane-netlist: lane-detail
+	@$(STAGE) $(LANE) netlist "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
+	  $(OPENROAD) flow/lib/netlist.tcl
+
+lane-final: lane-gds lane-views lane-netlist
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)
@@ -135,14 +141,14 @@ top-synth:
 
 top-scan: export BLOCK := vpu_top
 top-scan: export BLOCK_DIR := $(TOP)
-top-scan: top-synth lane-abstract
-	@$(STAGE) $(TOP) scan "$(TOP)/synth.stamp $(LANE)/abstract.stamp $(SCAN_FLOW) flow/vpu_top/setup.tcl" \
+top-scan: top-synth lane-views
+	@$(STAGE) $(TOP) scan "$(TOP)/synth.stamp $(LANE)/views.stamp $(SCAN_FLOW) flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/scan.tcl
 
 top-floorplan: export BLOCK := vpu_top
 top-floorplan: export BLOCK_DIR := $(TOP)
 top-floorplan: top-scan
-	@$(STAGE) $(TOP) floorplan "$(TOP)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl" \
+	@$(STAGE) $(TOP) floorplan "$(TOP)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl" \
 	  $(OPENROAD) flow/lib/floorplan.tcl
 
 top-place: export BLOCK := vpu_top
@@ -167,6 +173,37 @@ top-clock: top-place
 	@$(STAGE) $(TOP) clock "$(TOP)/place.stamp $(CLOCK_FLOW) flow/vpu_top/setup.tcl flow/vpu_top/clock.tcl flow/vpu_top/func.sdc" \
 	  $(OPENROAD) flow/vpu_top/clock.tcl
 	@grep -hE "^worst slack|^tns|^SLVT|^Mean register|^Hung| on .*driver arrival" $(TOP)/clock.log
+
+top-route: export BLOCK := vpu_top
+top-route: export BLOCK_DIR := $(TOP)
+top-route: top-clock
+	@$(STAGE) $(TOP) route "$(TOP)/clock.stamp $(CLOCK_FLOW) flow/lib/route.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) flow/lib/route.tcl
+	@grep -hE "^worst slack|^tns|^Total |^SLVT" $(TOP)/route.log
+
+top-detail: export BLOCK := vpu_top
+top-detail: export BLOCK_DIR := $(TOP)
+top-detail: top-route
+	@$(STAGE) $(TOP) detail "$(TOP)/route.stamp $(OPEN_FLOW) flow/lib/detail.tcl flow/vpu_top/setup.tcl" \
+	  $(OPENROAD) flow/lib/detail.tcl
+	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(TOP)/detail.log | tail -n 3
+
+# The lanes' layout comes from their own GDS, and the sensor is a black
+# box with no layout.
+top-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
+top-gds: export STREAM_GDS := $(LANE)/final.gds
+top-gds: export STREAM_EMPTY := droop_thermal_sensor
+top-gds: top-detail lane-gds
+	@$(STAGE) $(TOP) gds "$(TOP)/detail.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(TOP) vpu_top
+
+top-netlist: export BLOCK := vpu_top
+top-netlist: export BLOCK_DIR := $(TOP)
+top-netlist: top-detail
+	@$(STAGE) $(TOP) netlist "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
+	  $(OPENROAD) flow/lib/netlist.tcl
+
+top-final: top-gds top-netlist
 
 top-checks: export BLOCK := vpu_top
 top-checks: export BLOCK_DIR := $(TOP)
@@ -197,6 +234,27 @@ early-top: top-synth
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the lane's whole run before the top's, then the
+# project's own checks on the final netlists and parasitics. Every step
+# runs, and the target fails if any of them failed.
+signoff: lane-final top-final
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
+	signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
+	scripts/scan_shift_sim $(LANE)/final.v || status=1; \
+	scripts/scan_shift_sim $(TOP)/final.v $(LANE)/final.v || status=1; \
+	scripts/xprop_sim || status=1; \
+	for mode in func shift; do for corner in SS FF; do \
+	  CORNER=$$corner MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	$(OPENROAD) scripts/check_targets.tcl || status=1; \
+	exit $$status
 
 # The test command of every landing
 ci:

@@ -733,35 +733,42 @@ M6 and M7 routes between the strip and the lanes.
 9.2  Strip
 ----------
 
-The strip holds the top's logic, its eight SRAMs and the sensor. Its height is
-set by the macros. A 128 x 64 SRAM is 8.36 x 33.6 um and stands upright with a
-1 um halo, which takes 35.6 um. The sensor's footprint with its halo is 26 x 32
-um. The SRAMs and the sensor stand against the strip's north edge, under the
-lanes. Below them a band of 9.4 um (34 rows) runs the full width of the die.
-It holds the core-port registers and the logic under the macros, and it is the
-only M4 that crosses the SRAM columns, because the SRAMs block M1 to M4 and
-the sensor blocks M1 to M5. The strip is 35.6 + 9.4 = 45 um tall. The top's
-cells (15,000 x 0.12 x 1.30 = 2,340 um2) fill about 19% of the strip's free
-area, so the strip is set by the macros and its routing, not by cell area.
+The strip holds the top's logic, its eight SRAMs and the sensor. A 128 x 64
+SRAM is 8.36 x 33.6 um and blocks M1 to M4. The SRAMs lie turned (R270) in one
+row along the strip's south edge, 33.6 um wide and 8.36 um tall, with their
+pins (the master's west edge) on their north edge, facing the logic. Standing
+upright, as first planned, they blocked M1 to M4 over 35.6 of the strip's 45 um
+at eight columns, and the first global route of the top overflowed at every
+column (run ``top_global_route_srams``). Turned, they block 9.4 um (8.36 um and
+the 1 um halo) at the south edge and leave the strip's M2 to M6 open above them
+over its whole width. The south-edge pins reach the logic over the SRAMs on M5.
 
-The macros are placed as given in the following table. Each queue stands as
-two mirrored pairs whose pin edges face a 4 um channel, where the launching
-flops of the SRAM inputs sit.
+The sensor's footprint with its halo is 26 x 32 um. Its body stands against
+the strip's north edge, under the channel between lanes 1 and 2, between the
+two SRAM rows. The strip keeps the 45 um height of the first outline, which
+holds the sensor's footprint with 13 um below it and leaves 35.7 um of open
+routing above the SRAM rows. The top's cells fill about a third of the
+strip's free area, so the strip is set by the macros and its routing, not by
+cell area.
+
+The macros are placed as given in the following table (die of commit
+c3934ac's outline, 333.342 x 133.650 um). Each SRAM moves by less than one
+track pitch to put its pins on the M4 and M5 tracks.
 
 ==================  ========================  ================================================
 Macro               x (um)                    Note
 ==================  ========================  ================================================
-Load-queue SRAMs    124.66 to 170.10          west of the sensor, near the ``ld_`` pins
-Sensor footprint    170.10 to 196.10          centred on the channel between lanes 1 and 2
-Store-queue SRAMs   196.10 to 241.54          east of the sensor, near the ``st_`` pins
+Load-queue SRAMs    15.26 to 152.64           four in a row, 1 um apart, west of the sensor's halo
+Sensor footprint    153.68 to 179.68          centred on the channel between lanes 1 and 2
+Store-queue SRAMs   180.72 to 318.10          four in a row, 1 um apart, east of the sensor's halo
 ==================  ========================  ================================================
 
-All three lie in the middle third of the die (122.06 to 244.13 um). The sensor
-body stands at y = 17 to 41 um, against the north edge of the strip and beside
-the FMAs of lanes 1 and 2. The issue, completion, slide network and control
+The sensor lies in the middle third of the die (111.11 to 222.23 um). Its body
+stands at y = 17 to 41 um, against the north edge of the strip and beside the
+FMAs of lanes 1 and 2. The issue, completion, slide network and control
 registers sit in the middle near the dispatch pins. The load path sits west of
-the sensor and the store path east of it. The register port's reg_clk logic
-sits at the west edge, next to its pins.
+the sensor and the store path east of it, above the SRAM rows. The register
+port's reg_clk logic sits at the west edge, next to its pins.
 
 9.3  Routing Cuts
 -----------------
@@ -870,7 +877,7 @@ Block              4 lanes and the top                         5,568 to 9,280
 =================  ===================================  =====  =============
 
 The buffers are part of the counts as placed in section 1. Placing each SRAM's
-launching flops next to it keeps the count at the low end.
+launching flops next to its pin edge keeps the count at the low end.
 
 ====================
 10  Layers and Power
@@ -906,7 +913,9 @@ The grid has M1 and M2 rails and M5 and M6 straps in the lanes and the strip,
 M7 straps over the whole die, and an M8 and M9 mesh that forms the block's
 supply pins. The lane's M6 straps are its power pins. The sensor has its own M7
 straps from M8 and M9 to its M6 supply pins, which no standard cell shares, and
-the strip's M5 and M6 straps stop at its halo.
+the strip's M6 straps are cut at its halo. Over the turned SRAMs the strip's
+M5 straps are cut, and the SRAMs' M4 supply bars are reached from the M6
+straps by via stacks.
 
 10.3  Static IR Drop
 --------------------

@@ -417,6 +417,7 @@ if {$top_path ne ""} {
   }
 
   # Data-queue SRAMs
+  set misplaced 0
   foreach inst [$top getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
       continue
@@ -424,17 +425,22 @@ if {$top_path ne ""} {
     set name [$inst getName]
     set sram [$inst getBBox]
     set store [string match *u_store_queue* $name]
-    if {[$inst getOrient] ni {R0 MY}} {
-      fail "SRAM $name is rotated ([$inst getOrient])"
+    if {[$inst getOrient] ne "R270"} {
+      fail "SRAM $name in [$inst getOrient] does not face north with its pins"
     } elseif {$store && [$sram xMin] < [$box xMax] + $halo} {
       fail "store-queue SRAM $name is not east of the sensor"
     } elseif {!$store && [$sram xMax] > [$box xMin] - $halo} {
       fail "load-queue SRAM $name is not west of the sensor"
     } elseif {[$sram yMax] > $lane_bottom} {
       fail "SRAM $name is not in the strip"
+    } else {
+      continue
     }
+    incr misplaced
   }
-  pass "load-queue SRAMs west and store-queue SRAMs east of the sensor, unrotated, in the strip"
+  if {!$misplaced} {
+    pass "load-queue SRAMs west and store-queue SRAMs east of the sensor, pins north, in the strip"
+  }
 
   # Routing layers
   set max_layer [$top_setup eval set max_route_layer]

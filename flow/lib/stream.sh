@@ -4,7 +4,8 @@
 # GDS of a routed block from its DEF
 # ============================================================================
 
-# Usage: stream.sh DIR BLOCK
+# Usage: stream.sh DIR BLOCK, with STREAM_LEFS, STREAM_GDS and STREAM_EMPTY
+# naming a top's blocks
 set -e
 dir=$1
 block=$2
@@ -24,13 +25,18 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
     "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
     "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
     "$platform/lef/fakeregfile_64x64.lef" \
-    "$platform/lef/fakeregfile_128x64.lef"
+    "$platform/lef/fakeregfile_128x64.lef" \
+    ${STREAM_LEFS:-}
 
 # Merge with the cell layouts
-# The banks have no layout in the kit and stay empty cells, which the
-# merge must be told to accept.
-cell_gds="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
-GDS_ALLOW_EMPTY='fakeregfile.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+# The SRAMs have no layout in the kit and stay empty cells, which the
+# merge must be told to accept. A top adds its blocks' LEFs and GDS.
+cell_gds="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds ${STREAM_GDS:-}"
+empty='fakeregfile.*'
+if [ -n "${STREAM_EMPTY:-}" ]; then
+  empty="$empty|$STREAM_EMPTY"
+fi
+GDS_ALLOW_EMPTY="$empty" QT_QPA_PLATFORM=offscreen klayout -zz \
   -rd design_name="$block" \
   -rd in_def="$dir/final.def" \
   -rd in_files="$cell_gds" \

@@ -49,7 +49,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Lane 0 at the west, all four in a row along the north over the strip, so
-# their south-edge pins face the strip.
+# their south-edge pins face the strip. Every macro then moves by less than
+# a track pitch to put its pins on the tracks, off the site grid if need be.
 set lanes [instances_of vpu_lane]
 if {[llength $lanes] != 4} {
   utl::error FLW 30 "Expected 4 lanes, found [llength $lanes]"
@@ -58,6 +59,7 @@ set lane_y [expr {$height - $edge_margin - $lane_height}]
 set index 0
 foreach lane $lanes {
   place_fixed [lindex $lane 1] [expr {$edge_margin + $index * ($lane_width + $lane_channel)}] $lane_y R0
+  align_to_tracks [lindex $lane 1] [expr {$index < 2 ? 1 : -1}] 0
   incr index
 }
 set strip_top $lane_y
@@ -76,6 +78,7 @@ set channel_x [expr {$edge_margin + 2 * $lane_width + 1.5 * $lane_channel}]
 set sensor_x  [expr {$channel_x - $sensor_width / 2}]
 set sensor_y  [expr {$strip_top - $sensor_halo - $sensor_height}]
 place_fixed $sensor $sensor_x $sensor_y R0
+align_to_tracks $sensor 1 -1
 
 set sensor_box [$sensor getBBox]
 set halo [expr {round($sensor_halo * $dbu)}]
@@ -86,9 +89,11 @@ set keepout [odb::dbBlockage_create $db_block [expr {[$sensor_box xMin] - $halo}
 # Data-queue SRAMs
 # ----------------------------------------------------------------------------
 
-# Load queue west of the sensor and store queue east of it, each row
-# spread toward its own pins. Pins (west edge of the master) face the
-# logic between the SRAMs: load queue R0, store queue mirrored.
+# Load queue west of the sensor and store queue east of it, each a row
+# of four SRAMs lying along the strip's south edge with their pins (the
+# master's west edge) turned north toward the logic (R270). Upright, the
+# eight SRAMs blocked M1 to M4 over three quarters of the strip's height,
+# and the east-west trunks overflowed global routing at every SRAM column.
 set load_srams  [instances_of fakeregfile_128x64]
 set store_srams {}
 foreach sram $load_srams {
@@ -102,19 +107,22 @@ if {[llength $load_srams] != 4 || [llength $store_srams] != 4} {
 }
 
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
-set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
-set west_end    [expr {[$sensor_box xMin] / double($dbu) - $sensor_halo - 8.0}]
-set east_start  [expr {[$sensor_box xMax] / double($dbu) + $sensor_halo + 8.0}]
+set sram_length [expr {double([$sram_master getHeight]) / $dbu}]
+set west_end    [expr {[$sensor_box xMin] / double($dbu) - $sensor_halo - $sram_gap}]
+set east_start  [expr {[$sensor_box xMax] / double($dbu) + $sensor_halo + $sram_gap}]
+set sram_pitch  [expr {$sram_length + $sram_gap}]
 set index 0
 foreach sram $load_srams {
-  set x [expr {$west_end - (4 - $index) * $sram_spacing + ($sram_spacing - $sram_width)}]
-  place_fixed [lindex $sram 1] $x $sram_row_y R0
+  set x [expr {$west_end - (4 - $index) * $sram_pitch + $sram_gap}]
+  place_fixed [lindex $sram 1] $x $sram_row_y R270
+  align_to_tracks [lindex $sram 1] -1 1
   incr index
 }
 set index 0
 foreach sram $store_srams {
-  set x [expr {$east_start + $index * $sram_spacing}]
-  place_fixed [lindex $sram 1] $x $sram_row_y MY
+  set x [expr {$east_start + $index * $sram_pitch}]
+  place_fixed [lindex $sram 1] $x $sram_row_y R270
+  align_to_tracks [lindex $sram 1] 1 1
   incr index
 }
 
@@ -150,7 +158,7 @@ foreach row [$db_block getRows] {
 }
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 1.0 -halo_width_y 0.54
+  -halo_width_x 1.0 -halo_width_y 1.08
 
 # ----------------------------------------------------------------------------
 # Pins

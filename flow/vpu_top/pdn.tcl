@@ -41,18 +41,65 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Data-queue SRAMs
 # ----------------------------------------------------------------------------
 
+# Turned north, the SRAMs' M4 supply bars run upright beside the M5
+# straps, which pdngen cuts over the macro, so they are reached from the
+# M6 straps by via stacks.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M6}
 
 # ----------------------------------------------------------------------------
 # Sensor
 # ----------------------------------------------------------------------------
 
-# The sensor has its own M7 straps from the mesh down to its M6 pins. The
-# strip's straps stop at its halo, so no standard cell shares them.
+# The sensor has its own M7 straps from the mesh down to its M6 pins.
 define_pdn_grid -name sensor -macro -cells droop_thermal_sensor -halo "$sensor_halo $sensor_halo $sensor_halo $sensor_halo"
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.128 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sensor -layers {M7 M8}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Strip straps cut at the sensor's halo
+# ----------------------------------------------------------------------------
+
+# pdngen runs the strip's M6 straps across the sensor and joins them to its
+# M7 straps, so the sensor would share its supply with the strip's cells.
+# Each strap is cut at the halo, and the vias on the cut-out part go too.
+set sensor_box [[[ord::get_db_block] findInst u_sensor] getBBox]
+set halo [expr {round($sensor_halo * $dbu)}]
+set cut_x0 [expr {[$sensor_box xMin] - $halo}]
+set cut_x1 [expr {[$sensor_box xMax] + $halo}]
+set cut_y0 [expr {[$sensor_box yMin] - $halo}]
+set cut_y1 [expr {[$sensor_box yMax] + $halo}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set cut_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$db_block findNet $net] getSWires] {
+    set removed {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m6} {
+        continue
+      }
+      if {[$wire xMin] >= $cut_x0 || [$wire xMax] <= $cut_x1 || [$wire yMin] < $cut_y0 || [$wire yMax] > $cut_y1} {
+        continue
+      }
+      lappend removed [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]]
+      odb::dbSBox_destroy $wire
+    }
+    foreach strap $removed {
+      lassign $strap x0 y0 x1 y1 shape
+      odb::dbSBox_create $swire $m6 $x0 $y0 $cut_x0 $y1 $shape
+      odb::dbSBox_create $swire $m6 $cut_x1 $y0 $x1 $y1 $shape
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] && [$wire xMin] > $cut_x0 && [$wire xMax] < $cut_x1 &&
+            [$wire yMin] >= $y0 && [$wire yMax] <= $y1} {
+          odb::dbSBox_destroy $wire
+        }
+      }
+      incr cut_straps
+    }
+  }
+}
+utl::report "Cut $cut_straps M6 straps at the sensor's halo"
+

@@ -18,10 +18,10 @@ set synth_clock_period 1111
 # Views
 # ----------------------------------------------------------------------------
 
-# Lane abstract and timing model from the lane's placement, and the
-# sensor's views. Liberty files are named for SS and found for the other
-# corners by name.
-set lane_dir           [file join [file dirname $out_dir] vpu_lane]
+# Lane abstract and timing models from the lane's routed database, and
+# the sensor's views. Liberty files are named for SS and found for the
+# other corners by name.
+set lane_dir           [file join [file dirname $out_dir] vpu_lane views]
 set black_box_lefs     [list $lane_dir/vpu_lane.lef views/sensor/droop_thermal_sensor.lef]
 set black_box_libs     [list $lane_dir/vpu_lane_SS.lib views/sensor/droop_thermal_sensor_SS.lib]
 
@@ -46,8 +46,8 @@ set lane_channel       6.0
 set strip_height       45.0
 set edge_margin        2.16
 set sensor_halo        4.0
-set sram_row_y         4.32
-set sram_spacing       22.0
+set sram_row_y         0.54
+set sram_gap           1.0
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -75,4 +75,15 @@ if ! grep -q "FAIL  IR drop at sensor pins" "$out/check_targets.log"; then
   status=1
 fi
 
+# ----------------------------------------------------------------------------
+# Bank pins off the tracks
+# ----------------------------------------------------------------------------
+
+mkdir -p "$out/macro_gate"
+DB="${LANE_PLACED_DB:-build/vpu_lane/placed.odb}" MACRO='g_bank\[2\].u_bank.u_macro' OUT="$out/macro_gate/placed.odb" \
+  openroad -no_init -no_splash -threads 1 -exit tests/checks/move_macro.tcl > "$out/move_macro.log" 2>&1
+expect_failure flow_macro_gate "signal pins off the tracks" \
+  env BLOCK=vpu_lane BLOCK_DIR="$out/macro_gate" MODE=func \
+  openroad -no_init -no_splash -threads 1 -exit flow/lib/checks.tcl
+
 exit $status
