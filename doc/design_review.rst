@@ -6,11 +6,13 @@ Bakewell-VPU Design Review
 1  Review
 =========
 
-The plan was reviewed twice, by readers who had no part in it and who had only
-the requirements and the plan. They worked concrete cases through it: area and
-pin counts against the floorplan, timing budgets across the boundary and the
-corners, the clock and power plans, and the design's own hazards. The first
-review gave findings R1 to R12 and the second gave cases C1 to C6. Each case
+The plan was reviewed three times, by readers who had no part in it and who
+had only the requirements and the plan. They worked concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the boundary
+and the corners, the clock and power plans, and the design's own hazards. The
+first review gave findings R1 to R12 and the second gave cases C1 to C6. The
+third reviewed the strip's new SRAM row (section 9.2 of the specification),
+which followed the top's first global route (case C7), and gave S1 to S6. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -154,5 +156,41 @@ C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane
       pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all
       several times larger, and the sensor's 2%                  four lanes active.
       result is too low alike.
+
+C7    Upright against the strip's north edge, the     serious    The SRAMs lie turned (R270) in one row  Global route of the top, run
+      eight SRAMs block M1 to M4 over 35.6 of the                along the strip's south edge, pins      ``top_global_route_srams``.
+      strip's 45 um at eight columns. The first                  north, and block 9.4 um of its height.
+      global route of the top left 69,518                        The strip's M6 straps are cut at the
+      horizontal overflow units at those columns                 sensor's halo.
+      and in the lanes' lower M6 bands, and did not
+      converge in 15 further iterations.
+
+S1    Turned, the SRAM pins lie in one row along M4   serious    None needed: pdngen already cuts the    Floorplan of the top: no M5 strap over
+      at a 0.144 um pitch and can be reached only by             strip's M5 straps over the SRAMs.       any SRAM (trial of commit 13cac1f).
+      a via from the M5 track above each. Where a                                                        The flow's macro gate checks that every
+      strip M5 strap crosses the pin edge, 11 to 16                                                      pin is on a track.
+      pins per SRAM would have no access.
+
+S2    Where an M5 strap of the other net lies over    moderate   As S1.                                  ``check_power_grid`` of both nets on the
+      an upright M4 supply bar, its via stack to M6                                                      top's floorplan; the IR check of the
+      is dropped, and 33 of the 704 bars get none.                                                       top's sign-off run.
+
+S3    The specification still described upright       moderate   Sections 9.2, 9.6 and 10.2 rewritten    This review table.
+      SRAMs, their columns and a 9.4 um band below               for the turned row.
+      them, and the floorplan check enforced R270
+      against it.
+
+S4    The routing-cut table counts 98 strip M4        moderate   The table is to be recomputed from the  Open: the table is not yet recomputed.
+      tracks at the SRAM columns (now 742) and 19                global route of the top.
+      lane bands of the planning outline (16 in the
+      built lane).
+
+S5    54 lane pins of lanes 1 and 2 stand over the    moderate   Open, see the top's global route.       Global route of the top, run
+      sensor, whose M1 to M5 block their way south,                                                      ``top_global_route_srams``.
+      so they and the sensor's 24 pins turn within
+      the 4.1 um between the sensor and the lanes.
+
+S6    Rows are cut 0.54 um from the SRAM pin edge     minor      Rows around the top's macros are cut    Floorplan of the top.
+      while the SRAM halo is 1 um.                               at 1.08 um (four rows).
 ====  ==============================================  =========  ======================================  ========================================
 

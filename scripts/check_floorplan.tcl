@@ -381,15 +381,16 @@ if {$top_path ne ""} {
     }
   }
   set halo [expr {round([$top_setup eval set sensor_halo] * $dbu)}]
+  set band [expr {round([$top_setup eval set sensor_north_band] * $dbu)}]
   set box [$sensor getBBox]
   set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
   if {$middle < [$die xMin] + [$die dx] / 3.0 || $middle > [$die xMin] + 2 * [$die dx] / 3.0} {
     fail "sensor is outside the middle third"
-  } elseif {abs([lindex $keepout 3] - $lane_bottom) > round($row_height * $dbu)} {
-    fail "sensor halo does not reach the strip's north edge"
+  } elseif {abs([lindex $keepout 3] + $band - $lane_bottom) > round($row_height * $dbu)} {
+    fail "sensor halo does not end [expr {$band / double($dbu)}] um below the strip's north edge"
   } else {
-    pass "sensor in the middle third against the strip's north edge"
+    pass "sensor in the middle third, its halo [expr {$band / double($dbu)}] um below the strip's north edge"
   }
   set intruders 0
   foreach inst [$top getInsts] {

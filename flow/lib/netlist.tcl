@@ -6,5 +6,13 @@
 source flow/lib/open.tcl
 read_db $out_dir/final.odb
 
-# Fill and taps stay out, as in a logic netlist.
-write_verilog -remove_cells [find_physical_only_masters] $out_dir/final.v
+# Fill, taps and endcaps stay out, as in a logic netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out_dir/final.v

@@ -69,14 +69,17 @@ set strip_top $lane_y
 # ----------------------------------------------------------------------------
 
 # Below the channel between lanes 1 and 2, beside their FMAs, with its pins
-# toward the lanes and its halo reaching the strip's north edge.
+# toward the lanes. M1 to M5 are blocked over it, so the lane pins above it
+# must turn east or west before they can go south. With its halo against
+# the lanes those pins had 4 um to turn in, and global routing overflowed
+# there, so a band of routing is left between the halo and the lanes.
 set sensor [lindex [instances_of droop_thermal_sensor] 0 1]
 set sensor_master [$sensor getMaster]
 set sensor_width  [expr {double([$sensor_master getWidth]) / $dbu}]
 set sensor_height [expr {double([$sensor_master getHeight]) / $dbu}]
 set channel_x [expr {$edge_margin + 2 * $lane_width + 1.5 * $lane_channel}]
 set sensor_x  [expr {$channel_x - $sensor_width / 2}]
-set sensor_y  [expr {$strip_top - $sensor_halo - $sensor_height}]
+set sensor_y  [expr {$strip_top - $sensor_north_band - $sensor_halo - $sensor_height}]
 place_fixed $sensor $sensor_x $sensor_y R0
 align_to_tracks $sensor 1 -1
 

@@ -46,6 +46,7 @@ set lane_channel       6.0
 set strip_height       45.0
 set edge_margin        2.16
 set sensor_halo        4.0
+set sensor_north_band  4.0
 set sram_row_y         0.54
 set sram_gap           1.0
 

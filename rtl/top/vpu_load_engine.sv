@@ -29,6 +29,16 @@ module vpu_load_engine (
   output logic [255:0] ld_data
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic         busy;
   logic         accept;
   logic [7:0]   vl;
@@ -124,9 +134,9 @@ module vpu_load_engine (
       ld_valid       <= 1'b0;
       finish_pending <= 1'b0;
     end else if (!stop) begin
-      assert (!(start && busy));
-      assert (!(start && start_vl == 8'd0));
-      assert (!(lane_ld_done && outstanding == 4'd0));
+      assert (!checks_on || (!(start && busy)));
+      assert (!checks_on || (!(start && start_vl == 8'd0)));
+      assert (!checks_on || (!(lane_ld_done && outstanding == 4'd0)));
 
       ld_valid       <= transfer;
       finish_pending <= last_ack;

@@ -18,6 +18,16 @@ module vpu_load_queue (
   output logic [255:0] pop_data
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Port register
   // ==========================================================================
@@ -143,8 +153,8 @@ module vpu_load_queue (
   // ==========================================================================
   always @(posedge clk) begin
     if (!reset) begin
-      assert ({1'b0, stored_q} + {8'd0, write_valid_q} <= 9'd128);
-      assert (!(read_enable && write_valid_q && read_address_q == write_address_q));
+      assert (!checks_on || ({1'b0, stored_q} + {8'd0, write_valid_q} <= 9'd128));
+      assert (!checks_on || (!(read_enable && write_valid_q && read_address_q == write_address_q)));
     end
   end
 

@@ -64,6 +64,16 @@ module vpu_scoreboard (
   output logic [2:0] done_fma_index
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Progress sources: 0 load vd, 1 store vs, 2 slide vs, 3 slide vd, then per
   // FMA slot five: sources, vs3 (pair low), vs3+1, vd (pair low), vd+1
   localparam int FMA_SLOTS = 4;
@@ -374,8 +384,8 @@ module vpu_scoreboard (
   // A report with no operation to match it means a lost or extra pulse
   always_ff @(posedge clk) begin
     if (~reset) begin
-      assert (~(group_pulse & (fma_read_ptr == fma_alloc_ptr)));
-      assert (~(last_pulse & (fma_write_ptr == fma_read_ptr)));
+      assert (!checks_on || (~(group_pulse & (fma_read_ptr == fma_alloc_ptr))));
+      assert (!checks_on || (~(last_pulse & (fma_write_ptr == fma_read_ptr))));
     end
   end
 

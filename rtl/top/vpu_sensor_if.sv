@@ -20,6 +20,16 @@ module vpu_sensor_if (
   output logic       stop_top
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Capture and alarm
   // ==========================================================================
@@ -94,8 +104,8 @@ module vpu_sensor_if (
 
   always @(posedge clk) begin
     if (!reset && steady_cycles == 3'd4) begin
-      assert (lane_droop_stop == {4{expected_stop[2]}});
-      assert (stop_top == expected_stop[3]);
+      assert (!checks_on || (lane_droop_stop == {4{expected_stop[2]}}));
+      assert (!checks_on || (stop_top == expected_stop[3]));
     end
   end
 

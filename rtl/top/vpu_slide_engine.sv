@@ -37,6 +37,16 @@ module vpu_slide_engine (
   input  logic         lane_sl_wr_done
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] KIND_REPACK = 2'd0;
   localparam logic [1:0] KIND_UP     = 2'd1;
   localparam logic [1:0] KIND_DOWN   = 2'd2;
@@ -338,12 +348,12 @@ module vpu_slide_engine (
       sl_wr_valid    <= 1'b0;
       finish_pending <= 1'b0;
     end else if (!stop) begin
-      assert (!(start && busy));
-      assert (!(start && start_kind != KIND_REPACK && start_kind != KIND_MOVE && start_vl == 8'd0));
-      assert (!(start && start_kind != KIND_MOVE && start_kind != KIND_REPACK && start_src_width != start_dst_width));
-      assert (!(start && start_kind == KIND_UP && start_vs == start_vd));
-      assert (!(arrive && full && !pop));
-      assert (!(lane_sl_wr_done && write_done == word_count));
+      assert (!checks_on || (!(start && busy)));
+      assert (!checks_on || (!(start && start_kind != KIND_REPACK && start_kind != KIND_MOVE && start_vl == 8'd0)));
+      assert (!checks_on || (!(start && start_kind != KIND_MOVE && start_kind != KIND_REPACK && start_src_width != start_dst_width)));
+      assert (!checks_on || (!(start && start_kind == KIND_UP && start_vs == start_vd)));
+      assert (!checks_on || (!(arrive && full && !pop)));
+      assert (!checks_on || (!(lane_sl_wr_done && write_done == word_count)));
 
       sl_rd_req      <= request;
       sl_wr_valid    <= launch;

@@ -28,6 +28,16 @@ module vpu_store_engine (
   output logic [255:0] push_data
 );
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic         busy;
   logic         accept;
   logic         layout_width;
@@ -165,9 +175,9 @@ module vpu_store_engine (
       st_req         <= 1'b0;
       finish_pending <= 1'b0;
     end else if (!stop) begin
-      assert (!(start && busy));
-      assert (!(start && start_vl == 8'd0));
-      assert (!(arrive && full && !pop));
+      assert (!checks_on || (!(start && busy)));
+      assert (!checks_on || (!(start && start_vl == 8'd0)));
+      assert (!checks_on || (!(arrive && full && !pop)));
 
       st_req         <= request;
       finish_pending <= last_push;
