@@ -233,10 +233,23 @@ if {$lane eq "" || ![file exists $lane_lef_path]} {
     while {[$walker getNextPath $path]} {
       while {[$walker getNextShape $shape]} {
         set box [$shape cget -shape]
-        set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
-        foreach part $boxes {
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $m6} {
+            lappend blocking [list [microns $lane [$box yMin]] [microns $lane [$box yMax]]]
+            incr routed
+          }
+          continue
+        }
+
+        # A via's M6 enclosure blocks the track as a wire does.
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$box getVia] getTechVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach part [$via getBoxes] {
           if {[$part getTechLayer] eq $m6} {
-            lappend blocking [list [microns $lane [$part yMin]] [microns $lane [$part yMax]]]
+            lappend blocking [list [microns $lane [expr {$via_y + [$part yMin]}]] [microns $lane [expr {$via_y + [$part yMax]}]]]
             incr routed
           }
         }
@@ -302,11 +315,12 @@ if {![file exists $clock_db_path]} {
     }
   }
 
-  # Extracted parasitics where given, else the placement estimate
+  # Extracted parasitics of the lane's sign-off run where they exist, else
+  # the placement estimate, which the figure then names
   set parasitics estimated
   foreach corner {SS FF} {
-    set spef [setting LANE_SPEF_$corner ""]
-    if {$spef ne ""} {
+    set spef [setting LANE_SPEF_$corner build/signoff/vpu_lane/parasitics/$corner.spef]
+    if {[file exists $spef]} {
       read_spef -corner $corner $spef
       set parasitics extracted
     }

@@ -19,12 +19,19 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # Global route
 # ----------------------------------------------------------------------------
 
-# M2 and M3 carry the cell pins' access, so they get the larger cut.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_route_layer 0.15
+# M2 and M3 carry the cell pins' access, so they get the larger cut. A
+# block's setup may give its own cuts and a limit on the extra iterations.
+if {![info exists route_adjustments]} {
+  set route_adjustments [list M2 0.5 M3 0.3 M4-$max_route_layer 0.15]
+}
+if {![info exists route_congestion_iterations]} {
+  set route_congestion_iterations 50
+}
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out_dir/congestion.rpt
 
 estimate_parasitics -global_routing

@@ -42,8 +42,8 @@ set scan_chains        {clk {16 17 18} reg_clk {19}}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set lane_channel       6.0
-set strip_height       45.0
+set lane_channel       9.9
+set strip_height       51.0
 set edge_margin        2.16
 set sensor_halo        4.0
 set sensor_north_band  4.0
@@ -74,6 +74,13 @@ set setup_margin       0
 set max_utilization    85
 set min_route_layer    M2
 set max_route_layer    M7
+
+# The strip's cells fill about a third of its rows, so pin access takes
+# less of M2 and M3 than in the lane. Overflow left over the sensor, where
+# global routing counts M6 at about 40% of its tracks, does not clear with
+# more iterations.
+set route_adjustments  {M2 0.3 M3 0.2 M4-M7 0.15}
+set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -194,6 +194,9 @@ MACRO droop_thermal_sensor
     PORT
       LAYER M6 ;
         RECT 0.000 8.688 18.000 9.264 ;
+    END
+    PORT
+      LAYER M6 ;
         RECT 0.000 20.720 18.000 21.296 ;
     END
   END VDD
@@ -203,6 +206,9 @@ MACRO droop_thermal_sensor
     PORT
       LAYER M6 ;
         RECT 0.000 2.672 18.000 3.248 ;
+    END
+    PORT
+      LAYER M6 ;
         RECT 0.000 14.704 18.000 15.280 ;
     END
   END VSS
