@@ -694,7 +694,7 @@ Growth                              1.30             scan, hold buffers, tree, r
 Banks                               4 x 234.1 um2    8.36 x 28.0 um each
 Utilization                         53%              requirement
 Channel between lanes, c            6 um             at most 10 um
-Strip height, s                     45 um            section 9.2
+Strip height, s                     45 um            first outline, section 9.2
 Die aspect, r                       2.5
 ==================================  ===============  =================================
 
@@ -723,12 +723,16 @@ the rules of this section and section 9.2.
 Outline     Size                    Note
 ==========  ======================  ====================================================
 Lane        77.760 x 86.400 um      from 1,940.1 um2 of cells, A = 6,525 um2 of core
-Die         333.342 x 133.650 um    aspect 2.49, four lanes, three 6 um channels, strip
+Die         345.060 x 139.590 um    aspect 2.47, four lanes, three 9.9 um channels, strip
 ==========  ======================  ====================================================
 
-In the planning outline above, the lanes start at x = 0, 93.05, 186.10 and
-279.14 um. The three channels are 6 um wide, 4 um inside the limit. They hold no cells and carry the top's M5,
-M6 and M7 routes between the strip and the lanes.
+The top's global route (run ``top_global_route_srams``) set the last two
+inputs again. The strip's cuts carry about twice the nets that section 9.3
+estimates, so the strip is 51 um tall and the channels are 9.9 um wide,
+0.1 um inside the limit, which also leaves fewer lane pins over the sensor.
+The lanes start at x = 2.16, 89.81, 177.46 and 265.10 um. The channels hold
+no cells and carry the top's M5, M6 and M7 routes between the strip and the
+lanes.
 
 9.2  Strip
 ----------
@@ -737,35 +741,36 @@ The strip holds the top's logic, its eight SRAMs and the sensor. A 128 x 64
 SRAM is 8.36 x 33.6 um and blocks M1 to M4. The SRAMs lie turned (R270) in one
 row along the strip's south edge, 33.6 um wide and 8.36 um tall, with their
 pins (the master's west edge) on their north edge, facing the logic. Standing
-upright, as first planned, they blocked M1 to M4 over 35.6 of the strip's 45 um
+upright, as first planned, they blocked M1 to M4 over 35.6 of a 45 um strip
 at eight columns, and the first global route of the top overflowed at every
 column (run ``top_global_route_srams``). Turned, they block 9.4 um (8.36 um and
 the 1 um halo) at the south edge and leave the strip's M2 to M6 open above them
 over its whole width. The south-edge pins reach the logic over the SRAMs on M5.
 
-The sensor's footprint with its halo is 26 x 32 um. Its body stands against
-the strip's north edge, under the channel between lanes 1 and 2, between the
-two SRAM rows. The strip keeps the 45 um height of the first outline, which
-holds the sensor's footprint with 13 um below it and leaves 35.7 um of open
-routing above the SRAM rows. The top's cells fill about a third of the
-strip's free area, so the strip is set by the macros and its routing, not by
-cell area.
+The sensor's footprint with its halo is 26 x 32 um. It stands under the
+channel between lanes 1 and 2, between the two SRAM rows, with a 4 um band
+of routing between its halo and the lanes. M1 to M5 are blocked over the
+sensor, so the lane pins above it turn east or west in that band before
+they go south, and with the halo against the lanes global routing
+overflowed there. The strip is 51 um tall, set by its east-west routing
+(section 9.3), and leaves 41.7 um of open routing above the SRAM rows. The
+top's cells fill about a third of the strip's free area, so the strip is set
+by its routing, not by cell area.
 
-The macros are placed as given in the following table (die of commit
-c3934ac's outline, 333.342 x 133.650 um). Each SRAM moves by less than one
-track pitch to put its pins on the M4 and M5 tracks.
+The macros are placed as given in the following table. Each macro moves by
+less than one track pitch to put its pins on the M4 and M5 tracks.
 
 ==================  ========================  ================================================
 Macro               x (um)                    Note
 ==================  ========================  ================================================
-Load-queue SRAMs    15.26 to 152.64           four in a row, 1 um apart, west of the sensor's halo
-Sensor footprint    153.68 to 179.68          centred on the channel between lanes 1 and 2
-Store-queue SRAMs   180.72 to 318.10          four in a row, 1 um apart, east of the sensor's halo
+Load-queue SRAMs    21.07 to 158.54           four in a row, 1 um apart, west of the sensor's halo
+Sensor footprint    159.54 to 185.54          centred on the channel between lanes 1 and 2
+Store-queue SRAMs   186.53 to 324.00          four in a row, 1 um apart, east of the sensor's halo
 ==================  ========================  ================================================
 
-The sensor lies in the middle third of the die (111.11 to 222.23 um). Its body
-stands at y = 17 to 41 um, against the north edge of the strip and beside the
-FMAs of lanes 1 and 2. The issue, completion, slide network and control
+The sensor lies in the middle third of the die (115.02 to 230.04 um). Its
+body stands at y = 18.9 to 42.9 um, 8 um below the strip's north edge, beside
+the FMAs of lanes 1 and 2. The issue, completion, slide network and control
 registers sit in the middle near the dispatch pins. The load path sits west of
 the sensor and the store path east of it, above the SRAM rows. The register
 port's reg_clk logic sits at the west edge, next to its pins.

@@ -34,9 +34,23 @@ lane_detail_route (1)  2026-12-21  c4514b4           detail route  +0.4      0  
 lane_detail_route (2)  2026-12-21  c4514b4           detail route  +0.2      0         +8.0     0         0     2,573.6     20,248
 ci_clean_c4514b4       2026-12-21  c4514b4           place         +3.0      0                  .         .     .           15,930
 top_place_c3934ac      2026-12-21  c3934ac           place         +4.9      0                  .         .     .           26,631
+lane_final_d333d04     2026-12-21  d333d04           GDS           +7.3      0         +2.1     0         0     2,566.7     19,236
+lane_signoff_ed31444   2026-12-21  ed31444           sign-off      +7.3      0         -14.1    0         0     2,566.7     19,236
+top_gr_srams (1)       2026-12-21  64ff7b0           global route  +1.9      0         +8.3     101,000   .     4,271.9     29,791
+top_gr_srams (2)       2026-12-21  13cac1f           global route  +2.1      0         +9.8     8,579     .     3,864.6     24,425
+top_gr_srams (3)       2026-12-21  ed31444           global route  +2.2      0         +9.6     33,269    .     4,031.6     26,663
+top_gr_srams (4)       2026-12-21  ed31444 + strip   global route  -60.8     .         -64.8    3,234     .     .           27,796
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
-did not reach. The detailed-route rows give timing at global route and the
+did not reach. From ``lane_final_d333d04`` on, timing of a GDS row is the
+views' own extraction, and a sign-off row gives the worst setup at SS and
+the worst hold of any mode and corner (the lane's functional hold is +2.1 ps
+at FF). The ``top_gr_srams`` rows give setup and hold after the top's tree
+and the overflow of a two-iteration global route, summed over GCell edges:
+(1) upright SRAMs on the trial lane views, (2) SRAMs turned, (3) on the
+lane's final views with the sensor 4 um lower, (4) with the 51 um strip and
+9.9 um channels, whose timing is at global route before repair. Cells in
+the rows from ``lane_final_d333d04`` on leave taps out. The detailed-route rows give timing at global route and the
 router's own violation count after its last iteration. Run (1) was stopped
 in its first iteration, and run (2) routed clean but stopped at fill.

@@ -43,13 +43,31 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Routed wires are longer than the placement estimate on the FMA's carry
-# chains, so setup is repaired again here, and hold after it.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+# chains, so setup is repaired again here, and hold after it. A block whose
+# global route leaves overflow repairs on the first route's parasitics and
+# is routed again in full, since each incremental reroute of a congested
+# region took minutes.
+if {![info exists route_repair_setup]} {
+  set route_repair_setup 1
+}
+if {![info exists route_incremental]} {
+  set route_incremental 1
+}
+if {$route_incremental} {
+  global_route -start_incremental
+}
+if {$route_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+}
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repaired.rpt
+if {$route_incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repaired.rpt
+} else {
+  global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $out_dir/congestion_repaired.rpt
+}
 check_placement -verbose
 global_connect
 write_db $out_dir/route.odb

@@ -78,9 +78,16 @@ set max_route_layer    M7
 # The strip's cells fill about a third of its rows, so pin access takes
 # less of M2 and M3 than in the lane. Overflow left over the sensor, where
 # global routing counts M6 at about 40% of its tracks, does not clear with
-# more iterations.
+# more iterations: at ten the router repeated its rounds for 25 minutes.
 set route_adjustments  {M2 0.3 M3 0.2 M4-M7 0.15}
-set route_congestion_iterations 10
+set route_congestion_iterations 2
+
+# Setup repair on the global route stalled for 15 minutes on three port
+# paths (-61 ps at st_valid), each of its moves rerouting the congested
+# sensor column, and hold repair alike. Only hold is repaired here, on the
+# first route's parasitics, and setup is judged on the extracted layout.
+set route_repair_setup 0
+set route_incremental  0
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -16,68 +16,80 @@ is seen at the ports and registers (both in `doc/`).
 
 ![Placed top level](doc/images/vpu_top_placed.png)
 
-The picture shows the placed top level: the four lanes in a row along the north
-edge, the south strip with the four load-queue SRAMs west of the sensor and its
-halo and the four store-queue SRAMs east of it (run `top_place_c3934ac`,
-commit c3934ac). The placed lane is in `doc/images/vpu_lane_placed.png`
-(run `lane_place_repair`).
+The picture shows the placed top level of an earlier floorplan (run
+`top_place_c3934ac`, commit c3934ac): the four lanes in a row along the
+north edge and the strip along the south. The strip has since changed (see
+below). The placed lane is in `doc/images/vpu_lane_placed.png` (run
+`lane_place_repair`).
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and
-the flow through placement are in place at both levels; the lane has been
-taken through the clock tree and global route, the top through the clock tree.
-The lane's detailed route reached 0 violations once (run `lane_detail_route`),
-with its banks moved onto the M5 tracks, but the fill step after it failed
-before the database was written, and that bank placement broke the site grid
-and was reverted. No routed database or GDS exists at either level, and
-`signoff run` has not yet run whole at any level. See "Open" below.
+The design is **not signed off**. Figures below come from commit ed31444
+unless a row names another.
+
+The lane has been taken to GDS (run `lane_final_d333d04`) and judged by a
+whole `signoff run` (run `lane_signoff_ed31444`): SIGNOFF FAIL with 25 checks
+passed and two failed, the static IR drop at the banks and hold in shift
+mode on `scan_en`. Both are listed in `signoff/pending` with their causes.
+The lane's DRC, LVS, equivalence, gate-level simulation, setup and functional
+hold at every corner, clocks and power pass.
+
+The top has been taken through its clock tree and global route on the
+lane's final views. Its first global routes led to a new strip: the eight
+data-queue SRAMs lie turned in one row along the south edge, the sensor
+stands 4 um below the lanes, and the strip is 51 um tall with 9.9 um
+channels (run `top_global_route_srams`). The top's detailed route, GDS and
+whole sign-off run are not done yet. See "Open" below.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`), on RTL as of the commit
-given. Placement and global-route figures rest on estimated parasitics and on
-the banks' typical-only view with a 10% derate, so they are estimates.
+Placement and global-route figures rest on estimated parasitics and on the
+SRAMs' typical-only views with a 10% derate, so they are estimates. Sign-off
+figures are on extracted parasitics with 5% OCV.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +3.0 ps, top +4.9 ps worst setup slack after placement (5% OCV, 33 ps uncertainty, scan flops, clock gates, estimated wires); lane +0.2 ps after its tree and global route | CI lane placement and `make top-report`, c3934ac; `lane_global_route`, RTL of f6352bf |
+| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +7.3 ps worst setup at SS (sign-off); top +1.4 ps after its tree (estimated), -60.8 ps at global route on three port paths | `lane_signoff_ed31444`; top route of commit ed31444 with the strip of this README's commit |
+| Hold | 8 ps uncertainty, every corner | lane +2.1 ps at FF in func mode, -14.1 ps in shift mode on `scan_en` (miss) | `lane_signoff_ed31444` |
 | Register port | 200 MHz, asynchronous, 2 ns each way | constrained (`set_max_delay` on the crossings, 2 ns port budgets); met at placement | `make top-report`, c3934ac |
-| Scan shift | 100 MHz | shift mode +5,048 ps setup at placement; hold not yet repaired before the tree (-119.5 ps, ideal clocks) | `make top-report`, c3934ac |
-| Uncertainty, derates | setup 33 ps, hold 8 ps; 5% OCV, 10% on typical-only views | in every SDC; `signoff --early` passes both levels | CI, c3934ac |
-| Modes, scan, gating | func and shift; full scan; clock gating | 4 chains per lane (2,263 flops), 3 clk chains and 1 reg_clk chain in the top; 49 clock gates per lane, 68 in the top | CI lane placement, `make top-report`, c3934ac |
-| SLVT share | at most 32% | lane 0.1%, top 0.0% after placement; at most 0.7% after the lane's tree and route | same runs |
-| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | in the SDC against the mean clock arrival; met at placement | `make top-report`, c3934ac |
-| Outline | rectangle near 2.5:1, lanes north, strip south | die 329.9 x 132.0 um (2.50:1) | `make top-report`, c3934ac |
-| Edges | core interfaces south, register port and scan west | met (floorplan check) | CI, c3934ac |
-| Lane channels | at most 10 um | 6.0 um | `check_targets`, placed top |
-| Lane utilization | 53% | 52.9% planned at 1.30 growth, 49.5% placed, 53.5% after tree and global route | CI; `lane_global_route` |
-| Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | lane abstract leaves 32.4% of M6 tracks free (miss, see Open) | `check_targets`, placed lane |
-| Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% of the loop's cycles in every lane (`FIGURE lane_result_pct`) | `signoff run --only bench`, c3934ac |
+| Scan shift | 100 MHz | lane shift setup +6.77 ns; 4 lane chains shift on the final lane netlist | `lane_signoff_ed31444`, `scripts/scan_shift_sim` |
+| Uncertainty, derates | setup 33 ps, hold 8 ps; 5% OCV, 10% on typical-only views | in every SDC; sign-off's sdc check passes at the lane | `lane_signoff_ed31444` |
+| Modes, scan, gating | func and shift; full scan; clock gating | 4 chains per lane (2,263 flops), 3 clk chains and 1 reg_clk chain in the top; 49 clock gates per lane, 68 in the top | `lane_signoff_ed31444`, top placement |
+| SLVT share | at most 32% | lane 0.6% (106 of 19,236 cells), top 0.1% after its tree | `scripts/check_targets.tcl`, ed31444 |
+| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | in the SDC against the mean clock arrival | SDC |
+| Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.59 um (2.47:1) | top floorplan, this README's commit |
+| Edges | core interfaces south, register port and scan west | met (floorplan check) | CI |
+| Lane channels | at most 10 um | 9.9 um | top floorplan |
+| Lane utilization | 53% | 54.2% routed | `scripts/check_targets.tcl`, ed31444 |
+| Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | lane routed on M2 to M6, 34.8% of its M6 tracks free for the top | `scripts/check_targets.tcl`, ed31444 |
+| Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% of the loop's cycles in every lane (`FIGURE lane_result_pct`) | `lane_signoff_ed31444` |
 | Fixed latencies | bank read to write within 10 cycles; droop stop within 4 cycles | both held by RTL assertions in every bench run | same |
-| Static IR drop | 3% per rail (lane 1%, top 2%), 2% at the sensor's pins | not measured yet | none |
-| Cells, lane | about 24,000 as placed | 14,419 at synthesis, 15,930 placed without taps, 20,158 with taps after tree, hold repair and global route | CI; `lane_global_route` |
-| Cells, top's own logic | about 15,000 as placed | 21,123 at synthesis, 26,631 placed with taps | `make top-report`, c3934ac |
+| Static IR drop | 3% per rail (lane 1%, top 2%), 2% at the sensor's pins | lane 1.41% VDD, 1.53% VSS at the banks (miss); top and sensor pins not measured yet | `lane_signoff_ed31444` |
+| Lane clock insertion | about 250 ps (plan) | 282.4 ps mean at SS, skew 55.1 ps | `scripts/check_targets.tcl`, ed31444 |
+| Cells, lane | about 24,000 as placed | 14,406 at synthesis, 19,236 placed and routed with taps | `lane_signoff_ed31444` |
+| Cells, top's own logic | about 15,000 as placed | 21,204 at synthesis, 27,796 with taps after the tree | top clock stage, ed31444 |
 
 ## Closed
 
-- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12 and C1 to C6) and the integration notes.
+- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6) and the integration notes.
 - Bit-exact reference model (`model/`) and the generated bench cases.
 - The whole RTL at full size: four lanes with four banks each, eight data-queue SRAMs, the sensor as a black box with its LEF, Liberty (SS, TT, FF) and model. `OQ_DEPTH` is 2, the only depth the 10-cycle bound lets the operand path fill.
-- The self-checking testbench: ten runs, `signoff run --only lock,design,bench,mutants` passes at both levels (top: 29 of 30 mutants caught, 20 of 20 in control logic; lane: 30 of 30 and 18 of 20), coverage 100% of lines and branches at the top.
+- The self-checking testbench: ten runs, `signoff run --only lock,design,bench,mutants` passes at both levels, coverage 100% of lines and branches at the top (in CI).
 - Constraints by mode at both levels; `signoff run --early` passes at both levels.
-- The Tcl flow through placement with repair at both levels, the clock trees at both levels, the lane through global route (no overflow).
+- The lane: the Tcl flow from synthesis to GDS, its hand-off views (LEF with the reserved M6 bands free, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF, SDC per mode), and a whole sign-off run with two listed misses.
+- The top: the flow through the clock tree, the global route, and the detailed-route, GDS and netlist stages as scripts.
 - The project's own checks (`scripts/`), each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
-- Detailed routing, antenna repair, fill and GDS at both levels; the lane's hand-off views from a routed database. The banks' pins lie 16 nm off the M4 and M5 tracks when the banks sit on the site grid flush with the lane's north edge, which stops the detailed router (DRT-0255); a bank origin on both grids is still to be found.
-- A whole `signoff run` at each level, with every miss listed in `signoff/pending`.
-- Flat timing across both levels with extracted parasitics, and the scan shift simulation on final netlists.
-- IR drop per rail and at the sensor's pins.
-- The lane's M6 reservation is 32.4% of its tracks against a third, and its clock insertion is 292.8 ps against the plan's 250 ps (`signoff/pending`).
-- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut; the planned sizes are to be corrected in the specification.
-- Hold in shift mode before the clock tree, and the top's scan chains (about 1,775 flops each, three times the lanes'), which set the shift time.
+- The top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists. The top's global route leaves 3,234 overflow units, 97% of them over the sensor's body, where the router counts M6 at about 40% of its tracks; hold repair at the top's global route had not finished when this README was written.
+- The lane's static IR drop at the banks (1.53% against 1.0%): a bank grid with its own M5 straps, which needs the lane routed again.
+- The lane's shift-mode hold on `scan_en` (-14.1 ps, 2 to 6 endpoints): an ECO with hold buffers.
+- IR drop at the top and at the sensor's pins.
+- The lane's clock insertion is 282.4 ps against the plan's 250 ps, and the lane's timing model gives 257.4 ps, which the top's tree uses.
+- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut. The routing-cut table of the specification (section 9.3) is still the planning estimate, about half of the placed crossings.
+- The top's scan chains (about 1,775 flops each, three times the lanes') set the shift time.
+- RTL freeze is not declared: the top's sign-off run may still call for RTL changes.
 
 ## Using the repository
 
@@ -91,8 +103,9 @@ flow through global placement with its constraint, macro and supply checks and
 the floorplan check, and `signoff run --early` at both levels. It ends with a
 line `N passed, N failed`.
 
-Other targets: `make flow` (both levels through placement), `make lane-route`,
-`make top-clock`, `make model` (regenerates the cases).
+Other targets: `make signoff` (both levels to GDS, the whole sign-off run of
+each and the project's own checks; hours), `make lane-final`, `make top-final`,
+`make flow`, `make model` (regenerates the cases).
 
 Tools the project needs, as installed on the build machine: `signoff` 1.6
 (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD,
