@@ -64,9 +64,10 @@ R5    A slide-up word meets an FMA write on its       moderate   Two-entry write
 R6    With ``scan_en`` registered in the lane, the    serious    ``scan_en`` and ``clk`` are exempt      Scan shift simulation through every
       first shift edge captures functional data in               from the pin-register rule.             chain (``scripts/scan_shift_sim``):
       every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     passes on the placed netlists of both
-      edge, and the enable flop then follows the                 enables and clock-gate test enables     levels, not yet run on final ones.
-      pattern bits.                                              and timed in shift mode.                Shift-mode timing in sign-off: not run
-                                                                                                         yet.
+      edge, and the enable flop then follows the                 enables and clock-gate test enables     levels, and on the lane's final
+      pattern bits.                                              and timed in shift mode.                netlist. Shift-mode timing in the
+                                                                                                         lane's sign-off run: setup passes, hold
+                                                                                                         misses by 14 ps on ``scan_en`` (open).
 
 R7    An FP32 FMA is stopped after element 5 for 30   serious    The stop freezes all lane paths that    ``+test=droop`` (alarms in FMA-to-store
       to 40 cycles. A chained store that is not                  the top times, the top's issue and      and FMA-to-load chains), assertions in
@@ -91,16 +92,16 @@ R9    Scan adds about 7% of area, and each SRAM       serious    Growth of 1.30 
                                                                  with their launching flops next to
                                                                  them.
 
-R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   IR analysis of the lane in sign-off: not
-      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   run yet. Check of the placed lane
-      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    against the M6 reservation: not built
-      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 yet.
-      lane's whole 1.0% share.
+R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   The lane's sign-off IR analysis: the
+      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   logic, the FMA included, drops at most
+      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    0.2%, the banks 1.53% (open).
+      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 ``scripts/check_targets.tcl``: 34.8% of
+      lane's whole 1.0% share.                                                                           the routed lane's M6 tracks free.
 
-R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top with no
-      east-west trunks. The reserved M6 over lane 1              M6 and on the lanes' reserved M6, M7    overflow: not built yet.
-      offers about 375 usable tracks against at                  for north-south hops only, and a track
-      least 422 nets from lane 0.                                count for each cut.
+R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top (run
+      east-west trunks. The reserved M6 over lane 1              M6 and on the lanes' reserved M6, M7    ``top_global_route_srams``): 3,234
+      offers about 375 usable tracks against at                  for north-south hops only, and a track  overflow units, 97% over the sensor
+      least 422 nets from lane 0.                                count for each cut.                     (open).
 
 R12   The budget table took sensor figures from its   moderate   The sensor's figures are all taken at   The sensor's Liberty views in
       internal clock while the sensor section gave               its pins, the tree reaches the          ``views/sensor`` (70 ps clock tree
@@ -157,13 +158,13 @@ C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane
       several times larger, and the sensor's 2%                  four lanes active.
       result is too low alike.
 
-C7    Upright against the strip's north edge, the     serious    The SRAMs lie turned (R270) in one row  Global route of the top, run
-      eight SRAMs block M1 to M4 over 35.6 of the                along the strip's south edge, pins      ``top_global_route_srams``.
-      strip's 45 um at eight columns. The first                  north, and block 9.4 um of its height.
-      global route of the top left 69,518                        The strip's M6 straps are cut at the
-      horizontal overflow units at those columns                 sensor's halo.
-      and in the lanes' lower M6 bands, and did not
-      converge in 15 further iterations.
+C7    Upright against the strip's north edge, the     serious    Open. Turned (R270) in one row along    Global route of the top, run
+      eight SRAMs block M1 to M4 over 35.6 of the                the south edge, the SRAMs block 9.4 um  ``top_global_route_srams``. Detailed
+      strip's 45 um at eight columns. The first                  of the strip, but one pin in eight      route of the top: stopped on DRT-0073.
+      global route of the top left 69,518                        loses its only access (DRT-0073). The
+      horizontal overflow units at those columns                 strip is now 51 um tall with 9.9 um
+      and in the lanes' lower M6 bands, and did not              channels, where upright SRAMs still
+      converge in 15 further iterations.                         leave 27,487 units.
 
 S1    Turned, the SRAM pins lie in one row along M4   serious    None needed: pdngen already cuts the    Floorplan of the top: no M5 strap over
       at a 0.144 um pitch and can be reached only by             strip's M5 straps over the SRAMs.       any SRAM (trial of commit 13cac1f).
@@ -185,8 +186,9 @@ S4    The routing-cut table counts 98 strip M4        moderate   The table is to
       lane bands of the planning outline (16 in the
       built lane).
 
-S5    54 lane pins of lanes 1 and 2 stand over the    moderate   Open, see the top's global route.       Global route of the top, run
-      sensor, whose M1 to M5 block their way south,                                                      ``top_global_route_srams``.
+S5    54 lane pins of lanes 1 and 2 stand over the    moderate   The sensor stands 4 um lower, leaving   Global route of the top, run
+      sensor, whose M1 to M5 block their way south,              a band of 8 um above it, and the        ``top_global_route_srams``: the band
+                                                                 channels are 9.9 um wide.               above the sensor no longer overflows.
       so they and the sensor's 24 pins turn within
       the 4.1 um between the sensor and the lanes.
 

@@ -746,6 +746,9 @@ at eight columns, and the first global route of the top overflowed at every
 column (run ``top_global_route_srams``). Turned, they block 9.4 um (8.36 um and
 the 1 um halo) at the south edge and leave the strip's M2 to M6 open above them
 over its whole width. The south-edge pins reach the logic over the SRAMs on M5.
+Turned, however, the pins that line up with the SRAM's M4 supply bars (one in
+eight) have no access for the detailed router, so the row is not yet
+routable (Design Review, C7).
 
 The sensor's footprint with its halo is 26 x 32 um. It stands under the
 channel between lanes 1 and 2, between the two SRAM rows, with a 4 um band
@@ -859,7 +862,11 @@ Lane clock pins             150 ps
 Sensor clock pin            330 ps
 ==========================  ==============
 
-SRAM clock pins hang on the register tree, next to their launching flops.
+After the top's tree on the lane's final views (commit 8089152) the top's
+flops arrive at 480.1 ps on average at SS, and the lanes' clock pins are fed
+for 191 ps. Each SRAM, lane and the sensor gets a clock buffer of its own at
+its clock pin, fed from a tree net near it that the clock reaches early
+enough (SRAMs 80 ps before the mean flop arrival).
 
 9.6  Hold Buffers at the SRAM Inputs
 ------------------------------------

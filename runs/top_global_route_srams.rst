@@ -70,3 +70,28 @@ remaining overflow lies over the sensor's body. There the router counts 3 or
 well, and removing the sensor's M7 straps from the database did not change
 that count. The M6 over the sensor is open but for its four supply stripes,
 so the detailed router is left to use it.
+
+3 Detailed route: no access to the turned SRAMs' pins
+------------------------------------------------------
+
+The route stage skipped setup and hold repair (both stalled, see the top's
+setup), and the detailed router then stopped in its pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_load_queue.g_slice\[0\].u_sram.u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The pin lies on both the M4 and the M5 track (21.132, 8.892 um). The SRAM's
+M4 supply bars run along the pin rows and end 24 nm from the pin edge (VSS
+at 0.000 to 0.096 um beside ``rdata_out[0]`` at 0.048 to 0.072 um). Upright,
+each pin is left westward on M4, away from its bar. Turned, the bar lies
+24 nm below the pin, and a V4 via on the pin, the only way out of a pin
+row along M4, has no legal place. About one pin in eight lines up with a
+bar, so the turned SRAM row cannot be routed with this macro.
+
+Upright again, in the 51 um strip with 9.9 um channels (the earlier upright
+rows along the south edge, 22 um apart), the two-iteration route left 27,487
+horizontal and 665 vertical units, against 4,355 and 329 turned. Neither
+layout of the SRAMs routes yet, and the top has no detailed route, GDS or
+sign-off run. A layout that keeps both the east-west routing and the pins'
+westward access is the next step.

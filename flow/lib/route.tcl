@@ -60,7 +60,12 @@ if {$route_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 }
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {![info exists route_repair_hold]} {
+  set route_repair_hold 1
+}
+if {$route_repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
 detailed_placement
 if {$route_incremental} {
   global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repaired.rpt

@@ -84,9 +84,11 @@ set route_congestion_iterations 2
 
 # Setup repair on the global route stalled for 15 minutes on three port
 # paths (-61 ps at st_valid), each of its moves rerouting the congested
-# sensor column, and hold repair alike. Only hold is repaired here, on the
-# first route's parasitics, and setup is judged on the extracted layout.
+# sensor column. Hold repair on the first route's parasitics ran 25 minutes
+# on 1,655 endpoints (-64.8 ps, scan inputs in the main) without a first
+# result. Both are judged on the extracted layout instead.
 set route_repair_setup 0
+set route_repair_hold  0
 set route_incremental  0
 
 # ----------------------------------------------------------------------------

@@ -35,11 +35,15 @@ The lane's DRC, LVS, equivalence, gate-level simulation, setup and functional
 hold at every corner, clocks and power pass.
 
 The top has been taken through its clock tree and global route on the
-lane's final views. Its first global routes led to a new strip: the eight
-data-queue SRAMs lie turned in one row along the south edge, the sensor
+lane's final views, but not further. Upright, its eight data-queue SRAMs
+blocked the strip's east-west routing, and its first global routes led to a
+new strip: the SRAMs lie turned in one row along the south edge, the sensor
 stands 4 um below the lanes, and the strip is 51 um tall with 9.9 um
-channels (run `top_global_route_srams`). The top's detailed route, GDS and
-whole sign-off run are not done yet. See "Open" below.
+channels (run `top_global_route_srams`). That global route leaves 3,234
+overflow units, nearly all over the sensor, but the detailed router finds
+no access to the turned SRAMs' pins that line up with their supply bars
+(DRT-0073), and upright SRAMs in the new strip leave 27,487 units. The top
+has therefore no detailed route, GDS or sign-off run yet. See "Open" below.
 
 ## Targets and results
 
@@ -49,7 +53,7 @@ figures are on extracted parasitics with 5% OCV.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +7.3 ps worst setup at SS (sign-off); top +1.4 ps after its tree (estimated), -60.8 ps at global route on three port paths | `lane_signoff_ed31444`; top route of commit ed31444 with the strip of this README's commit |
+| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +7.3 ps worst setup at SS (sign-off); top +1.4 ps after its tree (estimated), -60.8 ps at global route on three port paths | `lane_signoff_ed31444`; `top_global_route_srams` (4), commit 8089152 |
 | Hold | 8 ps uncertainty, every corner | lane +2.1 ps at FF in func mode, -14.1 ps in shift mode on `scan_en` (miss) | `lane_signoff_ed31444` |
 | Register port | 200 MHz, asynchronous, 2 ns each way | constrained (`set_max_delay` on the crossings, 2 ns port budgets); met at placement | `make top-report`, c3934ac |
 | Scan shift | 100 MHz | lane shift setup +6.77 ns; 4 lane chains shift on the final lane netlist | `lane_signoff_ed31444`, `scripts/scan_shift_sim` |
@@ -77,12 +81,13 @@ figures are on extracted parasitics with 5% OCV.
 - The self-checking testbench: ten runs, `signoff run --only lock,design,bench,mutants` passes at both levels, coverage 100% of lines and branches at the top (in CI).
 - Constraints by mode at both levels; `signoff run --early` passes at both levels.
 - The lane: the Tcl flow from synthesis to GDS, its hand-off views (LEF with the reserved M6 bands free, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF, SDC per mode), and a whole sign-off run with two listed misses.
-- The top: the flow through the clock tree, the global route, and the detailed-route, GDS and netlist stages as scripts.
+- The top: the flow through the clock tree and the global route, and the detailed-route, GDS and netlist stages as scripts (not yet run through).
 - The project's own checks (`scripts/`), each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
-- The top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists. The top's global route leaves 3,234 overflow units, 97% of them over the sensor's body, where the router counts M6 at about 40% of its tracks; hold repair at the top's global route had not finished when this README was written.
+- A layout of the top's SRAMs that routes: turned, one pin in eight has no access for the detailed router (DRT-0073); upright, the strip overflows global routing. Then the top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists.
+- The top's global route leaves 3,234 overflow units, 97% of them over the sensor's body, where the router counts M6 at about 40% of its tracks. Setup and hold repair after the top's global route stalled (10 to 25 minutes without a first result) and are skipped there, so the top's hold (-64.8 ps at global route, 1,655 endpoints, scan inputs in the main) needs an ECO on the routed top.
 - The lane's static IR drop at the banks (1.53% against 1.0%): a bank grid with its own M5 straps, which needs the lane routed again.
 - The lane's shift-mode hold on `scan_en` (-14.1 ps, 2 to 6 endpoints): an ECO with hold buffers.
 - IR drop at the top and at the sensor's pins.
