@@ -160,8 +160,8 @@ C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane
 
 C7    Upright against the strip's north edge, the     serious    Open. Turned (R270) in one row along    Global route of the top, run
       eight SRAMs block M1 to M4 over 35.6 of the                the south edge, the SRAMs block 9.4 um  ``top_global_route_srams``. Detailed
-      strip's 45 um at eight columns. The first                  of the strip, but one pin in eight      route of the top: stopped on DRT-0073.
-      global route of the top left 69,518                        loses its only access (DRT-0073). The
+      strip's 45 um at eight columns. The first                  of the strip, but 52 of each SRAM's    route of the top: stopped on DRT-0073.
+      global route of the top left 69,518                        210 pins lose their only access. The
       horizontal overflow units at those columns                 strip is now 51 um tall with 9.9 um
       and in the lanes' lower M6 bands, and did not              channels, where upright SRAMs still
       converge in 15 further iterations.                         leave 27,487 units.

@@ -746,8 +746,8 @@ at eight columns, and the first global route of the top overflowed at every
 column (run ``top_global_route_srams``). Turned, they block 9.4 um (8.36 um and
 the 1 um halo) at the south edge and leave the strip's M2 to M6 open above them
 over its whole width. The south-edge pins reach the logic over the SRAMs on M5.
-Turned, however, the pins that line up with the SRAM's M4 supply bars (one in
-eight) have no access for the detailed router, so the row is not yet
+Turned, however, the pins that line up with the SRAM's M4 supply bars (52 of
+its 210) have no access for the detailed router, so the row is not yet
 routable (Design Review, C7).
 
 The sensor's footprint with its halo is 26 x 32 um. It stands under the

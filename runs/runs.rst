@@ -40,6 +40,7 @@ top_gr_srams (1)       2026-12-21  64ff7b0           global route  +1.9      0  
 top_gr_srams (2)       2026-12-21  13cac1f           global route  +2.1      0         +9.8     8,579     .     3,864.6     24,425
 top_gr_srams (3)       2026-12-21  ed31444           global route  +2.2      0         +9.6     33,269    .     4,031.6     26,663
 top_gr_srams (4)       2026-12-21  ed31444 + strip   global route  -60.8     .         -64.8    3,234     .     .           27,796
+top_gr_srams (5)       2026-12-21  b75247d           detail route  -60.8     -113.3    -64.8    3,234     .     (stopped)   .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -50,7 +51,8 @@ at FF). The ``top_gr_srams`` rows give setup and hold after the top's tree
 and the overflow of a two-iteration global route, summed over GCell edges:
 (1) upright SRAMs on the trial lane views, (2) SRAMs turned, (3) on the
 lane's final views with the sensor 4 um lower, (4) with the 51 um strip and
-9.9 um channels, whose timing is at global route before repair. Cells in
+9.9 um channels, whose timing is at global route before repair, and (5) the
+detailed route on it, which stopped in pin access (DRT-0073). Cells in
 the rows from ``lane_final_d333d04`` on leave taps out. The detailed-route rows give timing at global route and the
 router's own violation count after its last iteration. Run (1) was stopped
 in its first iteration, and run (2) routed clean but stopped at fill.

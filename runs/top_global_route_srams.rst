@@ -86,12 +86,14 @@ M4 supply bars run along the pin rows and end 24 nm from the pin edge (VSS
 at 0.000 to 0.096 um beside ``rdata_out[0]`` at 0.048 to 0.072 um). Upright,
 each pin is left westward on M4, away from its bar. Turned, the bar lies
 24 nm below the pin, and a V4 via on the pin, the only way out of a pin
-row along M4, has no legal place. About one pin in eight lines up with a
-bar, so the turned SRAM row cannot be routed with this macro.
+row along M4, has no legal place. Of the SRAM's 210 signal pins, 52 line
+up with a bar (counted from the macro's LEF), so the turned SRAM row cannot
+be routed with this macro.
 
 Upright again, in the 51 um strip with 9.9 um channels (the earlier upright
 rows along the south edge, 22 um apart), the two-iteration route left 27,487
-horizontal and 665 vertical units, against 4,355 and 329 turned. Neither
+horizontal and 665 vertical units, against 4,355 and 329 turned, and in
+back-to-back pairs with their pins facing out, 29,932 and 818. Neither
 layout of the SRAMs routes yet, and the top has no detailed route, GDS or
 sign-off run. A layout that keeps both the east-west routing and the pins'
 westward access is the next step.

@@ -86,7 +86,7 @@ figures are on extracted parasitics with 5% OCV.
 
 ## Open
 
-- A layout of the top's SRAMs that routes: turned, one pin in eight has no access for the detailed router (DRT-0073); upright, the strip overflows global routing. Then the top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists.
+- A layout of the top's SRAMs that routes: turned, the 52 of each SRAM's 210 signal pins that line up with its supply bars have no access for the detailed router (DRT-0073); upright, the strip overflows global routing. Then the top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists.
 - The top's global route leaves 3,234 overflow units, 97% of them over the sensor's body, where the router counts M6 at about 40% of its tracks. Setup and hold repair after the top's global route stalled (10 to 25 minutes without a first result) and are skipped there, so the top's hold (-64.8 ps at global route, 1,655 endpoints, scan inputs in the main) needs an ECO on the routed top.
 - The lane's static IR drop at the banks (1.53% against 1.0%): a bank grid with its own M5 straps, which needs the lane routed again.
 - The lane's shift-mode hold on `scan_en` (-14.1 ps, 2 to 6 endpoints): an ECO with hold buffers.
