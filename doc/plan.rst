@@ -812,8 +812,18 @@ The strip alone carries the channels and the edges of the middle third with
 at least 40% to spare. At the SRAM and sensor columns the nets reach 100% to
 125% of the strip's tracks. Those cuts need the reserved M6 of lane 1 over the
 load column, of lane 2 over the store column, and of both through the channel
-between them at the sensor, which brings them to 72% at most. The net counts
-are estimates until global routing of the top replaces them.
+between them at the sensor, which brings them to 72% at most.
+
+The placed top (commit ed31444, 45 um strip) has more nets across each cut
+than this table estimates, counted as the nets whose placed pins lie on both
+sides of the cut, as given in the following table. The track columns above
+are those of the planning outline and of upright SRAMs, and are not yet
+recomputed for the built outline (Design Review, S4).
+
+==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
+x (um)      40    80    100    120    140    160    175    190    210    240
+Nets        518   932   1,057  1,446  1,335  1,044  1,000  1,256  983    958
+==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
 
 9.4  Lane Pins and Port Budgets
 -------------------------------
