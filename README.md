@@ -63,15 +63,15 @@ figures are on extracted parasitics with 5% OCV.
 | Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | in the SDC against the mean clock arrival | SDC |
 | Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.59 um (2.47:1) | top floorplan, this README's commit |
 | Edges | core interfaces south, register port and scan west | met (floorplan check) | CI |
-| Lane channels | at most 10 um | 9.9 um | top floorplan |
+| Lane channels | at most 10 um | 9.89 um | top floorplan, this README's commit |
 | Lane utilization | 53% | 54.2% routed | `scripts/check_targets.tcl`, ed31444 |
 | Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | lane routed on M2 to M6, 34.8% of its M6 tracks free for the top | `scripts/check_targets.tcl`, ed31444 |
 | Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% of the loop's cycles in every lane (`FIGURE lane_result_pct`) | `lane_signoff_ed31444` |
 | Fixed latencies | bank read to write within 10 cycles; droop stop within 4 cycles | both held by RTL assertions in every bench run | same |
 | Static IR drop | 3% per rail (lane 1%, top 2%), 2% at the sensor's pins | lane 1.41% VDD, 1.53% VSS at the banks (miss); top and sensor pins not measured yet | `lane_signoff_ed31444` |
 | Lane clock insertion | about 250 ps (plan) | 282.4 ps mean at SS, skew 55.1 ps | `scripts/check_targets.tcl`, ed31444 |
-| Cells, lane | about 24,000 as placed | 14,406 at synthesis, 19,236 placed and routed with taps | `lane_signoff_ed31444` |
-| Cells, top's own logic | about 15,000 as placed | 21,204 at synthesis, 27,796 with taps after the tree | top clock stage, ed31444 |
+| Cells, lane | about 24,000 as placed | 14,406 at synthesis, 19,236 placed and routed without taps (20,605 with taps) | `lane_signoff_ed31444` |
+| Cells, top's own logic | about 15,000 as placed | 21,204 at synthesis, 27,796 without taps after the tree | top clock stage, ed31444 |
 
 ## Closed
 
@@ -92,7 +92,7 @@ figures are on extracted parasitics with 5% OCV.
 - The lane's shift-mode hold on `scan_en` (-14.1 ps, 2 to 6 endpoints): an ECO with hold buffers.
 - IR drop at the top and at the sensor's pins.
 - The lane's clock insertion is 282.4 ps against the plan's 250 ps, and the lane's timing model gives 257.4 ps, which the top's tree uses.
-- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut. The routing-cut table of the specification (section 9.3) is still the planning estimate, about half of the placed crossings.
+- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut. The placed top has about twice the nets across each cut that the specification's routing-cut table estimates (section 9.3), whose track counts are still those of the planning outline.
 - The top's scan chains (about 1,775 flops each, three times the lanes') set the shift time.
 - RTL freeze is not declared: the top's sign-off run may still call for RTL changes.
 
