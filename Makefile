@@ -30,7 +30,7 @@ CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
-.PHONY: lane-abstract lane-checks lane-netlist top-netlist
+.PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
 
@@ -115,6 +115,20 @@ lane-netlist: lane-detail
 	  $(OPENROAD) flow/lib/netlist.tcl
 
 lane-final: lane-gds lane-views lane-netlist
+
+# The routed lane's picture for the documents
+lane-picture: export BLOCK := vpu_lane
+lane-picture: export BLOCK_DIR := $(LANE)
+lane-picture: export QT_QPA_PLATFORM := offscreen
+lane-picture: lane-detail
+	PICTURE_DB=final.odb PICTURE_WIDTH=800 PICTURE_OUT=doc/images/vpu_lane_routed.png $(OPENROAD) flow/lib/picture.tcl
+
+# The placed top's picture for the documents
+top-picture: export BLOCK := vpu_top
+top-picture: export BLOCK_DIR := $(TOP)
+top-picture: export QT_QPA_PLATFORM := offscreen
+top-picture: top-place
+	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_top_placed.png $(OPENROAD) flow/lib/picture.tcl
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)

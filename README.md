@@ -16,11 +16,13 @@ is seen at the ports and registers (both in `doc/`).
 
 ![Placed top level](doc/images/vpu_top_placed.png)
 
-The picture shows the placed top level of an earlier floorplan (run
-`top_place_c3934ac`, commit c3934ac): the four lanes in a row along the
-north edge and the strip along the south. The strip has since changed (see
-below). The placed lane is in `doc/images/vpu_lane_placed.png` (run
-`lane_place_repair`).
+The picture shows the placed top level (`make top-picture`, placement of
+commit 8089152's flow, run `top_global_route_srams`): the four lanes in a
+row along the north edge, the strip along the south with the eight
+data-queue SRAMs turned in one row at its south edge, and the sensor with
+its halo under the channel between lanes 1 and 2. That SRAM row does not yet
+route (see below). The routed lane is in `doc/images/vpu_lane_routed.png`
+(`make lane-picture`, run `lane_final_d333d04`).
 
 ## Status
 
