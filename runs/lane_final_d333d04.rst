@@ -82,9 +82,13 @@ FF      +140.6 ps    +2.1 ps
 4 Notes
 -------
 
-The floorplan stage's input list in the Makefile gained the track script,
-which the stage already read, and the route stage's script gained per-block
-global-route settings whose defaults are the lane's earlier values. The
-stamps of this run were recomputed for those two changes instead of routing
-the lane again, since neither changes what the stages do for the lane. The
+Later commits changed the lane's stage inputs without changing what the
+stages do for the lane: the floorplan stage's input list gained the track
+script, which the stage already read; the route script gained per-block
+settings whose defaults are the lane's values; the track script's pin loop
+was shared between its two procedures (the bank positions and M4 tracks of
+a fresh floorplan were compared and are equal); and the clock script's
+early-pin procedure, which only the top calls, was replaced. The stamps of
+this run were recomputed for those changes instead of routing the lane
+again. The
 scan shift simulation passes on the final netlist (4 chains, 2,263 flops).

@@ -7,7 +7,13 @@
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell  BUFx2_ASAP7_75t_L
+set clock_hang_buffer BUFx4_ASAP7_75t_L
 set hold_margin       10
+
+# An early pin's buffer is fed from a tree net within this reach, in um,
+# and its own delay is taken as this allowance, in ps.
+set clock_hang_reach     30.0
+set clock_hang_allowance 20.0
 
 # ----------------------------------------------------------------------------
 # Sessions with two corners
@@ -120,12 +126,16 @@ proc pin_arrival {pin clock} {
   return $time
 }
 
-# Each detached pin joins the tree net whose driver the clock reaches
-# closest to the wanted arrival without passing it, and among the nets
-# within a buffer's delay of that one, the nearest. The root net stands in
-# where even it comes too late.
-proc hang_early {detached clock corner early} {
-  set target [expr {[mean_clock_arrival $clock $corner] - $early}]
+# Each macro's detached pins get a clock buffer of their own, placed at
+# the pins and fed from a tree net near them: of the nets within reach
+# whose driver the clock reaches before the wanted arrival, less the
+# buffer's own delay, the latest. Hung straight on a shared net, SRAMs at
+# the strip's edge were fed over 100 um of wire from one delay buffer and
+# came 260 ps late. The root net stands in where even it comes too late.
+proc hang_early {detached clock corner early buffer} {
+  global clock_hang_reach clock_hang_allowance
+  set block [ord::get_db_block]
+  set target [expr {[mean_clock_arrival $clock $corner] - $early - $clock_hang_allowance}]
   set nets {}
   foreach net [tree_nets $clock] {
     foreach bterm [$net getBTerms] {
@@ -141,31 +151,48 @@ proc hang_early {detached clock corner early} {
       }
     }
   }
-  set nets [lsort -real -index 1 $nets]
-  set latest [lindex $nets 0 1]
-  foreach entry $nets {
-    if {[lindex $entry 1] <= $target} {
-      set latest [lindex $entry 1]
-    }
-  }
+
+  set groups [dict create]
   foreach pair $detached {
     set iterm [lindex $pair 0]
-    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set reach [expr {round($clock_hang_reach * [$block getDbUnitsPerMicron])}]
+  dict for {name iterms} $groups {
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set best ""
+    set best_arrival ""
+    set nearest ""
     foreach entry $nets {
       lassign $entry net arrival net_x net_y
-      if {$arrival > $latest || $arrival < $latest - 20.0} {
-        continue
-      }
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$arrival <= $target && ($nearest eq "" || $distance < $nearest_distance)} {
+        set nearest $net
+        set nearest_distance $distance
+        set nearest_arrival $arrival
+      }
+      if {$distance <= $reach && $arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
         set best $net
-        set best_distance $distance
+        set best_arrival $arrival
       }
     }
-    $iterm connect $best
+    if {$best eq ""} {
+      set best $nearest
+      set best_arrival $nearest_arrival
+    }
+
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clock_early_$name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_early_${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $best
+    [$inst findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
     utl::report [format "%s on %s, driver arrival %.1f ps against %.1f ps" \
-      [$iterm getName] [$best getName] $latest $target]
+      $name [$best getName] $best_arrival $target]
   }
 }
 

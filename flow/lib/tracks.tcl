@@ -13,8 +13,9 @@ proc track_grid {layer axis} {
   return [list [lindex $coords 0] [expr {[lindex $coords 1] - [lindex $coords 0]}]]
 }
 
-# Centre and layer of a macro's first signal pin
-proc first_pin {inst} {
+# Centre and layer of each signal pin of a macro
+proc signal_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -25,9 +26,17 @@ proc first_pin {inst} {
     }
     set box [$iterm getBBox]
     set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
   }
-  utl::error FLW 61 "[$inst getName] has no signal pin"
+  return $pins
+}
+
+proc first_pin {inst} {
+  set pins [signal_pins $inst]
+  if {![llength $pins]} {
+    utl::error FLW 61 "[$inst getName] has no signal pin"
+  }
+  return [lindex $pins 0]
 }
 
 # The vertical tracks for x are the pin layer's own or, on a horizontal
@@ -58,22 +67,14 @@ proc align_to_tracks {inst x_direction y_direction} {
 # layer's preferred direction
 proc pins_off_tracks {inst} {
   set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set mpins [[$iterm getMTerm] getMPins]
-    if {[llength $mpins] == 0} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+  foreach pin [signal_pins $inst] {
+    lassign $pin x y layer
     if {[$layer getDirection] eq "HORIZONTAL"} {
       lassign [track_grid $layer y] origin pitch
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set centre $y
     } else {
       lassign [track_grid $layer x] origin pitch
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre $x
     }
     if {($centre - $origin) % $pitch} {
       incr count

@@ -5,7 +5,6 @@
 
 source flow/lib/open.tcl
 source flow/lib/clock.tcl
-source flow/lib/hang.tcl
 open_corners placed.odb {SS FF}
 
 read_mode_sdc func
@@ -41,9 +40,9 @@ balance_clock_branches clk $clock_delay_cell 2
 
 # The pins are hung once the branches are balanced, because the balancing
 # moves the mean arrival that they are measured from.
-hang_buffered $sram_clock_pins   clk SS $sram_clock_early       $clock_hang_buffer
-hang_buffered $lane_clock_pins   clk SS $lane_clock_insertion   $clock_root_buffer
-hang_buffered $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
+hang_early $sram_clock_pins   clk SS $sram_clock_early       $clock_hang_buffer
+hang_early $lane_clock_pins   clk SS $lane_clock_insertion   $clock_root_buffer
+hang_early $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
