@@ -7,9 +7,13 @@ source flow/lib/open.tcl
 source flow/lib/clock.tcl
 open_corners clock.odb {SS FF}
 
+# scan_en is left free, so that hold repair also sees the shift paths. The
+# functional SDC gives it no input delay, and in shift it arrives at the
+# mean register arrival, as the shift SDC gives it here.
 set ::clock_tree_built 1
 read_mode_sdc func
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_parasitics
 set_dont_use $place_dont_use
 set_dont_use $fixed_vt_dont_use

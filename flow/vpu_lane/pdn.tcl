@@ -27,9 +27,14 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # Banks
 # ----------------------------------------------------------------------------
 
-# The bank supplies are M4 bars across the macro, reached by the M5 straps.
+# The bank supplies are M4 bars across the macro. Each bank draws 1.5 mW,
+# and through the one or two standard-cell M5 straps that cross it the
+# drop at the bank was 1.4%, above the lane's whole share, so the bank
+# grid has its own M5 straps at a quarter of the pitch.
 define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
