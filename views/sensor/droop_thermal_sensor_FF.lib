@@ -70,8 +70,9 @@ library (droop_thermal_sensor_FF) {
     downto : true;
   }
 
-  /* Every figure is taken at the pins. The 70 ps clock tree path is the
-     internal insertion, given for clock tree synthesis only. */
+  /* Every figure is taken at the pins, and the 70 ps of internal clock
+     insertion are inside them. The clock pin carries no clock tree path,
+     which the timer would add to the pin's arrival a second time. */
   cell (droop_thermal_sensor) {
     area : 432;
     is_macro_cell : true;
@@ -93,26 +94,6 @@ library (droop_thermal_sensor_FF) {
       capacitance : 1.0;
       related_power_pin : VDD;
       related_ground_pin : VSS;
-      timing () {
-        related_pin : "clk";
-        timing_type : min_clock_tree_path;
-        cell_rise (scalar) {
-          values ("70");
-        }
-        cell_fall (scalar) {
-          values ("70");
-        }
-      }
-      timing () {
-        related_pin : "clk";
-        timing_type : max_clock_tree_path;
-        cell_rise (scalar) {
-          values ("70");
-        }
-        cell_fall (scalar) {
-          values ("70");
-        }
-      }
     }
     pin (en) {
       direction : input;
