@@ -6,13 +6,15 @@ Bakewell-VPU Design Review
 1  Review
 =========
 
-The plan was reviewed three times, by readers who had no part in it and who
+The plan was reviewed four times, by readers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the boundary
 and the corners, the clock and power plans, and the design's own hazards. The
 first review gave findings R1 to R12 and the second gave cases C1 to C6. The
 third reviewed the strip's new SRAM row (section 9.2 of the specification),
-which followed the top's first global route (case C7), and gave S1 to S6. Each case
+which followed the top's first global route (case C7), and gave S1 to S6. The
+fourth reviewed the strip's next layout, with upright SRAMs at its ends and
+the sensor on its south edge, and gave T1 to T3. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -194,5 +196,29 @@ S5    54 lane pins of lanes 1 and 2 stand over the    moderate   The sensor stan
 
 S6    Rows are cut 0.54 um from the SRAM pin edge     minor      Rows around the top's macros are cut    Floorplan of the top.
       while the SRAM halo is 1 um.                               at 1.08 um (four rows).
+
+T1    At the sensor's column the strip keeps 276 M4   moderate   Section 9.3 recomputed for the built    Global route of the top, run
+      tracks beside the body and, as the router                  strip, stating that the sensor's cut    ``top_strip_layout`` (257 units on the
+      counts M6 over an M5 blockage, 406 M6 tracks:              leans on lane 2's bands. The sensor     trial), and the top's detailed route.
+      682 for about 1,000 nets by the cut rules of               stays, since its column is crossed by
+      section 9.3, and 96% with lane 2's reserved                fewer nets than any other in the
+      M6, against the 72% that the section states.               middle third.
+
+T2    The budget table takes the SRAMs' paths from    moderate   The table's SRAM rows are corrected to  Setup at SS in the top's sign-off run.
+      the mean flop arrival, while their clock pins              918 and 943 ps, and ``st_ready`` to
+      are reached 80 ps early. A flop-to-SRAM path               the store SRAMs' read enables is added
+      of 1,000 ps passes the table and misses setup              at 388 ps.
+      by 57 ps, and the same-cycle path from
+      ``st_ready`` to the store SRAMs' read enables
+      (388 ps) is not listed.
+
+T3    The sensor's Liberty views carry 70 ps clock    moderate   The clock tree paths are removed from   The sensor's Liberty views; setup and
+      tree paths on ``clk``, which the timer adds to             the three views. Every figure is at     hold of the sensor's pins in the top's
+      the pin's arrival, as it did for the lane's                the pins, and the tree's 70 ps early    sign-off run and in flat timing.
+      views. With the pin reached 70 ps early, setup             arrival stands alone.
+      into the sensor is then checked against
+      1,028 ps instead of 958 ps, and hold at its
+      capture flops shows 70 ps that do not exist
+      (R12 again).
 ====  ==============================================  =========  ======================================  ========================================
 

@@ -738,27 +738,31 @@ lanes.
 ----------
 
 The strip holds the top's logic, its eight SRAMs and the sensor. A 128 x 64
-SRAM is 8.36 x 33.6 um and blocks M1 to M4. The SRAMs lie turned (R270) in one
-row along the strip's south edge, 33.6 um wide and 8.36 um tall, with their
-pins (the master's west edge) on their north edge, facing the logic. Standing
-upright, as first planned, they blocked M1 to M4 over 35.6 of a 45 um strip
-at eight columns, and the first global route of the top overflowed at every
-column (run ``top_global_route_srams``). Turned, they block 9.4 um (8.36 um and
-the 1 um halo) at the south edge and leave the strip's M2 to M6 open above them
-over its whole width. The south-edge pins reach the logic over the SRAMs on M5.
-Turned, however, the pins that line up with the SRAM's M4 supply bars (52 of
-its 210) have no access for the detailed router, so the row is not yet
-routable (Design Review, C7).
+SRAM is 8.36 x 33.6 um and blocks M1 to M4. Its 210 signal pins lie on the
+master's west edge on M4, each beside one of the SRAM's own M4 supply bars,
+so a pin can only be left along M4 away from its bar. Turned on its side,
+52 of each SRAM's pins had no legal via (Design Review, C7), so the SRAMs
+stand upright against the strip's south edge. In the middle of the strip,
+where every lane's buses cross, their columns overflowed global routing
+(run ``top_global_route_srams``). They stand instead at the strip's two
+ends, the load queue at the west end under the load pins and the store
+queue at the east end under the store pins. Only the outer lane's buses and
+the SRAMs' own nets cross their columns there (run ``top_strip_layout``).
 
-The sensor's footprint with its halo is 26 x 32 um. It stands under the
-channel between lanes 1 and 2, between the two SRAM rows, with a 4 um band
-of routing between its halo and the lanes. M1 to M5 are blocked over the
-sensor, so the lane pins above it turn east or west in that band before
-they go south, and with the halo against the lanes global routing
-overflowed there. The strip is 51 um tall, set by its east-west routing
-(section 9.3), and leaves 41.7 um of open routing above the SRAM rows. The
-top's cells fill about a third of the strip's free area, so the strip is set
-by its routing, not by cell area.
+Each end holds two pairs. In a pair the SRAMs' pin edges face each other
+across a 12 um gap, which holds their launching and capture flops and the
+escape of 420 pins on M3 and M5. The pairs stand back to back 1.08 um
+apart, with a placement blockage between their backs.
+
+The sensor's footprint with its halo is 26 x 32 um. M1 to M5 are blocked
+over the sensor, so only M6 crosses it east to west. It stands against the
+strip's south edge, with its pins north toward the logic, 42 um east of the
+channel between lanes 1 and 2 under the FMA of lane 2. Against the strip's
+north edge it stood in the way of the lane pins above it as well as of the
+strip's trunks, and global routing overflowed in a column through the
+strip there. Against the south edge the trunks pass above it on every
+layer. About 1,000 of the strip's placed nets cross its column, against
+1,360 at the channel. No south pin stands under the sensor or its halo.
 
 The macros are placed as given in the following table. Each macro moves by
 less than one track pitch to put its pins on the M4 and M5 tracks.
@@ -766,17 +770,19 @@ less than one track pitch to put its pins on the M4 and M5 tracks.
 ==================  ========================  ================================================
 Macro               x (um)                    Note
 ==================  ========================  ================================================
-Load-queue SRAMs    21.07 to 158.54           four in a row, 1 um apart, west of the sensor's halo
-Sensor footprint    159.54 to 185.54          centred on the channel between lanes 1 and 2
-Store-queue SRAMs   186.53 to 324.00          four in a row, 1 um apart, east of the sensor's halo
+Load-queue SRAMs    2.18 to 60.73             pins facing across 10.54 to 22.56 and 40.34 to 52.37
+Sensor footprint    201.54 to 227.54          body at y = 4.61 to 28.61, centre 214.5 um
+Store-queue SRAMs   284.32 to 342.87          pins facing across 292.68 to 304.70 and 322.49 to 334.51
 ==================  ========================  ================================================
 
-The sensor lies in the middle third of the die (115.02 to 230.04 um). Its
-body stands at y = 18.9 to 42.9 um, 8 um below the strip's north edge, beside
-the FMAs of lanes 1 and 2. The issue, completion, slide network and control
-registers sit in the middle near the dispatch pins. The load path sits west of
-the sensor and the store path east of it, above the SRAM rows. The register
-port's reg_clk logic sits at the west edge, next to its pins.
+The sensor lies in the middle third of the die (115.02 to 230.04 um). The
+SRAMs stand at y = 0.58 to 34.18 um and leave 16.9 um of open routing above
+them. The issue, completion, slide network and control registers sit in the
+middle near the dispatch pins. The register port's pins stand on the west
+edge above the load-queue SRAMs (y = 35.1 to 49.9 um), which block M4 below,
+and its reg_clk logic sits next to them. The top's cells fill about a third
+of the strip's free area, so the strip is set by its routing, not by cell
+area.
 
 9.3  Routing Cuts
 -----------------
@@ -979,14 +985,18 @@ beside them on the same M8 and M9 mesh.
 ==================
 
 The following budgets apply at the slow corner with 33 ps of setup uncertainty
-and 5% OCV. Port budgets are from the mean clock arrival at the registers.
+and 5% OCV. Port budgets are from the mean clock arrival at the registers. The
+SRAMs' clock pins are reached 80 ps before that mean (section 9.5), which
+moves their budgets by 80 ps.
 
 =============================================  ================================
 Path                                           Budget
 =============================================  ================================
-SRAM read (218 ps typical, 240 ps derated)     1,111 - 240 - 33 = 838 ps,
+SRAM read (218 ps typical, 240 ps derated)     1,111 + 80 - 240 - 33 = 918 ps,
 to first flop                                  less setup
-Flop to SRAM input (50 ps setup, 55 derated)   1,111 - 55 - 33 = 1,023 ps
+Flop to SRAM input (50 ps setup, 55 derated)   1,111 - 80 - 55 - 33 = 943 ps
+``st_ready`` input (555 ps) to the store       1,111 - 555 - 80 - 55 - 33
+SRAMs' read enables                            = 388 ps
 Dispatch input (500 ps) to first flop          1,111 - 500 - 33 = 578 ps
 Last flop to ``disp_ready`` (500 ps)           578 ps
 Load data input (555 ps) to first flop         1,111 - 555 - 33 = 523 ps

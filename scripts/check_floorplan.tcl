@@ -381,16 +381,17 @@ if {$top_path ne ""} {
     }
   }
   set halo [expr {round([$top_setup eval set sensor_halo] * $dbu)}]
-  set band [expr {round([$top_setup eval set sensor_north_band] * $dbu)}]
   set box [$sensor getBBox]
   set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
   if {$middle < [$die xMin] + [$die dx] / 3.0 || $middle > [$die xMin] + 2 * [$die dx] / 3.0} {
     fail "sensor is outside the middle third"
-  } elseif {abs([lindex $keepout 3] + $band - $lane_bottom) > round($row_height * $dbu)} {
-    fail "sensor halo does not end [expr {$band / double($dbu)}] um below the strip's north edge"
+  } elseif {abs([lindex $keepout 1] - [[$top getCoreArea] yMin]) > round($row_height * $dbu)} {
+    fail "sensor halo does not stand on the strip's south edge"
+  } elseif {[$box yMax] > $lane_bottom} {
+    fail "sensor is not in the strip"
   } else {
-    pass "sensor in the middle third, its halo [expr {$band / double($dbu)}] um below the strip's north edge"
+    pass "sensor in the middle third, its halo on the strip's south edge"
   }
   set intruders 0
   foreach inst [$top getInsts] {
@@ -418,19 +419,51 @@ if {$top_path ne ""} {
   }
 
   # Data-queue SRAMs
-  set misplaced 0
+  # Upright in pairs, pins (the master's west edge) facing a gap of at
+  # least the set width, with no macro in between.
+  set pin_gap [expr {round([$top_setup eval set sram_pin_gap] * $dbu)}]
+  set srams {}
   foreach inst [$top getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-      continue
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend srams $inst
     }
+  }
+  set misplaced 0
+  foreach inst $srams {
     set name [$inst getName]
     set sram [$inst getBBox]
     set store [string match *u_store_queue* $name]
-    if {[$inst getOrient] ne "R270"} {
-      fail "SRAM $name in [$inst getOrient] does not face north with its pins"
-    } elseif {$store && [$sram xMin] < [$box xMax] + $halo} {
+    set orient [$inst getOrient]
+    set facing ""
+    set nearest ""
+    if {$orient in {R0 MY}} {
+      set pin_x [expr {$orient eq "R0" ? [$sram xMin] : [$sram xMax]}]
+      set distance ""
+      foreach other [$top getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} {
+          continue
+        }
+        set box [$other getBBox]
+        if {[$box yMin] >= [$sram yMax] || [$box yMax] <= [$sram yMin]} {
+          continue
+        }
+        set gap [expr {$orient eq "R0" ? $pin_x - [$box xMax] : [$box xMin] - $pin_x}]
+        if {$gap >= 0 && ($distance eq "" || $gap < $distance)} {
+          set distance $gap
+          set nearest $other
+        }
+      }
+      if {$nearest ne "" && [[$nearest getMaster] getName] eq "fakeregfile_128x64" &&
+          [$nearest getOrient] eq [expr {$orient eq "R0" ? "MY" : "R0"}] && $distance >= $pin_gap} {
+        set facing $nearest
+      }
+    }
+    set sensor_box [$sensor getBBox]
+    if {$facing eq ""} {
+      fail "SRAM $name in $orient does not face a partner's pins across [expr {$pin_gap / double($dbu)}] um"
+    } elseif {$store && [$sram xMin] < [$sensor_box xMax] + $halo} {
       fail "store-queue SRAM $name is not east of the sensor"
-    } elseif {!$store && [$sram xMax] > [$box xMin] - $halo} {
+    } elseif {!$store && [$sram xMax] > [$sensor_box xMin] - $halo} {
       fail "load-queue SRAM $name is not west of the sensor"
     } elseif {[$sram yMax] > $lane_bottom} {
       fail "SRAM $name is not in the strip"
@@ -439,8 +472,10 @@ if {$top_path ne ""} {
     }
     incr misplaced
   }
-  if {!$misplaced} {
-    pass "load-queue SRAMs west and store-queue SRAMs east of the sensor, pins north, in the strip"
+  if {[llength $srams] != 8} {
+    fail "top has [llength $srams] data-queue SRAMs"
+  } elseif {!$misplaced} {
+    pass "load-queue SRAMs west and store-queue SRAMs east of the sensor, upright in the strip, pins facing in pairs"
   }
 
   # Routing layers

@@ -68,20 +68,21 @@ set strip_top $lane_y
 # Sensor
 # ----------------------------------------------------------------------------
 
-# Below the channel between lanes 1 and 2, beside their FMAs, with its pins
-# toward the lanes. M1 to M5 are blocked over it, so the lane pins above it
-# must turn east or west before they can go south. With its halo against
-# the lanes those pins had 4 um to turn in, and global routing overflowed
-# there, so a band of routing is left between the halo and the lanes.
+# In the middle third against the strip's south edge, pins north toward
+# the logic. M1 to M5 are blocked over the sensor, so it narrows the
+# strip's east-west routing to M6 over its height. Against the lanes it
+# also stood in the way of their pins, and global routing overflowed in a
+# column through the strip there. Its column lies east of the channel
+# between lanes 1 and 2, where fewer of the strip's nets cross.
 set sensor [lindex [instances_of droop_thermal_sensor] 0 1]
 set sensor_master [$sensor getMaster]
 set sensor_width  [expr {double([$sensor_master getWidth]) / $dbu}]
 set sensor_height [expr {double([$sensor_master getHeight]) / $dbu}]
 set channel_x [expr {$edge_margin + 2 * $lane_width + 1.5 * $lane_channel}]
-set sensor_x  [expr {$channel_x - $sensor_width / 2}]
-set sensor_y  [expr {$strip_top - $sensor_north_band - $sensor_halo - $sensor_height}]
+set sensor_x  [expr {$channel_x + $sensor_shift - $sensor_width / 2}]
+set sensor_y  [expr {$margin + $sensor_halo}]
 place_fixed $sensor $sensor_x $sensor_y R0
-align_to_tracks $sensor 1 -1
+align_to_tracks $sensor 1 1
 
 set sensor_box [$sensor getBBox]
 set halo [expr {round($sensor_halo * $dbu)}]
@@ -92,11 +93,14 @@ set keepout [odb::dbBlockage_create $db_block [expr {[$sensor_box xMin] - $halo}
 # Data-queue SRAMs
 # ----------------------------------------------------------------------------
 
-# Load queue west of the sensor and store queue east of it, each a row
-# of four SRAMs lying along the strip's south edge with their pins (the
-# master's west edge) turned north toward the logic (R270). Upright, the
-# eight SRAMs blocked M1 to M4 over three quarters of the strip's height,
-# and the east-west trunks overflowed global routing at every SRAM column.
+# Load queue at the strip's west end and store queue at its east end,
+# upright against the south edge, in pairs whose pins (the master's west
+# edge) face a shared gap for their flops. Each SRAM blocks M1 to M4 over
+# two thirds of the strip's height. In the middle of the strip, where every
+# lane's buses cross, the east-west trunks overflowed at the SRAM columns,
+# and turned on their side the SRAMs leave a quarter of their pins with no
+# legal via beside their own supply bars. At the ends only the outer lane's
+# buses and the SRAMs' own nets cross the columns.
 set load_srams  [instances_of fakeregfile_128x64]
 set store_srams {}
 foreach sram $load_srams {
@@ -110,23 +114,32 @@ if {[llength $load_srams] != 4 || [llength $store_srams] != 4} {
 }
 
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
-set sram_length [expr {double([$sram_master getHeight]) / $dbu}]
-set west_end    [expr {[$sensor_box xMin] / double($dbu) - $sensor_halo - $sram_gap}]
-set east_start  [expr {[$sensor_box xMax] / double($dbu) + $sensor_halo + $sram_gap}]
-set sram_pitch  [expr {$sram_length + $sram_gap}]
-set index 0
-foreach sram $load_srams {
-  set x [expr {$west_end - (4 - $index) * $sram_pitch + $sram_gap}]
-  place_fixed [lindex $sram 1] $x $sram_row_y R270
-  align_to_tracks [lindex $sram 1] -1 1
-  incr index
+set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set pair_width  [expr {2 * $sram_width + $sram_pin_gap}]
+set cluster_width [expr {2 * $pair_width + $sram_back_gap}]
+set sram_top    [expr {$sram_row_y + $sram_height}]
+
+# West to east within a cluster: pins east, pins west, pins east, pins west
+proc place_sram_cluster {srams x_start direction} {
+  global sram_width sram_pin_gap sram_back_gap sram_row_y pair_width
+  set offsets [list 0 [expr {$sram_width + $sram_pin_gap}] [expr {$pair_width + $sram_back_gap}] \
+    [expr {2 * $pair_width + $sram_back_gap - $sram_width}]]
+  set orients {MY R0 MY R0}
+  foreach sram $srams offset $offsets orient $orients {
+    place_fixed [lindex $sram 1] [expr {$x_start + $offset}] $sram_row_y $orient
+    align_to_tracks [lindex $sram 1] $direction 1
+  }
 }
-set index 0
-foreach sram $store_srams {
-  set x [expr {$east_start + $index * $sram_pitch}]
-  place_fixed [lindex $sram 1] $x $sram_row_y R270
-  align_to_tracks [lindex $sram 1] 1 1
-  incr index
+
+place_sram_cluster $load_srams $edge_margin 1
+place_sram_cluster $store_srams [expr {$width - $edge_margin - $cluster_width}] -1
+
+# No cells between the backs of two SRAMs
+foreach cluster [list $load_srams $store_srams] {
+  set west [[lindex $cluster 1 1] getBBox]
+  set east [[lindex $cluster 2 1] getBBox]
+  odb::dbBlockage_create $db_block [$west xMax] [$west yMin] [$east xMin] [$east yMax]
 }
 
 # ----------------------------------------------------------------------------
@@ -190,16 +203,24 @@ if {[llength $south] + [llength $west] != [llength [get_ports *]]} {
   utl::error FLW 32 "Pin order covers [expr {[llength $south] + [llength $west]}] of [llength [get_ports *]] ports"
 }
 
-set pitch [expr {($width - 4.0) / [llength $south]}]
+# No pin stands under the sensor and its halo, whose M5 blockage would
+# leave the pin no way north.
+set gap_west [expr {[$keepout_box xMin] / double($dbu)}]
+set gap_east [expr {[$keepout_box xMax] / double($dbu)}]
+set pitch [expr {($width - 4.0 - ($gap_east - $gap_west)) / [llength $south]}]
 set x 2.0
 foreach pin $south {
+  if {$x > $gap_west && $x < $gap_east} {
+    set x [expr {$x + $gap_east - $gap_west}]
+  }
   place_pin -pin_name $pin -layer M5 -location "[expr {0.012 + [snap [expr {$x - 0.012}] 0.048]}] 0.096" \
     -pin_size {0.024 0.192}
   set x [expr {$x + $pitch}]
 }
 
-set pitch [expr {($strip_top - 4.0) / [llength $west]}]
-set y 2.0
+# West pins stand above the load-queue SRAMs, which block M4 below.
+set pitch [expr {($strip_top - $sram_top - 2.0) / [llength $west]}]
+set y [expr {$sram_top + 1.0}]
 foreach pin $west {
   place_pin -pin_name $pin -layer M4 -location "0.096 [expr {0.012 + [snap [expr {$y - 0.012}] 0.048]}]" \
     -pin_size {0.192 0.024}

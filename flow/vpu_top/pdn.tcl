@@ -41,11 +41,13 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Data-queue SRAMs
 # ----------------------------------------------------------------------------
 
-# Turned north, the SRAMs' M4 supply bars run upright beside the M5
-# straps, which pdngen cuts over the macro, so they are reached from the
-# M6 straps by via stacks.
+# The SRAM supplies are M4 bars across the macro. Each SRAM draws 2 mW,
+# which one or two of the strip's M5 straps would bring in with about the
+# whole of the top's share of the drop, so the macro grid has its own.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Sensor

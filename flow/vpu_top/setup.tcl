@@ -46,9 +46,15 @@ set lane_channel       9.9
 set strip_height       51.0
 set edge_margin        2.16
 set sensor_halo        4.0
-set sensor_north_band  4.0
+
+# The sensor's centre east of the channel between lanes 1 and 2, in um.
+# About 1,000 of the strip's placed nets cross there, against 1,360 at the
+# channel, and the sensor stays within the middle third.
+set sensor_shift       42.0
+
 set sram_row_y         0.54
-set sram_gap           1.0
+set sram_pin_gap       12.0
+set sram_back_gap      1.08
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -76,19 +82,17 @@ set min_route_layer    M2
 set max_route_layer    M7
 
 # The strip's cells fill about a third of its rows, so pin access takes
-# less of M2 and M3 than in the lane. Overflow left over the sensor, where
-# global routing counts M6 at about 40% of its tracks, does not clear with
-# more iterations: at ten the router repeated its rounds for 25 minutes.
+# less of M2 and M3 than in the lane.
 set route_adjustments  {M2 0.3 M3 0.2 M4-M7 0.15}
 set route_congestion_iterations 2
 
-# Setup repair on the global route stalled for 15 minutes on three port
-# paths (-61 ps at st_valid), each of its moves rerouting the congested
-# sensor column. Hold repair on the first route's parasitics ran 25 minutes
-# on 1,655 endpoints (-64.8 ps, scan inputs in the main) without a first
-# result. Both are judged on the extracted layout instead.
-set route_repair_setup 0
-set route_repair_hold  0
+# Repair works on the first global route's parasitics, and the design is
+# routed again in full after it. With incremental rerouting, each move ran
+# the router's overflow iterations again, and setup repair had not finished
+# its first pass after 15 minutes; without it, setup and then 1,078 hold
+# buffers took about five minutes.
+set route_repair_setup 1
+set route_repair_hold  1
 set route_incremental  0
 
 # ----------------------------------------------------------------------------
