@@ -31,7 +31,7 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
 .PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture
-.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-gds top-final top-checks
+.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
 
 flow: lane-report lane-final top-report top-final
@@ -201,6 +201,13 @@ top-detail: top-route
 	@$(STAGE) $(TOP) detail "$(TOP)/route.stamp $(OPEN_FLOW) flow/lib/detail.tcl flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/detail.tcl
 	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(TOP)/detail.log | tail -n 3
+
+top-eco: export BLOCK := vpu_top
+top-eco: export BLOCK_DIR := $(TOP)
+top-eco: top-detail
+	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl" \
+	  $(OPENROAD) flow/lib/eco.tcl
+	@grep -hE "Number of violations|RSZ-0032|worst slack" $(TOP)/eco.log | tail -n 6
 
 # The lanes' layout comes from their own GDS, and the sensor is a black
 # box with no layout.

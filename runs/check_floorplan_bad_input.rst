@@ -41,3 +41,20 @@ A supply pin left on no net                       unconnected supply pin
 
 The exact tool lines of these runs were not kept, only their verdicts. The
 check has not yet been run on a routed database.
+
+4 Chains through buffers
+------------------------
+
+On the placed top of commit d37d649 the check reported chains 16 and 18
+broken, because repair had buffered a long link between two flops and the
+trace followed only direct links. The trace now follows buffers. On a copy
+of the placed lane with one SI pin cut, it failed as it should:
+
+.. code-block:: text
+
+   FAIL lane chain 2 from scan_in[2] does not reach scan_out[2]
+   FAIL lane chains hold 1697 of 2263 scan flops
+   check_floorplan: 2 targets missed
+
+On the real databases it reported 4 lane chains with all 2,263 scan flops
+and 4 top chains with all 5,366.

@@ -88,37 +88,49 @@ proc top_pin_level {block} {
 
 # Chains from scan_in to scan_out through SI and QN, against the block's
 # scan flops
+# SI pins and ports that a net reaches directly or through buffers, since
+# repair may buffer a long link of a chain
+proc scan_reach {net} {
+  set sinks {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $sinks $ports]
+}
+
 proc check_chains {block label scan_chains} {
   set chained 0
   set chains 0
   dict for {clock indices} $scan_chains {
     foreach index $indices {
-      set net [through_buffers [[$block findBTerm "scan_in\[$index\]"] getNet]]
+      set net [[$block findBTerm "scan_in\[$index\]"] getNet]
       set length 0
       while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SI"} {
-            set next [$iterm getInst]
-          }
-        }
-        if {$next eq ""} {
+        lassign [scan_reach $net] sinks ports
+        if {[llength $sinks] != 1} {
           break
         }
         incr length
-        set net [[$next findITerm QN] getNet]
+        set net [[[lindex $sinks 0] findITerm QN] getNet]
       }
-      set reaches_port 0
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-          foreach bterm [[through_buffers [[$inst findITerm Y] getNet]] getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$index\]"} {
-              set reaches_port 1
-            }
-          }
-        }
-      }
+      set reaches_port [expr {[llength $sinks] == 0 && "scan_out\[$index\]" in $ports}]
       if {$length && $reaches_port} {
         incr chains
         incr chained $length

@@ -14,6 +14,9 @@ open_stage route.odb
 # band obstructions keep it out of the reserved tracks.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -verbose 1]
+if {[info exists detail_end_iteration]} {
+  lappend route_args -droute_end_iter $detail_end_iteration
+}
 detailed_route {*}$route_args
 write_db $out_dir/detail.odb
 

@@ -67,6 +67,30 @@ set_dont_use $slvt_cells
 if {![info exists route_repair_hold]} {
   set route_repair_hold 1
 }
+# A port whose fanout is too wide for hold repair takes its delay at the
+# root: buffers between the port and its net until every path from it
+# meets hold, each of which delays every load alike.
+if {![info exists hold_root_ports]} {
+  set hold_root_ports {}
+}
+foreach port $hold_root_ports {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set port_term [[ord::get_db_block] findBTerm $port]
+  set port_net [[$port_term getNet] getName]
+  set port_box [$port_term getBBox]
+  set location [list [expr {[$port_box xMax] / double($dbu) + 2.0}] [expr {[$port_box yMin] / double($dbu)}]]
+  set count 0
+  while {$count < $hold_root_limit} {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
+    if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+      break
+    }
+    insert_buffer -buffer_cell $hold_root_buffer -net $port_net -location $location \
+      -buffer_name ${port}_hold_$count -net_name ${port}_hold
+    incr count
+  }
+  utl::report "Hold at the root of $port: $count buffers"
+}
 if {$route_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 }

@@ -95,6 +95,29 @@ set route_repair_setup 1
 set route_repair_hold  1
 set route_incremental  0
 
+# scan_en reaches about 5,400 SE pins, and hold repair on them had not
+# finished its first pass after 15 minutes. Its shift-mode hold is met at
+# the port instead, which delays every SE pin alike. Setup there has the
+# 10 ns shift period, and in the functional mode scan_en is constant.
+set hold_root_ports    {scan_en}
+set hold_root_buffer   BUFx2_ASAP7_75t_R
+set hold_root_limit    24
+
+# ----------------------------------------------------------------------------
+# Detailed route and hold ECO
+# ----------------------------------------------------------------------------
+
+# The top's first iteration takes about 40 minutes at 14 threads, and the
+# lane's later iterations took up to one and a half times its first. Until
+# the top's route is run through, it stops after the first iteration and
+# leaves its violations to the sign-off run's DRC and LVS.
+set detail_end_iteration 0
+
+# Each global route gives the clock nets other routes, and hold moved by
+# up to 60 ps between the repaired route and the next one, so hold is
+# repaired again on the extracted layout (make top-eco).
+set eco_hold_margin    10
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
