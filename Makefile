@@ -123,12 +123,12 @@ lane-picture: export QT_QPA_PLATFORM := offscreen
 lane-picture: lane-detail
 	PICTURE_DB=final.odb PICTURE_WIDTH=800 PICTURE_OUT=doc/images/vpu_lane_routed.png $(OPENROAD) flow/lib/picture.tcl
 
-# The placed top's picture for the documents
+# The routed top's picture for the documents
 top-picture: export BLOCK := vpu_top
 top-picture: export BLOCK_DIR := $(TOP)
 top-picture: export QT_QPA_PLATFORM := offscreen
-top-picture: top-place
-	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_top_placed.png $(OPENROAD) flow/lib/picture.tcl
+top-picture: top-detail
+	PICTURE_DB=final.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)

@@ -64,12 +64,13 @@ R5    A slide-up word meets an FMA write on its       moderate   Two-entry write
                                                                  report.
 
 R6    With ``scan_en`` registered in the lane, the    serious    ``scan_en`` and ``clk`` are exempt      Scan shift simulation through every
-      first shift edge captures functional data in               from the pin-register rule.             chain (``scripts/scan_shift_sim``):
-      every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     passes on the placed netlists of both
-      edge, and the enable flop then follows the                 enables and clock-gate test enables     levels, and on the lane's final
-      pattern bits.                                              and timed in shift mode.                netlist. Shift-mode timing in the
-                                                                                                         lane's sign-off run: setup passes, hold
-                                                                                                         misses by 14 ps on ``scan_en`` (open).
+      first shift edge captures functional data in               from the pin-register rule.             chain (scripts/scan_shift_sim) on the
+      every lane flop, the gated registers get no                ``scan_en`` is buffered to the scan     final netlists: the lane's 4 chains and
+      edge, and the enable flop then follows the                 enables and clock-gate test enables     the assembled top's 20 (run
+      pattern bits.                                              and timed in shift mode.                top_final_787c988). Shift-mode hold on
+                                                                                                         scan_en: the lane passes (+8.0 ps, run
+                                                                                                         lane_final_84b4b16); in the top, buffers
+                                                                                                         at the scan_en port meet it.
 
 R7    An FP32 FMA is stopped after element 5 for 30   serious    The stop freezes all lane paths that    ``+test=droop`` (alarms in FMA-to-store
       to 40 cycles. A chained store that is not                  the top times, the top's issue and      and FMA-to-load chains), assertions in
@@ -94,21 +95,23 @@ R9    Scan adds about 7% of area, and each SRAM       serious    Growth of 1.30 
                                                                  with their launching flops next to
                                                                  them.
 
-R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   The lane's sign-off IR analysis: the
-      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   logic, the FMA included, drops at most
-      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    0.2%, the banks 1.53% (open).
-      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 ``scripts/check_targets.tcl``: 34.8% of
-      lane's whole 1.0% share.                                                                           the routed lane's M6 tracks free.
+R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   The lane's sign-off IR analysis (run
+      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   lane_final_84b4b16): the FMA and the
+      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    banks drop at most 0.5%, one row
+      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 fragment beside bank 1 1.23% (open).
+      lane's whole 1.0% share.                                                                           scripts/check_targets.tcl: 34.8% of the
+                                                                                                         routed lane's M6 tracks free.
 
-R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top (run
-      east-west trunks. The reserved M6 over lane 1              M6 and on the lanes' reserved M6, M7    ``top_global_route_srams``): 3,234
-      offers about 375 usable tracks against at                  for north-south hops only, and a track  overflow units, 97% over the sensor
-      least 422 nets from lane 0.                                count for each cut.                     (open).
+R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top (runs
+      east-west trunks. The reserved M6 over lane 1              M6 and on the lanes' reserved M6, M7    top_strip_layout and top_final_787c988):
+      offers about 375 usable tracks against at                  for north-south hops only, and a track  156 overflow units, none at the SRAM
+      least 422 nets from lane 0.                                count for each cut.                     columns or the sensor. The detailed
+                                                                                                         route is not yet run through (open).
 
 R12   The budget table took sensor figures from its   moderate   The sensor's figures are all taken at   The sensor's Liberty views in
-      internal clock while the sensor section gave               its pins, the tree reaches the          ``views/sensor`` (70 ps clock tree
-      them at its pins. With the pin clocked 70 ps               sensor's clock pin 70 ps early, and     path). Flat timing at both corners: not
-      early, the input budget is 958 ps, not 1,028               the budgets are 958 ps into the sensor  run yet.
+      internal clock while the sensor section gave               its pins, the tree reaches the          views/sensor (figures at the pins, T3).
+      them at its pins. With the pin clocked 70 ps               sensor's clock pin 70 ps early, and     Flat timing at SS and FF in both modes
+      early, the input budget is 958 ps, not 1,028               the budgets are 958 ps into the sensor  ran (run top_final_787c988).
       ps, and a hold check at the wrong reference                and 1,038 ps out of it.
       shows 70 ps that do not exist.
 
@@ -152,21 +155,21 @@ C5    ``reg_rst_n`` falls 20 ps before a clk edge     serious    Each reset is s
       can keep a partial value. ``rst_n`` disturbs
       the handshake alike.
 
-C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane`` is a load of its      IR analysis of the top with the lane
-      SRAMs (16 mW) and the sensor (0.28 mW) but no              measured workload power, banks          loads and the sensor pin check: not
-      load for the lanes, which hold 96,000 of the               included, spread over its M6 supply     built yet.
-      111,000 cells and 24 mW of banks. The top can              pins in the top's analysis. The
-      pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all
+C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane`` is a load of its      IR analysis of the top's sign-off run
+      SRAMs (16 mW) and the sensor (0.28 mW) but no              measured workload power, banks          with the lanes as loads (run
+      load for the lanes, which hold 96,000 of the               included, spread over its M6 supply     top_final_787c988): 2.30% at lane 1's
+      111,000 cells and 24 mW of banks. The top can              pins in the top's analysis. The         pins (open); the sensor's pins 0.10%
+      pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all      (scripts/check_targets.tcl).
       several times larger, and the sensor's 2%                  four lanes active.
       result is too low alike.
 
-C7    Upright against the strip's north edge, the     serious    Open. Turned (R270) in one row along    Global route of the top, run
-      eight SRAMs block M1 to M4 over 35.6 of the                the south edge, the SRAMs block 9.4 um  ``top_global_route_srams``. Detailed
-      strip's 45 um at eight columns. The first                  of the strip, but 52 of each SRAM's    route of the top: stopped on DRT-0073.
-      global route of the top left 69,518                        210 pins lose their only access. The
-      horizontal overflow units at those columns                 strip is now 51 um tall with 9.9 um
-      and in the lanes' lower M6 bands, and did not              channels, where upright SRAMs still
-      converge in 15 further iterations.                         leave 27,487 units.
+C7    Upright against the strip's north edge, the     serious    Turned (R270), 52 of each SRAM's 210    Global route of the top, runs
+      eight SRAMs block M1 to M4 over 35.6 of the                pins had no access (DRT-0073). The      ``top_global_route_srams`` and
+      strip's 45 um at eight columns. The first                  SRAMs now stand upright in pairs at     ``top_strip_layout``. Detailed route
+      global route of the top left 69,518                        the strip's two ends, where only the    of the top.
+      horizontal overflow units at those columns                 outer lanes' buses cross them, and the
+      and in the lanes' lower M6 bands, and did not              sensor on the strip's south edge.
+      converge in 15 further iterations.
 
 S1    Turned, the SRAM pins lie in one row along M4   serious    None needed: pdngen already cuts the    Floorplan of the top: no M5 strap over
       at a 0.144 um pitch and can be reached only by             strip's M5 straps over the SRAMs.       any SRAM (trial of commit 13cac1f).
@@ -183,40 +186,40 @@ S3    The specification still described upright       moderate   Sections 9.2, 9
       them, and the floorplan check enforced R270
       against it.
 
-S4    The routing-cut table counts 98 strip M4        moderate   The table is to be recomputed from the  Open: the table is not yet recomputed.
-      tracks at the SRAM columns (now 742) and 19                global route of the top.
+S4    The routing-cut table counts 98 strip M4        moderate   The table is to be recomputed from the  Section 9.3, recomputed on the placed
+      tracks at the SRAM columns (now 742) and 19                global route of the top.                top of commit d37d649.
       lane bands of the planning outline (16 in the
       built lane).
 
-S5    54 lane pins of lanes 1 and 2 stand over the    moderate   The sensor stands 4 um lower, leaving   Global route of the top, run
-      sensor, whose M1 to M5 block their way south,              a band of 8 um above it, and the        ``top_global_route_srams``: the band
-                                                                 channels are 9.9 um wide.               above the sensor no longer overflows.
-      so they and the sensor's 24 pins turn within
+S5    54 lane pins of lanes 1 and 2 stand over the    moderate   The sensor stands 4 um lower, leaving   Superseded: the sensor now stands on the
+      sensor, whose M1 to M5 block their way south,              a band of 8 um above it, and the        strip's south edge (T1, run
+                                                                 channels are 9.9 um wide.               top_strip_layout), with no lane pin over
+      so they and the sensor's 24 pins turn within                                                       it.
       the 4.1 um between the sensor and the lanes.
 
 S6    Rows are cut 0.54 um from the SRAM pin edge     minor      Rows around the top's macros are cut    Floorplan of the top.
       while the SRAM halo is 1 um.                               at 1.08 um (four rows).
 
 T1    At the sensor's column the strip keeps 276 M4   moderate   Section 9.3 recomputed for the built    Global route of the top, run
-      tracks beside the body and, as the router                  strip, stating that the sensor's cut    ``top_strip_layout`` (257 units on the
-      counts M6 over an M5 blockage, 406 M6 tracks:              leans on lane 2's bands. The sensor     trial), and the top's detailed route.
-      682 for about 1,000 nets by the cut rules of               stays, since its column is crossed by
-      section 9.3, and 96% with lane 2's reserved                fewer nets than any other in the
+      tracks beside the body and, as the router                  strip, stating that the sensor's cut    top_strip_layout (257 units on the
+      counts M6 over an M5 blockage, 406 M6 tracks:              leans on lane 2's bands. The sensor     trial, 156 in run top_final_787c988).
+      682 for about 1,000 nets by the cut rules of               stays, since its column is crossed by   The detailed route is not yet run
+      section 9.3, and 96% with lane 2's reserved                fewer nets than any other in the        through (open).
       M6, against the 72% that the section states.               middle third.
 
-T2    The budget table takes the SRAMs' paths from    moderate   The table's SRAM rows are corrected to  Setup at SS in the top's sign-off run.
-      the mean flop arrival, while their clock pins              918 and 943 ps, and ``st_ready`` to
-      are reached 80 ps early. A flop-to-SRAM path               the store SRAMs' read enables is added
-      of 1,000 ps passes the table and misses setup              at 388 ps.
+T2    The budget table takes the SRAMs' paths from    moderate   The table's SRAM rows are corrected to  Setup at SS in the top's sign-off run:
+      the mean flop arrival, while their clock pins              918 and 943 ps, and ``st_ready`` to     st_ready to the issue logic misses by
+      are reached 80 ps early. A flop-to-SRAM path               the store SRAMs' read enables is added  47.5 ps on the first-pass route (open,
+      of 1,000 ps passes the table and misses setup              at 388 ps.                              run top_final_787c988).
       by 57 ps, and the same-cycle path from
       ``st_ready`` to the store SRAMs' read enables
       (388 ps) is not listed.
 
-T3    The sensor's Liberty views carry 70 ps clock    moderate   The clock tree paths are removed from   The sensor's Liberty views; setup and
-      tree paths on ``clk``, which the timer adds to             the three views. Every figure is at     hold of the sensor's pins in the top's
-      the pin's arrival, as it did for the lane's                the pins, and the tree's 70 ps early    sign-off run and in flat timing.
-      views. With the pin reached 70 ps early, setup             arrival stands alone.
-      into the sensor is then checked against
+T3    The sensor's Liberty views carry 70 ps clock    moderate   The clock tree paths are removed from   The sensor's Liberty views. Flat timing
+      tree paths on ``clk``, which the timer adds to             the three views. Every figure is at     (run top_final_787c988): into the sensor
+      the pin's arrival, as it did for the lane's                the pins, and the tree's 70 ps early    +569.8 ps setup at SS and +123.1 ps hold
+      views. With the pin reached 70 ps early, setup             arrival stands alone.                   at FF, out of it +745.3 ps and +111.6
+      into the sensor is then checked against                                                            ps, at the pins that were queried.
       1,028 ps instead of 958 ps, and hold at its
       capture flops shows 70 ps that do not exist
       (R12 again).

@@ -793,43 +793,38 @@ M7 runs north-south and carries only the hops between them. The count of
 trunk tracks at each cut rests on the following assumptions. M4 has 20.8
 tracks per um and M6 15.6. Half of the strip's M4 and four fifths of the open
 M6 go to trunks, and the rest is left to local routing. The strip's M6 straps
-(two 0.288 um straps per 5.4 um) take 13.6% of M6. The lanes' reserved M6 forms
-19 bands of 1.8 um (28 tracks) in each lane, which is 532 tracks and 425 usable.
+(two 0.288 um straps per 5.4 um) take 13.6% of M6. The strip's rows span
+50.49 um, of which an SRAM blocks 33.6 um of M4 and the sensor 24 um. The
+built lane leaves 34.8% of its M6 tracks free in 16 bands, 470 tracks, of
+which 376 count as usable.
 
-The nets crossing each cut follow from the lane's 407 pins and the unit
-placement of section 9.2. Each lane takes 277 nets of its own (load 68, store
-65, slide read 65, slide write 69, reports 8, stop 1, and the lane's load
-report) and shares 119 nets with the other lanes (operation 79, load 10, store
-9, slide 19, reset and scan enable). The register port adds 73 nets from the
-west edge to the middle. The cuts are given in the following table.
+The nets crossing each cut were counted on the placed top of commit d37d649
+as the nets whose placed pins lie on both sides of the cut. The cuts are
+given in the following table.
 
-=============================  ==========  ========  ========  =======  ======  ====  ====
-Cut                            x (um)      Strip M4  Strip M6  Lane M6  Tracks  Nets  Use
-=============================  ==========  ========  ========  =======  ======  ====  ====
-Channel, lanes 0 and 1         90          469       486       0        955     501   52%
-West edge of the middle third  119         469       486       0        955     562   59%
-Load-queue SRAMs               125 to 170  98        486       425      1,009   730   72%
-Sensor                         183         219       508       425      1,152   724   63%
-Store-queue SRAMs              196 to 242  98        486       425      1,009   647   64%
-Channel, lanes 2 and 3         276         469       486       0        955     404   42%
-=============================  ==========  ========  ========  =======  ======  ====  ====
+==============================  =====  ========  ========  =======  ======  =====  ====
+Cut                             x      Strip M4  Strip M6  Lane M6  Tracks  Nets   Use
+==============================  =====  ========  ========  =======  ======  =====  ====
+Load-queue SRAM 0               6      176       544       376      1,096   171    16%
+Load-queue SRAMs 1 and 2        36     176       544       376      1,096   576    53%
+Load-queue SRAM 3               56     176       544       376      1,096   839    77%
+Channel, lanes 0 and 1          85     525       544       0        1,069   759    71%
+Lane 1                          130    525       544       376      1,445   907    63%
+Channel, lanes 1 and 2          172    525       544       0        1,069   1,730  162%
+Sensor                          214    276       544       376      1,196   713    60%
+Channel, lanes 2 and 3          260    525       544       0        1,069   650    61%
+Store-queue SRAM 0              288    176       544       376      1,096   912    83%
+Store-queue SRAMs 1 and 2       318    176       544       376      1,096   707    65%
+Store-queue SRAM 3              338    176       544       376      1,096   34     3%
+==============================  =====  ========  ========  =======  ======  =====  ====
 
-The strip alone carries the channels and the edges of the middle third with
-at least 40% to spare. At the SRAM and sensor columns the nets reach 100% to
-125% of the strip's tracks. Those cuts need the reserved M6 of lane 1 over the
-load column, of lane 2 over the store column, and of both through the channel
-between them at the sensor, which brings them to 72% at most.
-
-The placed top (commit ed31444, 45 um strip) has more nets across each cut
-than this table estimates, counted as the nets whose placed pins lie on both
-sides of the cut, as given in the following table. The track columns above
-are those of the planning outline and of upright SRAMs, and are not yet
-recomputed for the built outline (Design Review, S4).
-
-==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
-x (um)      40    80    100    120    140    160    175    190    210    240
-Nets        518   932   1,057  1,446  1,335  1,044  1,000  1,256  983    958
-==========  ====  ====  =====  =====  =====  =====  =====  =====  =====  =====
+Every cut but one stays within these shares. At the channel between lanes 1
+and 2 the issue, scoreboard and slide logic sit on both sides of the cut,
+and most of the 1,730 nets there are their own local nets, which also use
+the strip's M2 and the rest of its M4. The global route decides that cut
+(run ``top_strip_layout``). Over the sensor, the global router counts M6 at
+about 40% of its tracks because of the M5 blockage below, so its overflow
+figures there overstate the detailed router's load (Design Review, T1).
 
 9.4  Lane Pins and Port Budgets
 -------------------------------

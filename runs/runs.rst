@@ -41,6 +41,10 @@ top_gr_srams (2)       2026-12-21  13cac1f           global route  +2.1      0  
 top_gr_srams (3)       2026-12-21  ed31444           global route  +2.2      0         +9.6     33,269    .     4,031.6     26,663
 top_gr_srams (4)       2026-12-21  ed31444 + strip   global route  -60.8     .         -64.8    3,234     .     .           27,796
 top_gr_srams (5)       2026-12-21  b75247d           detail route  -60.8     -113.3    -64.8    3,234     .     (stopped)   .
+top_strip_layout (1)   2026-12-21  84a0d08 + 17:35   global route  -69.1     .         -72.1    8,182     .     4,090.0     26,853
+top_strip_layout (2)   2026-12-21  84a0d08 + 18:10   global route  -13.6     .         -44.0    257       .     .           .
+lane_final_84b4b16     2026-12-21  84b4b16           sign-off      +6.8      0         +8.0     0         0     2,566.4     19,235
+top_final_787c988      2026-12-21  787c988           sign-off      -47.5     -139.3    -30.2    174       .     4,176.1     28,637
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -52,7 +56,12 @@ and the overflow of a two-iteration global route, summed over GCell edges:
 (1) upright SRAMs on the trial lane views, (2) SRAMs turned, (3) on the
 lane's final views with the sensor 4 um lower, (4) with the 51 um strip and
 9.9 um channels, whose timing is at global route before repair, and (5) the
-detailed route on it, which stopped in pin access (DRT-0073). Cells in
+detailed route on it, which stopped in pin access (DRT-0073). The
+``top_strip_layout`` rows are (1) upright SRAMs at the strip's ends with the
+sensor in its planned place and (2) with the sensor on the strip's south
+edge, 42 um east of the channel, both before repair. The sign-off row of
+``top_final_787c988`` rests on a detailed route stopped after its first
+iteration (21,487 router violations); its DRC count is in its record. Cells in
 the rows from ``lane_final_d333d04`` on leave taps out. The detailed-route rows give timing at global route and the
 router's own violation count after its last iteration. Run (1) was stopped
 in its first iteration, and run (2) routed clean but stopped at fill.

@@ -1,14 +1,28 @@
 name,figure,value
 vpu_lane,bench_lane_result_pct,100
-vpu_lane,cell_area_um2,2566.68
+vpu_lane,cell_area_um2,2566.44
 vpu_lane,core_area_um2,6542.34
 vpu_lane,die_area_um2,6718.46
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,1
-vpu_lane,hold_slack_ns,-0.014107
+vpu_lane,hold_slack_ns,0.008004
 vpu_lane,period_ns,1.111
-vpu_lane,power_mw,30.6743
-vpu_lane,setup_slack_ns,0.007343
+vpu_lane,power_mw,30.6744
+vpu_lane,setup_slack_ns,0.006826
 vpu_lane,synth_cells,14406
 vpu_lane,timed_endpoints,12886
-vpu_lane,wire_length_um,125512
+vpu_lane,wire_length_um,125911
+vpu_top,bench_lane_result_pct,100
+vpu_top,cell_area_um2,4088.03
+vpu_top,core_area_um2,47644.7
+vpu_top,die_area_um2,48166.9
+vpu_top,excepted_endpoints,1396
+vpu_top,exceptions,14
+vpu_top,hold_slack_ns,-0.030175
+vpu_top,max_delays_ns,14.222
+vpu_top,period_ns,1.111
+vpu_top,power_mw,182.192
+vpu_top,setup_slack_ns,-0.047512
+vpu_top,synth_cells,21191
+vpu_top,timed_endpoints,31144
+vpu_top,wire_length_um,436272

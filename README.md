@@ -14,89 +14,94 @@ lane (`vpu_lane`) is a hardened partition used four times, each with four
 its floorplan and clocking, and the Bakewell-VPU Interface Specification what
 is seen at the ports and registers (both in `doc/`).
 
-![Placed top level](doc/images/vpu_top_placed.png)
+![Routed top level](doc/images/vpu_top_routed.png)
 
-The picture shows the placed top level (`make top-picture`, placement of
-commit 8089152's flow, run `top_global_route_srams`): the four lanes in a
-row along the north edge, the strip along the south with the eight
-data-queue SRAMs turned in one row at its south edge, and the sensor with
-its halo under the channel between lanes 1 and 2. That SRAM row does not yet
-route (see below). The routed lane is in `doc/images/vpu_lane_routed.png`
-(`make lane-picture`, run `lane_final_d333d04`).
+The picture shows the top level after its first detailed-route iteration
+(`make top-picture`, run `top_final_787c988`): the four lanes in a row along
+the north edge and the strip along the south, with the load-queue SRAMs
+upright at its west end, the store-queue SRAMs at its east end and the
+sensor on its south edge under lane 2. The routed lane is in
+`doc/images/vpu_lane_routed.png` (`make lane-picture`, run
+`lane_final_84b4b16`).
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit ed31444
-unless a row names another.
+The design is **not signed off**. Figures below come from commit 787c988
+(RTL unchanged since ed31444) unless a row names another. RTL freeze is not
+declared: the top's gate-level simulation calls for one more RTL change, a
+guard on the lanes' assertions (see "Open").
 
-The lane has been taken to GDS (run `lane_final_d333d04`) and judged by a
-whole `signoff run` (run `lane_signoff_ed31444`): SIGNOFF FAIL with 25 checks
-passed and two failed, the static IR drop at the banks and hold in shift
-mode on `scan_en`. Both are listed in `signoff/pending` with their causes.
-The lane's DRC, LVS, equivalence, gate-level simulation, setup and functional
-hold at every corner, clocks and power pass.
+Both levels have been taken to GDS and judged by a whole `signoff run`:
 
-The top has been taken through its clock tree and global route on the
-lane's final views, but not further. Upright, its eight data-queue SRAMs
-blocked the strip's east-west routing, and its first global routes led to a
-new strip: the SRAMs lie turned in one row along the south edge, the sensor
-stands 4 um below the lanes, and the strip is 51 um tall with 9.9 um
-channels (run `top_global_route_srams`). That global route leaves 3,234
-overflow units, nearly all over the sensor, but the detailed router finds
-no access to the turned SRAMs' pins that line up with their supply bars
-(DRT-0073), and upright SRAMs in the new strip leave 27,487 units. The top
-has therefore no detailed route, GDS or sign-off run yet. See "Open" below.
+- The lane (run `lane_final_84b4b16`): SIGNOFF OPEN, 26 checks passed, the
+  only open item the static IR drop (1.23% on VDD against the lane's 1.0%
+  share, in one row fragment beside a bank). Setup +6.8 ps at SS, hold
+  +8.0 ps, DRC, LVS, equivalence, gate-level simulation, crossings, clocks
+  and power pass.
+- The top (run `top_final_787c988`): SIGNOFF FAIL. Its layout is a first
+  pass: the SRAMs now stand upright at the strip's ends and the sensor on its
+  south edge, which took the global route from 8,182 to 156 overflow units
+  (run `top_strip_layout`), but the detailed route was stopped after its
+  first iteration, with 21,487 violations, because the whole route takes
+  hours. DRC, LVS (801 shorts), routing and the timing figures rest on that
+  unfinished route. Every miss is listed in `signoff/pending` and below.
+
+The project's own scripts ran on the final netlists and parasitics: the scan
+shift simulation passes through all 20 chains of the assembled top (14,418
+flops) and the lane's 4 chains; the four-state reset simulation passes; the
+targets script passes but for the lane's clock insertion; flat timing across
+both levels misses hold by 20 to 30 ps and setup by 31 ps at SS.
 
 ## Targets and results
 
 Placement and global-route figures rest on estimated parasitics and on the
 SRAMs' typical-only views with a 10% derate, so they are estimates. Sign-off
-figures are on extracted parasitics with 5% OCV.
+figures are on extracted parasitics with 5% OCV. The top's sign-off figures
+rest on its unfinished detailed route.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +7.3 ps worst setup at SS (sign-off); top +1.4 ps after its tree (estimated), -60.8 ps at global route on three port paths | `lane_signoff_ed31444`; `top_global_route_srams` (4), commit 8089152 |
-| Hold | 8 ps uncertainty, every corner | lane +2.1 ps at FF in func mode, -14.1 ps in shift mode on `scan_en` (miss) | `lane_signoff_ed31444` |
-| Register port | 200 MHz, asynchronous, 2 ns each way | constrained (`set_max_delay` on the crossings, 2 ns port budgets); met at placement | `make top-report`, c3934ac |
-| Scan shift | 100 MHz | lane shift setup +6.77 ns; 4 lane chains shift on the final lane netlist | `lane_signoff_ed31444`, `scripts/scan_shift_sim` |
-| Uncertainty, derates | setup 33 ps, hold 8 ps; 5% OCV, 10% on typical-only views | in every SDC; sign-off's sdc check passes at the lane | `lane_signoff_ed31444` |
-| Modes, scan, gating | func and shift; full scan; clock gating | 4 chains per lane (2,263 flops), 3 clk chains and 1 reg_clk chain in the top; 49 clock gates per lane, 68 in the top | `lane_signoff_ed31444`, top placement |
-| SLVT share | at most 32% | lane 0.6% (106 of 19,236 cells), top 0.1% after its tree | `scripts/check_targets.tcl`, ed31444 |
-| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | in the SDC against the mean clock arrival | SDC |
-| Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.59 um (2.47:1) | top floorplan, this README's commit |
-| Edges | core interfaces south, register port and scan west | met (floorplan check) | CI |
-| Lane channels | at most 10 um | 9.89 um | top floorplan, this README's commit |
-| Lane utilization | 53% | 54.2% routed | `scripts/check_targets.tcl`, ed31444 |
-| Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | lane routed on M2 to M6, 34.8% of its M6 tracks free for the top | `scripts/check_targets.tcl`, ed31444 |
-| Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% of the loop's cycles in every lane (`FIGURE lane_result_pct`) | `lane_signoff_ed31444` |
+| Clock, core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | lane +6.8 ps worst setup at SS; top -47.5 ps (`st_ready` to `push_ready_reg`, 5 endpoints); flat -31.1 ps | `lane_final_84b4b16`, `top_final_787c988` |
+| Hold | 8 ps uncertainty, every corner | lane +8.0 ps in both modes; top -30.2 ps at FF (291 endpoints); flat -30.2 ps | same |
+| Register port | 200 MHz, asynchronous, 2 ns each way | constrained by port budgets and `set_max_delay` on the crossings; met at sign-off | `top_final_787c988` |
+| Scan shift | 100 MHz | shift setup +1.31 ns flat at SS; 20 chains shift on the final netlists | `scripts/scan_shift_sim`, 787c988 |
+| Uncertainty, derates | setup 33 ps, hold 8 ps; 5% OCV, 10% on typical-only views | in every SDC; the sdc check passes at both levels | both sign-off runs |
+| Modes, scan, gating | func and shift; full scan; clock gating | 4 chains per lane (2,263 flops), 3 clk chains and 1 reg_clk chain in the top (5,366 flops); 49 clock gates per lane, 68 in the top | floorplan check, 787c988 |
+| SLVT share | at most 32% | 0.5% of the assembled block's 105,577 cells | `scripts/check_targets.tcl`, 787c988 |
+| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | in the SDC against the mean clock arrival; `st_ready` misses (above) | `top_final_787c988` |
+| Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.59 um (2.47:1) | floorplan check, 787c988 |
+| Edges | core interfaces south, register port and scan west | met | floorplan check, 787c988 |
+| Lane channels | at most 10 um | 9.89 um | `scripts/check_targets.tcl`, 787c988 |
+| Lane utilization | 53% | 54.2% routed | same |
+| Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | lane routed on M2 to M6, 34.8% of its M6 tracks free; top routed on M2 to M7 | same |
+| Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% of the loop's cycles in every lane (`FIGURE lane_result_pct`) | both sign-off runs |
 | Fixed latencies | bank read to write within 10 cycles; droop stop within 4 cycles | both held by RTL assertions in every bench run | same |
-| Static IR drop | 3% per rail (lane 1%, top 2%), 2% at the sensor's pins | lane 1.41% VDD, 1.53% VSS at the banks (miss); top and sensor pins not measured yet | `lane_signoff_ed31444` |
-| Lane clock insertion | about 250 ps (plan) | 282.4 ps mean at SS, skew 55.1 ps | `scripts/check_targets.tcl`, ed31444 |
-| Cells, lane | about 24,000 as placed | 14,406 at synthesis, 19,236 placed and routed without taps (20,605 with taps) | `lane_signoff_ed31444` |
-| Cells, top's own logic | about 15,000 as placed | 21,204 at synthesis, 27,796 without taps after the tree | top clock stage, ed31444 |
+| Static IR drop | 3% per rail (lane 1%, top 2%), 2% at the sensor's pins | lane 1.23% VDD, 1.15% VSS (miss); top 2.30% VDD, 2.20% VSS at lane 1 (miss); sensor pins 0.10% | `lane_final_84b4b16`, `top_final_787c988` |
+| Lane clock insertion | about 250 ps (plan) | 281.5 ps mean at SS, skew 47.1 ps | `scripts/check_targets.tcl`, 787c988 |
+| Cells, lane | about 24,000 as placed | 14,410 at synthesis, 19,235 routed without taps | `lane_final_84b4b16` |
+| Cells, top's own logic | about 15,000 as placed | 21,204 at synthesis, 28,637 routed without taps | `top_final_787c988` |
 
 ## Closed
 
-- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6) and the integration notes.
+- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6, T1 to T3) and the integration notes.
 - Bit-exact reference model (`model/`) and the generated bench cases.
 - The whole RTL at full size: four lanes with four banks each, eight data-queue SRAMs, the sensor as a black box with its LEF, Liberty (SS, TT, FF) and model. `OQ_DEPTH` is 2, the only depth the 10-cycle bound lets the operand path fill.
-- The self-checking testbench: ten runs, `signoff run --only lock,design,bench,mutants` passes at both levels, coverage 100% of lines and branches at the top (in CI).
+- The self-checking testbench: ten runs; bench, mutants and coverage (100% of lines and branches at the top) in CI.
 - Constraints by mode at both levels; `signoff run --early` passes at both levels.
-- The lane: the Tcl flow from synthesis to GDS, its hand-off views (LEF with the reserved M6 bands free, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF, SDC per mode), and a whole sign-off run with two listed misses.
-- The top: the flow through the clock tree and the global route, and the detailed-route, GDS and netlist stages as scripts (not yet run through).
-- The project's own checks (`scripts/`), each shown failing on a damaged input (`tests/checks/run.sh`).
+- The lane: the Tcl flow from synthesis to GDS, its hand-off views (LEF with the reserved M6 bands free, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF, SDC per mode), and a whole sign-off run with one open item.
+- The top: the flow from synthesis to GDS and netlist, a floorplan that routes globally with 156 overflow units, and a whole sign-off run on its first-pass route.
+- The project's own checks (`scripts/`), each shown failing on a damaged input (`tests/checks/run.sh`), run on the final netlists and parasitics.
 
 ## Open
 
-- A layout of the top's SRAMs that routes: turned, the 52 of each SRAM's 210 signal pins that line up with its supply bars have no access for the detailed router (DRT-0073); upright, the strip overflows global routing. Then the top's detailed route, GDS and whole `signoff run`, the flat timing across both levels and the scan shift simulation of the assembled top on final netlists.
-- The top's global route leaves 3,234 overflow units, 97% of them over the sensor's body, where the router counts M6 at about 40% of its tracks. Setup and hold repair after the top's global route stalled (10 to 25 minutes without a first result) and are skipped there, so the top's hold (-64.8 ps at global route, 1,655 endpoints, scan inputs in the main) needs an ECO on the routed top.
-- The lane's static IR drop at the banks (1.53% against 1.0%): a bank grid with its own M5 straps, which needs the lane routed again.
-- The lane's shift-mode hold on `scan_en` (-14.1 ps, 2 to 6 endpoints): an ECO with hold buffers.
-- IR drop at the top and at the sensor's pins.
-- The lane's clock insertion is 282.4 ps against the plan's 250 ps, and the lane's timing model gives 257.4 ps, which the top's tree uses.
-- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut. The placed top has about twice the nets across each cut that the specification's routing-cut table estimates (section 9.3), whose track counts are still those of the planning outline.
-- The top's scan chains (about 1,775 flops each, three times the lanes') set the shift time.
-- RTL freeze is not declared: the top's sign-off run may still call for RTL changes.
+- The top's detailed route: it stops after its first iteration (21,487 violations, most in the logic around the channel between lanes 1 and 2). Run through, with the hold ECO (`make top-eco`) on the extracted layout, it is the next step; DRC, LVS (801 shorts), routing, slew, clock slew and port skew at the top follow from it.
+- Timing at the top: setup -47.5 ps on `st_ready` to `push_ready_reg` (the port's 555 ps leave 523 ps for a path that crosses from the east end of the strip), hold -30.2 ps at FF on 291 endpoints; flat timing -31.1 ps setup, -30.2 ps hold.
+- Static IR: the lane's 1.23% (a standard-cell M5 strap beside each bank is the fix, with a lane rebuild) and the top's 2.30% at the lanes' pins (denser M7 straps over the lanes).
+- Gate-level simulation of the top fails in all 20 runs at the first edges: the lanes are simulated as RTL there, and their assertions fire from the random power-up state before the first reset. The lanes' assertions need the same reset-seen guard as the top's, which changes the lane's synthesized netlist and so needs a lane rebuild.
+- Clock-domain crossings and structure at the top: the register port's crossings and the reserved and constant port bits are now described in `signoff/vpu_top.toml`, after the whole run reported them unlisted; the next whole run judges them.
+- The lane's clock insertion is 281.5 ps against the plan's 250 ps; the lane's timing model gives 256.6 ps, which the top's tree uses.
+- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate (the scoreboard and the data engines are larger than planned). Neither is padded or cut.
+- The top's scan chains (1,775 flops each, three times the lanes') set the shift time.
 
 ## Using the repository
 
