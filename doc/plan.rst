@@ -936,9 +936,10 @@ The grid has M1 and M2 rails and M5 and M6 straps in the lanes and the strip,
 M7 straps over the whole die, and an M8 and M9 mesh that forms the block's
 supply pins. The lane's M6 straps are its power pins. The sensor has its own M7
 straps from M8 and M9 to its M6 supply pins, which no standard cell shares, and
-the strip's M6 straps are cut at its halo. Over the turned SRAMs the strip's
-M5 straps are cut, and the SRAMs' M4 supply bars are reached from the M6
-straps by via stacks.
+the strip's M6 straps are cut at its halo. Each bank and each SRAM has a
+macro grid of its own M5 straps, 0.12 um wide at a 1.35 um pitch, on its M4
+supply bars and under the M6 straps. Through the one or two standard-cell M5
+straps that cross it, a bank dropped 1.4%.
 
 10.3  Static IR Drop
 --------------------
@@ -970,9 +971,9 @@ Each ``vpu_lane``               top             measured workload power, banks i
 
 The lanes hold 96,000 of the 111,000 cells and their 16 banks draw 24 mW, so
 the top's analysis without them would understate the drop in M7 to M9 several
-times over. Until the workload's power analysis gives a figure, a lane is
-estimated at more than 10 mW (6 mW of banks and about 5.7 mA in the FMA). The
-sensor's pins are checked with all four lanes active, because the sensor stands
+times over. The workload's power analysis gives 30.7 mW for a lane (run
+``lane_final_84b4b16``) and 182.2 mW for the assembled block (run
+``top_final_787c988``). The sensor's pins are checked with all four lanes active, because the sensor stands
 beside them on the same M8 and M9 mesh.
 
 ==================

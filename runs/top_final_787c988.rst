@@ -25,7 +25,7 @@ Clock tree             +0.7 ps setup, +8.3 ps hold on placement estimates;
                        mean flop arrival 406.5 ps at SS
 Global route           156 overflow units; -50.4 ps setup, -69.7 ps hold
 Setup repair           -11.8 ps left on ``scan_out[12]`` (17 cells resized)
-Hold at scan_en's port 5 buffers (BUFx2, RVT)
+scan_en hold           5 buffers at the port (BUFx2, RVT)
 Hold repair            148 buffers, +10.0 ps on the first route's parasitics
 Second global route    174 overflow units; -16.3 ps setup, -56.8 ps hold
 Detailed route         first iteration only: 21,487 violations
@@ -58,8 +58,9 @@ End-of-line spacing         925    .      .
 2 Sign-off
 ----------
 
-The whole run (``signoff run signoff/vpu_top.toml --record -j 8``) gave the
-results of the following table.
+The first whole run (``signoff run signoff/vpu_top.toml --record -j 8``,
+40 minutes) ended SIGNOFF FAIL with 18 checks passed and gave the results
+of the following table.
 
 ==============  ==================================================================  =======
 Check           Result                                                              Verdict
@@ -80,11 +81,8 @@ structure       32 constant outputs (``cmp_data[63:32]``) and 50 unread inputs  
 crossings       2,138 crossings unlisted: the register port's hold registers,       fail
                 its read data and handshake, and the resets in shift mode
 gatesim         all 20 runs stop at the first edges on a lane assertion             fail
-bench, design,  pass                                                                pass
-coverage,
-mutants, equiv,
-power, grid,
-sdc, corners
+others          bench, design, coverage, mutants, equiv, power, grid, sdc,          pass
+                corners, placement, size, rtl, constrained, exceptions
 ==============  ==================================================================  =======
 
 The gate-level runs simulate the lanes as RTL around the top's netlist:
@@ -102,8 +100,14 @@ were configuration faults: ``signoff/vpu_top.toml`` named ``reg_req``, a
 reg_clk input, as a synchronized signal, and listed neither the reserved
 operation bits nor the register port's held data. The configuration now
 lists them, with the four-phase handshake as the synchronizer, the hold
-registers as qualified data, and the resets in shift mode. They were not
-judged again in this pass.
+registers as qualified data, and the resets in shift mode. A second whole
+run on the same layout (commit 7124835) then passed structure (7 of 7) and
+crossings (9 of 9), and found every other item as in the first, each now
+open under its row in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vpu_top (not signed off): 20 passed; open: gatesim, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 Project scripts
 -----------------
