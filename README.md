@@ -94,7 +94,7 @@ rest on its unfinished detailed route.
 - Constraints by mode at both levels; `signoff run --early` passes at both levels.
 - The lane: the Tcl flow from synthesis to GDS, its hand-off views (LEF with the reserved M6 bands free, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF, SDC per mode), and a whole sign-off run with one open item.
 - The top: the flow from synthesis to GDS and netlist, a floorplan that routes globally with 156 overflow units, and a whole sign-off run on its first-pass route.
-- The project's own checks (`scripts/`), each shown failing on a damaged input (`tests/checks/run.sh`), run on the final netlists and parasitics.
+- The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged copy of the final files (`tests/checks/run.sh`, commit 96e3680).
 
 ## Open
 
