@@ -45,7 +45,7 @@ Both levels have been taken to GDS and judged by a whole `signoff run`:
   on faults of the configuration, since corrected. The layout is a first
   pass: the SRAMs stand upright at the strip's ends and the sensor on its
   south edge, which took the global route from 8,182 to 156 overflow units
-  (run `top_strip_layout`), but the detailed route was stopped after its
+  (runs `top_strip_layout` and `top_final_787c988`), but the detailed route was stopped after its
   first iteration, with 21,487 violations, because the whole route takes
   hours. DRC, LVS (801 shorts), routing and the timing figures rest on that
   unfinished route.
