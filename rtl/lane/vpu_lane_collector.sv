@@ -178,10 +178,20 @@ module vpu_lane_collector (
     end
   end
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Every operand word reaches the bank write within the bound, and the
   // word's last result leaves the FMA in the cycle its write is presented.
   always_ff @(posedge clk) begin
-    if (!reset && !stop) begin
+    if (checks_on && !reset && !stop) begin
       if (stage_valid[3]) begin
         for (int operand = 0; operand < 3; operand++) begin
           assert (!stage_reads[3][operand] || 4'(cycle_stamp - stage_stamp[3][operand]) <= OPERAND_BOUND);

@@ -89,9 +89,19 @@ module vpu_lane_operand_queue #(
     end
   end
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Overflow and underflow
   always_ff @(posedge clk) begin
-    if (!reset && !stop) begin
+    if (checks_on && !reset && !stop) begin
       assert (!(push && !pop && count == DEPTH));
       assert (!(pop && count == 0));
     end

@@ -122,9 +122,19 @@ module vpu_lane_read_arbiter (
   assign bank_read_enable = read_enable_q & {4{~stop}};
   assign bank_read_addr   = read_addr_q;
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // At most two FMA reads, in distinct banks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (!(&operand_request));
       assert (!(operand_request[0] && operand_request[1] && operand_bank[0] == operand_bank[1]));
       assert (!(operand_request[0] && operand_request[2] && operand_bank[0] == operand_bank[2]));

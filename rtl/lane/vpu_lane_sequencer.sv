@@ -520,8 +520,18 @@ module vpu_lane_sequencer (
     context_busy[prepare_parity] |= prepare_valid;
   end
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset && !stop) begin
+    if (checks_on && !reset && !stop) begin
       if (op_valid) begin
         assert (!context_valid[op_seq]);
         assert (!context_busy[op_seq]);

@@ -144,9 +144,19 @@ module vpu_lane_write_arbiter (
     end
   end
 
+  // Assertions start once a reset has been seen, because the state before
+  // the first reset is arbitrary.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // One writer per bank
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert ((source_q[bank] & (source_q[bank] - 5'd1)) == 5'd0);
         assert (!(fma_onehot[bank] && slide_onehot[bank]));
