@@ -36,6 +36,49 @@ add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -off
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
+# ----------------------------------------------------------------------------
+# Straps beside the banks
+# ----------------------------------------------------------------------------
+
+# The core grid's M5 straps stop at each bank's halo. A row that ends at a
+# halo 4.3 um from the next strap drew 1.2% of drop at its end, so where the
+# gap is over half a pitch one more strap pair stands beside the halo.
+set core_x     [expr {double([[$db_block getCoreArea] xMin]) / $dbu}]
+set core_right [expr {double([[$db_block getCoreArea] xMax]) / $dbu}]
+set m5_pitch   5.4
+set m5_offset  0.300
+set m5_pair    [expr {0.12 + 0.072}]
+set bank_halo  1.0
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set west [expr {double([[$inst getBBox] xMin]) / $dbu - $bank_halo}]
+  set east [expr {double([[$inst getBBox] xMax]) / $dbu + $bank_halo}]
+
+  # Rows east of the bank
+  if {$east < $core_right - $m5_pitch / 2} {
+    set next [expr {$core_x + $m5_offset + ceil(($east + 0.06 - $core_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    if {$next - 0.06 - $east > $m5_pitch / 2} {
+      set center [expr {$east + 0.16}]
+      add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+        -offset [format %.3f [expr {$center - $core_x}]] -number_of_straps 1
+      utl::report [format "Bank strap east of %s at %.3f um" [$inst getName] $center]
+    }
+  }
+
+  # Rows west of the bank
+  if {$west > $core_x + $m5_pitch / 2} {
+    set last [expr {$core_x + $m5_offset + floor(($west - 0.06 - $m5_pair - $core_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    if {$west - ($last + $m5_pair + 0.06) > $m5_pitch / 2} {
+      set center [expr {$west - 0.16 - $m5_pair}]
+      add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+        -offset [format %.3f [expr {$center - $core_x}]] -number_of_straps 1
+      utl::report [format "Bank strap west of %s at %.3f um" [$inst getName] $center]
+    }
+  }
+}
+
 pdngen
 
 # ----------------------------------------------------------------------------
