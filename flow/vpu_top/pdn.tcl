@@ -14,15 +14,18 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails and M5/M6 straps serve the strip. M7 runs over the whole die and
 # lands on the lanes' M6 straps, and the M8/M9 mesh holds the block's pins.
-# The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+# The cut pitches keep the V6 and V8 arrays at the deck's spacing. With M7
+# at 10.8 um and the mesh at 20 um, the drop at lane 1's pins was 2.3%,
+# above the top's share of 2.0%. At half those pitches it was 1.2% on the
+# same layout, and the signals use under 1% of M7.
 define_pdn_grid -name top -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 10.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
