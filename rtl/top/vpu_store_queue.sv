@@ -67,16 +67,24 @@ module vpu_store_queue (
   // is never read in the same cycle.
   logic [7:0] stored_q;
   logic [7:0] stored_next;
+  logic [7:0] stored_if_read;
+  logic [7:0] stored_if_no_read;
   logic [6:0] write_address_q;
   logic [6:0] read_address_q;
   logic       read_enable;
   logic       ready_if_accept;
   logic       ready_if_idle;
 
-  assign stored_next = stored_q + {7'd0, write_valid_q} - {7'd0, read_enable};
+  // read_enable follows st_ready in the same cycle, so both counts are
+  // formed ahead and read_enable only selects. Through the adder, the path
+  // from the port missed setup by 47 ps.
+  assign stored_if_no_read = stored_q + {7'd0, write_valid_q};
+  assign stored_if_read    = stored_q + {7'd0, write_valid_q} - 8'd1;
+  assign stored_next       = read_enable ? stored_if_read : stored_if_no_read;
 
-  assign ready_if_idle   = ~stored_next[7];
-  assign ready_if_accept = ~stored_next[7] & ~(&stored_next[6:0]);
+  assign ready_if_idle   = read_enable ? ~stored_if_read[7] : ~stored_if_no_read[7];
+  assign ready_if_accept = read_enable ? ~stored_if_read[7] & ~(&stored_if_read[6:0])
+                                       : ~stored_if_no_read[7] & ~(&stored_if_no_read[6:0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -88,7 +96,7 @@ module vpu_store_queue (
       stored_q        <= stored_next;
       ready_q         <= accept ? ready_if_accept : ready_if_idle;
       write_address_q <= write_address_q + {6'd0, write_valid_q};
-      read_address_q  <= read_address_q + {6'd0, read_enable};
+      read_address_q  <= read_enable ? read_address_q + 7'd1 : read_address_q;
     end
   end
 
