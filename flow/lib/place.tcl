@@ -21,7 +21,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+set place_args [list -timing_driven -density $place_density]
+if {[info exists place_routability] && $place_routability} {
+  lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 write_db $out_dir/global.odb
 
 # ----------------------------------------------------------------------------

@@ -76,6 +76,12 @@ set sram_clock_early   80
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+
+# The issue and scoreboard logic around the channel between lanes 1 and 2
+# overflowed global routing, and a lower target density moved the store
+# SRAMs' flops out of their pin gaps. The routability mode spreads cells
+# where routing is short instead.
+set place_routability  1
 set setup_margin       0
 set max_utilization    85
 set min_route_layer    M2
