@@ -39,8 +39,10 @@ estimate_parasitics -placement
 balance_clock_branches clk $clock_delay_cell 2
 
 # The pins are hung once the branches are balanced, because the balancing
-# moves the mean arrival that they are measured from.
-hang_early $sram_clock_pins   clk SS $sram_clock_early       $clock_hang_buffer
+# moves the mean arrival that they are measured from. Behind the smaller
+# hang buffer the SRAMs' clock pins reached 80 ps of slew at TT, over the
+# limit of 60 ps.
+hang_early $sram_clock_pins   clk SS $sram_clock_early       $clock_root_buffer
 hang_early $lane_clock_pins   clk SS $lane_clock_insertion   $clock_root_buffer
 hang_early $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
 estimate_parasitics -placement
