@@ -32,6 +32,51 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Port registers clocked early
+# ----------------------------------------------------------------------------
+
+# A register on a core port's path must be clocked near the mean arrival,
+# and the SRAMs' neighbours share the SRAMs' early leaf nets. Each register
+# clocked more than the window before the mean gets delay buffers at its
+# clock pin, one for each 20 ps or so, three at most.
+proc delay_early_port_registers {clock window buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs [get_ports -filter "direction == input" {disp_* ld_* st_* cmp_*}]
+  set outputs [get_ports -filter "direction == output" {disp_* ld_* st_* cmp_*}]
+  set registers {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend registers [get_cells -of_objects [$path_end pin]]
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend registers [get_cells -of_objects [lindex [[$path_end path] pins] 0]]
+  }
+  set mean [mean_clock_arrival $clock SS]
+  set delayed 0
+  set seen [dict create]
+  foreach inst $registers {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set iterm [$db_inst findITerm CLK]
+    if {$iterm eq "NULL" || [dict exists $seen [$db_inst getName]]} {
+      continue
+    }
+    dict set seen [$db_inst getName] 1
+    set arrival [pin_arrival [get_pins [$iterm getName]] $clock]
+    if {$arrival eq "" || $arrival >= $mean - $window} {
+      continue
+    }
+    set count [expr {min(3, int(ceil(($mean - $window - $arrival) / 20.0)))}]
+    set location [lmap value [$db_inst getLocation] {expr {$value / double($dbu)}}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $buffer -load_pins [list [$iterm getName]] -location $location \
+        -buffer_name port_delay_buffer -net_name port_delay_net
+    }
+    incr delayed
+  }
+  utl::report [format "Port registers delayed: %d, mean arrival %.1f ps" $delayed $mean]
+}
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 
@@ -52,6 +97,10 @@ foreach inst [$block_db getInsts] {
 }
 
 global_route -start_incremental
+if {[info exists eco_port_window]} {
+  delay_early_port_registers clk $eco_port_window $clock_delay_cell
+}
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement
 foreach inst $locked {
@@ -84,7 +133,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out_dir
 # Detailed route, fill and final database
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas -report_file $out_dir/eco_antenna.rpt]} {
+  repair_antennas
+  detailed_route {*}$route_args
+  check_antennas -report_file $out_dir/eco_antenna.rpt
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

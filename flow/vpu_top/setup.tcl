@@ -113,16 +113,14 @@ set hold_root_limit    24
 # Detailed route and hold ECO
 # ----------------------------------------------------------------------------
 
-# The top's first iteration takes about 40 minutes at 14 threads, and the
-# lane's later iterations took up to one and a half times its first. Until
-# the top's route is run through, it stops after the first iteration and
-# leaves its violations to the sign-off run's DRC and LVS.
-set detail_end_iteration 0
-
 # Each global route gives the clock nets other routes, and hold moved by
 # up to 60 ps between the repaired route and the next one, so hold is
 # repaired again on the extracted layout (make top-eco).
 set eco_hold_margin    10
+
+# Port registers are delayed toward the mean clock arrival when they are
+# clocked more than this before it, in ps. Sign-off allows 55.6 ps.
+set eco_port_window    35
 
 # ----------------------------------------------------------------------------
 # Reports
