@@ -934,12 +934,18 @@ the whole lane, the FMA included. The top routes signals on M1 to M7.
 
 The grid has M1 and M2 rails and M5 and M6 straps in the lanes and the strip,
 M7 straps over the whole die, and an M8 and M9 mesh that forms the block's
-supply pins. The lane's M6 straps are its power pins. The sensor has its own M7
+supply pins. The lane's M6 straps are its power pins. Over the lanes the M7
+straps stand at a 5.4 um pitch and the mesh at 10 um. At 10.8 um and 20 um the
+drop at lane 1's pins was 2.30%, and with the grid rebuilt at the new pitches
+on the same layout (run ``top_final_787c988``) it was 1.23%. The sensor has its own M7
 straps from M8 and M9 to its M6 supply pins, which no standard cell shares, and
 the strip's M6 straps are cut at its halo. Each bank and each SRAM has a
 macro grid of its own M5 straps, 0.12 um wide at a 1.35 um pitch, on its M4
 supply bars and under the M6 straps. Through the one or two standard-cell M5
-straps that cross it, a bank dropped 1.4%.
+straps that cross it, a bank dropped 1.4%. The lane's M5 straps stop at each
+bank's halo, so where the next strap stands more than half a pitch from a halo,
+a strap pair is added beside it (east of bank 1 and west of bank 2). The row
+east of bank 1 was 4.3 um from its nearest strap and dropped 1.23%.
 
 10.3  Static IR Drop
 --------------------
