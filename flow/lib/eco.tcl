@@ -134,6 +134,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out_dir
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
+if {[info exists eco_end_iteration]} {
+  lappend route_args -droute_end_iter $eco_end_iteration
+}
 detailed_route {*}$route_args
 if {[check_antennas -report_file $out_dir/eco_antenna.rpt]} {
   repair_antennas
