@@ -45,6 +45,8 @@ top_strip_layout (1)   2026-12-21  84a0d08 + 17:35   global route  -69.1     .  
 top_strip_layout (2)   2026-12-21  84a0d08 + 18:10   global route  -13.6     .         -44.0    257       .     .           .
 lane_final_84b4b16     2026-12-21  84b4b16           sign-off      +6.8      0         +8.0     0         0     2,566.4     19,235
 top_final_787c988      2026-12-21  787c988           sign-off      -47.5     -139.3    -30.2    174       .     4,176.1     28,637
+top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
+top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -64,4 +66,8 @@ edge, 42 um east of the channel, both before repair. The sign-off row of
 iteration (21,487 router violations); its DRC count is in its record. Cells in
 the rows from ``lane_final_d333d04`` on leave taps out. The detailed-route rows give timing at global route and the
 router's own violation count after its last iteration. Run (1) was stopped
-in its first iteration, and run (2) routed clean but stopped at fill.
+in its first iteration, and run (2) routed clean but stopped at fill. The
+``top_place_trials`` rows give setup after placement and the overflow of a
+global route straight after it, for the placement as built (P0) and in the
+routability mode (P5); the other trials are in the run's record
+(``top_grid_place_trials.rst``).

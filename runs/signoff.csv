@@ -1,17 +1,17 @@
 name,figure,value
 vpu_lane,bench_lane_result_pct,100
-vpu_lane,cell_area_um2,2566.44
-vpu_lane,core_area_um2,6542.34
-vpu_lane,die_area_um2,6718.46
+vpu_lane,cell_area_um2,2500.27
+vpu_lane,core_area_um2,6500.93
+vpu_lane,die_area_um2,6676.47
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,1
-vpu_lane,hold_slack_ns,0.008004
+vpu_lane,hold_slack_ns,0.004901
 vpu_lane,period_ns,1.111
-vpu_lane,power_mw,30.6744
-vpu_lane,setup_slack_ns,0.006826
-vpu_lane,synth_cells,14406
+vpu_lane,power_mw,30.5973
+vpu_lane,setup_slack_ns,0.002998
+vpu_lane,synth_cells,14411
 vpu_lane,timed_endpoints,12886
-vpu_lane,wire_length_um,125911
+vpu_lane,wire_length_um,127018
 vpu_top,bench_lane_result_pct,100
 vpu_top,cell_area_um2,4088.03
 vpu_top,core_area_um2,47644.7
