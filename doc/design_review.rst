@@ -14,7 +14,9 @@ first review gave findings R1 to R12 and the second gave cases C1 to C6. The
 third reviewed the strip's new SRAM row (section 9.2 of the specification),
 which followed the top's first global route (case C7), and gave S1 to S6. The
 fourth reviewed the strip's next layout, with upright SRAMs at its ends and
-the sensor on its south edge, and gave T1 to T3. Each case
+the sensor on its south edge, and gave T1 to T3. The fifth reviewed the
+denser top grid, the lane's straps beside its banks and the store handshake's
+pins at the inner end of their group, and gave U1 to U3. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -223,5 +225,23 @@ T3    The sensor's Liberty views carry 70 ps clock    moderate   The clock tree 
       1,028 ps instead of 958 ps, and hold at its
       capture flops shows 70 ps that do not exist
       (R12 again).
+
+U1    The timer launches ``st_ready`` from the        moderate   Section 11 states that each port        Setup at SS in the top's sign-off run
+      reference register's late-derated clock,                   budget is shorter by the clock path's   (run top_final_b87b759). The hold
+      36.4 ps after the mean of 428.5 ps, and                    OCV. The ECO delays core port           ECO's port window.
+      captures at ``stored_q[7]`` 17 ps early. Its               registers clocked more than 35 ps
+      path needs 497 of its 523 ps budget and still              before the mean.
+      fails by 29 ps on a scratch global route; the
+      path to the store SRAMs' read enables needs
+      369 of 388 ps and fails by 10 ps.
+
+U2    The floorplan script gave the 47 ps miss of an  minor      The comment gives the -5.2 ps that      This review table.
+      earlier run as the reason for moving the store             the scratch route of the committed RTL
+      handshake pins, a miss that the store queue's              showed at the east end.
+      RTL change also claims.
+
+U3    The README and section 9.1 still gave the       minor      Both updated from run                   This review table.
+      lane's 1.23% drop as open and the 86.4 um                  lane_final_fc74944.
+      lane height after the lane's rebuild.
 ====  ==============================================  =========  ======================================  ========================================
 

@@ -722,9 +722,13 @@ the rules of this section and section 9.2.
 ==========  ======================  ====================================================
 Outline     Size                    Note
 ==========  ======================  ====================================================
-Lane        77.760 x 86.400 um      from 1,940.1 um2 of cells, A = 6,525 um2 of core
-Die         345.060 x 139.590 um    aspect 2.47, four lanes, three 9.9 um channels, strip
+Lane        77.760 x 85.860 um      from 1,938.4 um2 of cells (run ``lane_final_fc74944``)
+Die         345.060 x 139.050 um    aspect 2.48, four lanes, three 9.9 um channels, strip
 ==========  ======================  ====================================================
+
+The lane's height is rounded to two rows from the synthesized area, so the
+lane of commit fc74944, whose synthesis came out 1.7 um2 smaller, stands one
+row pair lower than the 86.400 um of the earlier builds.
 
 The top's global route (run ``top_global_route_srams``) set the last two
 inputs again. The strip's cuts carry about twice the nets that section 9.3
@@ -989,7 +993,11 @@ beside them on the same M8 and M9 mesh.
 The following budgets apply at the slow corner with 33 ps of setup uncertainty
 and 5% OCV. Port budgets are from the mean clock arrival at the registers. The
 SRAMs' clock pins are reached 80 ps before that mean (section 9.5), which
-moves their budgets by 80 ps.
+moves their budgets by 80 ps. The timer launches a port path from the clock
+pin of the register that stands for the mean, with the late derate, and
+captures it with the early one, so each port budget below is shorter in
+practice by the clock path's OCV, about 36 ps at the top's mean arrival of
+430 ps.
 
 =============================================  ================================
 Path                                           Budget

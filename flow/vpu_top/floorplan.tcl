@@ -183,8 +183,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Core interfaces on the south edge, load data under the load queue, store
 # data under the store queue, dispatch, clocks and completion in between.
 # The handshakes stand at the inner end of their groups, near the logic
-# that they reach in the same cycle. At the east end, st_ready missed its
-# budget by 47 ps.
+# that they reach in the same cycle. From the die's east end, st_ready to
+# push_ready_reg was the worst setup path at global route (-5.2 ps).
 set south_order {ld_* disp_* clk rst_n cmp_* st_valid st_ready st_*}
 set west_order  {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_en scan_in* scan_out*}
 

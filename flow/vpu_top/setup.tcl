@@ -113,12 +113,12 @@ set hold_root_limit    24
 # Detailed route and hold ECO
 # ----------------------------------------------------------------------------
 
-# A detailed-route iteration of the top takes about 20 minutes at 12
-# threads, so the route stops after its fourth iteration and the hold ECO
-# after its third, with their violations left to the sign-off run's DRC
+# A detailed-route iteration of the top takes about 20 minutes at 14
+# threads, so the route stops after its fourth iteration and the hold ECO's
+# after its first, with their violations left to the sign-off run's DRC
 # and LVS. The ECO's route starts from the violations that are left.
 set detail_end_iteration 3
-set eco_end_iteration    2
+set eco_end_iteration    0
 
 # Each global route gives the clock nets other routes, and hold moved by
 # up to 60 ps between the repaired route and the next one, so hold is
