@@ -59,7 +59,17 @@ of the old drop, with nothing left under it:
    FAIL  ir           2 of 3 items passed, 996 s
            fail pending/drop/*: nothing fails under the pending row vpu_lane:ir:drop/*: remove the row
 
-The figures before and after are given in the following table.
+With the row removed, a second whole run (``-j 1``, 84 minutes) passed
+every check:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3711 s
+   SIGNOFF PASS vpu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +3.0 ps at SS and hold +4.9 ps, the workload's power 30.6 mW, and
+the scan shift simulation passes through the lane's 4 chains (2,263
+flops). The figures before and after are given in the following table.
 
 ==========================  ========================  ======================
 Figure                      Run lane_final_84b4b16    This run
@@ -68,4 +78,10 @@ IR drop, VDD                1.23% beside bank 1       0.40%
 IR drop, VSS                1.15% beside bank 1       0.37%
 Cells without taps          19,235                    18,380
 Mean register arrival (SS)  256.6 ps (model)          245.0 ps (model)
+Setup, worst                +6.8 ps                   +3.0 ps
+Hold, worst of all modes    +8.0 ps                   +4.9 ps
+Whole run                   SIGNOFF OPEN (ir)         SIGNOFF PASS
 ==========================  ========================  ======================
+
+The lane's hold of +4.9 ps leaves less than the 4 to 6 ps by which flat
+timing has read hold inside a block worse than the block alone.
