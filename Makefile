@@ -127,8 +127,8 @@ lane-picture: lane-detail
 top-picture: export BLOCK := vpu_top
 top-picture: export BLOCK_DIR := $(TOP)
 top-picture: export QT_QPA_PLATFORM := offscreen
-top-picture: top-eco
-	PICTURE_DB=eco.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
+top-picture: top-detail
+	PICTURE_DB=final.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)
@@ -209,21 +209,20 @@ top-eco: top-detail
 	  $(OPENROAD) flow/lib/eco.tcl
 	@grep -hE "Number of violations|RSZ-0032|worst slack" $(TOP)/eco.log | tail -n 6
 
-# The top's GDS and netlist come from the hold ECO's database. The lanes'
-# layout comes from their own GDS, and the sensor is a black box with no
-# layout.
+# The lanes' layout comes from their own GDS, and the sensor is a black
+# box with no layout. The hold ECO (top-eco) is not yet part of the chain:
+# its detailed route left a million violations on its one run.
 top-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
 top-gds: export STREAM_GDS := $(LANE)/final.gds
 top-gds: export STREAM_EMPTY := droop_thermal_sensor
-top-gds: top-eco lane-gds
-	@$(STAGE) $(TOP) gds "$(TOP)/eco.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
-	  sh flow/lib/stream.sh $(TOP) vpu_top eco
+top-gds: top-detail lane-gds
+	@$(STAGE) $(TOP) gds "$(TOP)/detail.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(TOP) vpu_top
 
 top-netlist: export BLOCK := vpu_top
 top-netlist: export BLOCK_DIR := $(TOP)
-top-netlist: export NETLIST_DB := eco.odb
-top-netlist: top-eco
-	@$(STAGE) $(TOP) netlist "$(TOP)/eco.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
+top-netlist: top-detail
+	@$(STAGE) $(TOP) netlist "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
 	  $(OPENROAD) flow/lib/netlist.tcl
 
 top-final: top-gds top-netlist
