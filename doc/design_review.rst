@@ -98,10 +98,10 @@ R9    Scan adds about 7% of area, and each SRAM       serious    Growth of 1.30 
                                                                  them.
 
 R10   With the reserved M6 band in the lane's         serious    The reserved third is spread over the   The lane's sign-off IR analysis (run
-      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   lane_final_84b4b16): the FMA and the
-      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    banks drop at most 0.5%, one row
-      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 fragment beside bank 1 1.23% (open).
-      lane's whole 1.0% share.                                                                           scripts/check_targets.tcl: 34.8% of the
+      southern third, the FMA's 5.7 mA reaches its               lane's height in narrow bands between   lane_final_fc74944): 0.40% on VDD and
+      cells over up to 32 um of M5 straps, a drop of             the M6 straps, which cross the whole    0.37% on VSS, with strap pairs beside
+      about 1.3% (3.2% at a 5.4 um pitch), above the             lane, the FMA included.                 banks 1 and 2.
+      lane's whole 1.0% share.                                                                           scripts/check_targets.tcl: 35.0% of the
                                                                                                          routed lane's M6 tracks free.
 
 R11   M7 is vertical in ASAP7, so it cannot carry     moderate   East-west trunks on the strip's M4 and  Global routing of the top (runs
@@ -159,11 +159,11 @@ C5    ``reg_rst_n`` falls 20 ps before a clk edge     serious    Each reset is s
 
 C6    The top's IR analysis carries the eight queue   serious    Each ``vpu_lane`` is a load of its      IR analysis of the top's sign-off run
       SRAMs (16 mW) and the sensor (0.28 mW) but no              measured workload power, banks          with the lanes as loads (run
-      load for the lanes, which hold 96,000 of the               included, spread over its M6 supply     top_final_787c988): 2.30% at lane 1's
-      111,000 cells and 24 mW of banks. The top can              pins in the top's analysis. The         pins (open); the sensor's pins 0.10%
-      pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all      (scripts/check_targets.tcl).
-      several times larger, and the sensor's 2%                  four lanes active.
-      result is too low alike.
+      load for the lanes, which hold 96,000 of the               included, spread over its M6 supply     top_final_b87b759): 1.03% on VDD and
+      111,000 cells and 24 mW of banks. The top can              pins in the top's analysis. The         1.12% on VSS at the lanes' pins, with M7
+      pass 2% while the real drop in M7 to M9 is                 sensor's pins are checked with all      at 5.4 um and the mesh at 10 um; the
+      several times larger, and the sensor's 2%                  four lanes active.                      sensor's pins 0.05%
+      result is too low alike.                                                                           (scripts/check_targets.tcl).
 
 C7    Upright against the strip's north edge, the     serious    Turned (R270), 52 of each SRAM's 210    Global route of the top, runs
       eight SRAMs block M1 to M4 over 35.6 of the                pins had no access (DRT-0073). The      ``top_global_route_srams`` and
@@ -204,16 +204,16 @@ S6    Rows are cut 0.54 um from the SRAM pin edge     minor      Rows around the
 
 T1    At the sensor's column the strip keeps 276 M4   moderate   Section 9.3 recomputed for the built    Global route of the top, run
       tracks beside the body and, as the router                  strip, stating that the sensor's cut    top_strip_layout (257 units on the
-      counts M6 over an M5 blockage, 406 M6 tracks:              leans on lane 2's bands. The sensor     trial, 156 in run top_final_787c988).
-      682 for about 1,000 nets by the cut rules of               stays, since its column is crossed by   The detailed route is not yet run
-      section 9.3, and 96% with lane 2's reserved                fewer nets than any other in the        through (open).
-      M6, against the 72% that the section states.               middle third.
+      counts M6 over an M5 blockage, 406 M6 tracks:              leans on lane 2's bands. The sensor     trial, 131 in run top_final_b87b759).
+      682 for about 1,000 nets by the cut rules of               stays, since its column is crossed by   The detailed route stops after four
+      section 9.3, and 96% with lane 2's reserved                fewer nets than any other in the        iterations with 573 violations, most
+      M6, against the 72% that the section states.               middle third.                           around x = 150 to 180 um (open).
 
 T2    The budget table takes the SRAMs' paths from    moderate   The table's SRAM rows are corrected to  Setup at SS in the top's sign-off run:
-      the mean flop arrival, while their clock pins              918 and 943 ps, and ``st_ready`` to     st_ready to the issue logic misses by
-      are reached 80 ps early. A flop-to-SRAM path               the store SRAMs' read enables is added  47.5 ps on the first-pass route (open,
-      of 1,000 ps passes the table and misses setup              at 388 ps.                              run top_final_787c988).
-      by 57 ps, and the same-cycle path from
+      the mean flop arrival, while their clock pins              918 and 943 ps, and ``st_ready`` to     st_ready to the store queue's count
+      are reached 80 ps early. A flop-to-SRAM path               the store SRAMs' read enables is added  misses by 4.7 ps (open, run
+      of 1,000 ps passes the table and misses setup              at 388 ps.                              top_final_b87b759; 47.5 ps in run
+      by 57 ps, and the same-cycle path from                                                             top_final_787c988).
       ``st_ready`` to the store SRAMs' read enables
       (388 ps) is not listed.
 
@@ -227,9 +227,9 @@ T3    The sensor's Liberty views carry 70 ps clock    moderate   The clock tree 
       (R12 again).
 
 U1    The timer launches ``st_ready`` from the        moderate   Section 11 states that each port        Setup at SS in the top's sign-off run
-      reference register's late-derated clock,                   budget is shorter by the clock path's   (run top_final_b87b759). The hold
-      36.4 ps after the mean of 428.5 ps, and                    OCV. The ECO delays core port           ECO's port window.
-      captures at ``stored_q[7]`` 17 ps early. Its               registers clocked more than 35 ps
+      reference register's late-derated clock,                   budget is shorter by the clock path's   (run top_final_b87b759): st_ready to
+      36.4 ps after the mean of 428.5 ps, and                    OCV. The ECO delays core port           stored_q[7] at -4.7 ps (open). The hold
+      captures at ``stored_q[7]`` 17 ps early. Its               registers clocked more than 35 ps       ECO's port window did not finish.
       path needs 497 of its 523 ps budget and still              before the mean.
       fails by 29 ps on a scratch global route; the
       path to the store SRAMs' read enables needs

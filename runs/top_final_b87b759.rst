@@ -88,8 +88,9 @@ the results of the following table.
 ==============  ==================================================================  =======
 Check           Result                                                              Verdict
 ==============  ==================================================================  =======
-slack           setup -11.2 ps at SS (9 endpoints, completion head into the         fail
-                slide engine's result index); output setup -14.4 ps on
+slack           setup -11.2 ps at SS (9 endpoints: seven from the completion head   fail
+                into the slide engine's indices, st_ready to ``stored_q[7]`` at
+                -4.7 ps, one slide word); output setup -14.4 ps on
                 ``scan_out[14]`` from lane 3 in the functional mode (no pending
                 row, so the run fails); hold -15.6 ps at FF (85 endpoints)
 electrical      310 pins over the slew limit at SS (worst 515 ps)                   open
@@ -106,11 +107,11 @@ others          lock, size, placement, structure, design, crossings, grid, equiv
 
 The figures before and after are given in the following table.
 
-==========================  ========================  ======================
+==========================  ========================  ===============================
 Figure                      Run top_final_787c988     This run
-==========================  ========================  ======================
+==========================  ========================  ===============================
 Router violations           21,487 (one iteration)    573 (four iterations)
-Setup, worst at SS          -47.5 ps (st_ready)       -11.2 ps
+Setup, worst at SS          -47.5 ps (st_ready)       -11.2 ps (st_ready -4.7 ps)
 Hold, worst at FF           -30.2 ps (291 endpoints)  -15.6 ps (85)
 Slew over limit at SS       411 pins                  310 pins
 Port skew at SS             71.2 ps                   within 55.6 ps
@@ -118,7 +119,7 @@ Clock slew at TT            90.4 ps (22 pins)         115.5 ps (23 pins)
 IR drop, VDD / VSS          2.30% / 2.20%             1.03% / 1.12%
 LVS shorts                  801                       49
 Gate-level simulation       0 of 20                   20 of 20
-==========================  ========================  ======================
+==========================  ========================  ===============================
 
 4 Project scripts
 -----------------
