@@ -46,6 +46,7 @@ top_strip_layout (2)   2026-12-21  84a0d08 + 18:10   global route  -13.6     .  
 lane_final_84b4b16     2026-12-21  84b4b16           sign-off      +6.8      0         +8.0     0         0     2,566.4     19,235
 top_final_787c988      2026-12-21  787c988           sign-off      -47.5     -139.3    -30.2    174       .     4,176.1     28,637
 lane_final_fc74944     2026-12-21  a31a0ef           sign-off      +3.0      0         +4.9     0         0     2,500.3     18,380
+top_final_b87b759      2026-12-22  e34047f           sign-off      -14.4     -75.4     -15.6    131       32    4,159.8     29,592
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======

@@ -99,11 +99,25 @@ ir              1.03% VDD, 1.12% VSS: passes, but the pending row of the old    
                 2.30% was still in place
 lvs             49 shorts                                                           open
 routing         22 of 26 items                                                      open
-drc             see below
+drc             32 markers in 7 rules, all on the route's leftovers in the          open
+                strip (M4 spacing 18, M4 bends 4, M5 spacing 4, V3 and V4
+                spacing 6)
+levels          the lane's run passes                                               pass
 others          lock, size, placement, structure, design, crossings, grid, equiv,   pass
                 parasitics, corners, bench, coverage, gatesim (20 of 20),
                 macros, power, exceptions, constrained, sdc, mutants
 ==============  ==================================================================  =======
+
+The run took 30 minutes at 12 jobs and ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vpu_top (not signed off): 22 passed; failed: ir, slack; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the pending rows corrected, ``signoff run --only
+slack,ir,electrical,clocks`` on the same layout, in an output folder of its
+own, gave ir PASS and slack, electrical and clocks OPEN. A whole run with
+the corrected rows was not made in this pass.
 
 The figures before and after are given in the following table.
 
@@ -118,6 +132,8 @@ Port skew at SS             71.2 ps                   within 55.6 ps
 Clock slew at TT            90.4 ps (22 pins)         115.5 ps (23 pins)
 IR drop, VDD / VSS          2.30% / 2.20%             1.03% / 1.12%
 LVS shorts                  801                       49
+DRC markers                 2,061 in 15 rules         32 in 7 rules
+Power (workload)            182.2 mW                  181.9 mW
 Gate-level simulation       0 of 20                   20 of 20
 ==========================  ========================  ===============================
 

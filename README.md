@@ -42,9 +42,12 @@ is physical.
   which now passes (1.03% on VDD, 1.12% on VSS). Open under their rows in
   `signoff/pending`: slack (setup -11.2 ps at SS, hold -15.6 ps at FF),
   electrical (slew), clocks (clock slew), DRC, LVS (49 shorts) and routing,
-  all on a detailed route stopped after four iterations with 573 violations.
-  Gate-level simulation (20 of 20), bench, coverage, mutants, equivalence,
-  crossings, structure, power, grid and the rest pass.
+  all on a detailed route stopped after four iterations with 573 violations
+  (DRC 32 markers in 7 rules). With the corrected rows, `--only
+  slack,ir,electrical,clocks` on the same layout gives ir PASS and the other
+  three OPEN; a whole run with them was not made. Gate-level simulation (20
+  of 20), bench, coverage, mutants, equivalence, crossings, structure, power,
+  grid, levels and the rest pass.
 - The hold ECO (`make top-eco`) ran once and failed in its detailed route
   (over a million violations in its first iteration), so the top's GDS and
   netlist come from the detailed route.
@@ -98,7 +101,7 @@ rest on its detailed route stopped after four iterations.
 
 ## Open
 
-- The top's detailed route stops after four iterations (573 violations, most in the issue and slide logic between x = 150 and 180 um), because each iteration takes about 20 minutes; DRC, LVS (49 shorts) and routing rest on it.
+- The top's detailed route stops after four iterations (573 violations, most in the issue and slide logic between x = 150 and 180 um), because each iteration takes about 20 minutes; DRC (32 markers in 7 rules), LVS (49 shorts) and routing rest on it.
 - The hold ECO (`make top-eco`): its one run added 488 hold buffers, slew repair and clock delays for six port registers, and then its detailed route counted over a million violations and was stopped (run `top_final_b87b759`). Hold (-15.6 ps at FF), slew (310 pins at SS) and flat timing wait for it.
 - Setup at the top: -11.2 ps from the completion head to the slide engine's result index, and -4.7 ps from `st_ready` to the store queue's count (47.5 ps before the store queue's RTL change and the pin move); -14.4 ps on `scan_out[14]` in the functional mode, where the configuration's 500 ps budget for the idle scan ports is too short for lane 3's chain end to cross the die.
 - Clock slew at the top: 115.5 ps at TT on 23 flops at the ends of long leaf nets beside the SRAMs and the sensor.
