@@ -73,11 +73,16 @@ most 12.9 um). Its detailed route then counted violations that grew to
    Completing 60% with 1004330 violations.
 
 It was stopped, and the chain to GDS, netlist and sign-off was set back to
-the detailed route's database (commit 302e6a0). The cause was not found in
-this run. The 502 nets whose wires were removed do not account for a
-million markers, and the 139 resized cells kept their wires, which the
-router may read as broken. The next attempt should remove the resized
-cells' wires too and run on a copy with each repair step alone.
+the detailed route's database (commit 302e6a0). Two scratch copies of the
+ECO were then run on the same database at 4 threads. Copy B made the same
+edits without the incremental global route and counted 680,515 violations
+at 30% of its first iteration, so the incremental global route is not the
+cause. Copy A made no edits; it had counted none at 20% when it was
+stopped, before the point where the other two jumped. The 502 nets whose
+wires were removed do not account for a million markers, and the 139
+resized cells kept their wires, which the router may read as broken. The
+next attempt should remove the resized cells' wires too and run each
+repair step alone.
 
 3 Sign-off
 ----------
@@ -114,10 +119,12 @@ The run took 30 minutes at 12 jobs and ended as follows:
 
    SIGNOFF FAIL vpu_top (not signed off): 22 passed; failed: ir, slack; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-With the pending rows corrected, ``signoff run --only
-slack,ir,electrical,clocks`` on the same layout, in an output folder of its
-own, gave ir PASS and slack, electrical and clocks OPEN. A whole run with
-the corrected rows was not made in this pass.
+With the pending rows corrected, a second whole run on the same layout
+(``-j 8``, 40 minutes) listed every miss:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vpu_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The figures before and after are given in the following table.
 
