@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: 77.76 x 85.86 um at 53% utilization, with one row pair of room
+
+[[goal]]
+figure = "die_area_um2"
+max = 6750

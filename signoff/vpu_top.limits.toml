@@ -80,3 +80,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_result_pct"
 min = 90
+
+# Outline at RTL freeze: four lanes at 53% utilization and three channels of at most
+# 10 um give a width of 345 um; at 2.5:1 the die is 47,600 um2, and 2% is left for the
+# strip's height
+
+[[goal]]
+figure = "die_area_um2"
+max = 48600
