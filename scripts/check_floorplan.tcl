@@ -115,13 +115,40 @@ proc scan_reach {net} {
   return [list $sinks $ports]
 }
 
-proc check_chains {block label scan_chains} {
+# Returns {index {clock length}} for the chains that reach their port. A
+# chain through a hardened block counts the block's chain from
+# block_lengths, a dict of the block's chain lengths by chain index.
+proc check_chains {block label scan_chains {block_lengths {}}} {
   set chained 0
   set chains 0
+  set lengths [dict create]
   dict for {clock indices} $scan_chains {
     foreach index $indices {
       set net [[$block findBTerm "scan_in\[$index\]"] getNet]
       set length 0
+      set inner 0
+
+      # A chain into a hardened block, directly or through buffers, goes on
+      # from the block's scan_out pin of the same chain.
+      set nets [list $net]
+      while {[llength $nets]} {
+        set next [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$next getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+            if {[dict exists $block_lengths $bit]} {
+              set inner [lindex [dict get $block_lengths $bit] 1]
+            }
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
       while {1} {
         lassign [scan_reach $net] sinks ports
         if {[llength $sinks] != 1} {
@@ -134,6 +161,7 @@ proc check_chains {block label scan_chains} {
       if {$length && $reaches_port} {
         incr chains
         incr chained $length
+        dict set lengths $index [list $clock [expr {$length + $inner}]]
       } else {
         fail "$label chain $index from scan_in\[$index\] does not reach scan_out\[$index\]"
       }
@@ -149,6 +177,29 @@ proc check_chains {block label scan_chains} {
     fail "$label chains hold $chained of $scan_flops scan flops"
   } else {
     pass "$label has $chains chains holding all $scan_flops scan flops"
+  }
+  return $lengths
+}
+
+# The clk chains, lane flops included, may differ by a few flops only,
+# since the longest sets the shift time.
+proc check_balance {label lengths clock spread} {
+  set sizes {}
+  dict for {index entry} $lengths {
+    if {[lindex $entry 0] eq $clock} {
+      lappend sizes [lindex $entry 1]
+    }
+  }
+  if {![llength $sizes]} {
+    fail "$label has no $clock chain"
+    return
+  }
+  set longest [tcl::mathfunc::max {*}$sizes]
+  set shortest [tcl::mathfunc::min {*}$sizes]
+  if {$longest - $shortest > $spread} {
+    fail "$label $clock chains hold $shortest to $longest flops, more than $spread apart"
+  } else {
+    pass "$label [llength $sizes] $clock chains hold $shortest to $longest flops"
   }
 }
 
@@ -305,7 +356,8 @@ if {$max_layer ne "M6"} {
 }
 
 # Scan chains
-check_chains $lane lane [$lane_setup eval set scan_chains]
+set lane_chain_lengths [check_chains $lane lane [$lane_setup eval set scan_chains]]
+check_balance lane $lane_chain_lengths clk 2
 
 # ----------------------------------------------------------------------------
 # vpu_top
@@ -501,7 +553,8 @@ if {$top_path ne ""} {
   }
 
   if {$top_stage eq "placed"} {
-    check_chains $top top [$top_setup eval set scan_chains]
+    set top_chain_lengths [check_chains $top top [$top_setup eval set scan_chains] $lane_chain_lengths]
+    check_balance top $top_chain_lengths clk 2
   }
 } else {
   puts "note no top floorplan under $build/vpu_top, top targets not checked"

@@ -25,7 +25,8 @@ sdc  = ["flow/vpu_top/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
-# Scan ports are idle in the functional mode and take the core interfaces'
+# Scan ports are unused in the functional mode, where scan_out follows the
+# functional register that ends each chain, and take the core interfaces'
 # budget there; in shift every port has 2 ns each way at 100 MHz.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]

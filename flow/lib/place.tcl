@@ -32,7 +32,13 @@ write_db $out_dir/global.odb
 # Scan chains
 # ----------------------------------------------------------------------------
 
-stitch_scan_chains $scan_chains
+if {![info exists scan_chain_order]} {
+  set scan_chain_order height
+}
+if {![info exists scan_block_chain_flops]} {
+  set scan_block_chain_flops 0
+}
+stitch_scan_chains $scan_chains $scan_chain_order $scan_block_chain_flops
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -40,7 +46,10 @@ stitch_scan_chains $scan_chains
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+if {![info exists repair_design_args]} {
+  set repair_design_args {}
+}
+repair_design {*}$repair_design_args
 
 # ----------------------------------------------------------------------------
 # Setup repair

@@ -91,11 +91,13 @@ set_output_delay {*}$register -min 0             [get_ports {reg_ack reg_rdata*}
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Quiet in this mode. They keep the dispatch budget on the clock of their
+# Unused in this mode, though scan_out follows the functional register that
+# ends each chain. They keep the dispatch budget on the clock of their
 # chain, so every port stays constrained.
 set scan_max 500
 
-# Bits 0 to 15 run through the lanes, 16 to 18 through the top's clk flops.
+# Bits 0 to 15 run through the lanes and then the top's clk flops, 16 to 18
+# through the top's clk flops only.
 set core_chain_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
 set core_scan_in      [get_ports [lmap bit $core_chain_bits {format {scan_in[%d]} $bit}]]
 set core_scan_out     [get_ports [lmap bit $core_chain_bits {format {scan_out[%d]} $bit}]]

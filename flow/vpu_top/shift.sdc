@@ -53,7 +53,8 @@ set shift_max 2000
 set core_in   [get_ports {scan_en disp_valid disp_op* disp_scalar* ld_valid ld_data* st_ready}]
 set core_out  [get_ports {disp_ready ld_ready st_valid st_data* cmp_*}]
 
-# Bits 0 to 15 run through the lanes, 16 to 18 through the top's clk flops.
+# Bits 0 to 15 run through the lanes and then the top's clk flops, 16 to 18
+# through the top's clk flops only.
 set core_chain_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18}
 set core_scan_in   [get_ports [lmap bit $core_chain_bits {format {scan_in[%d]} $bit}]]
 set core_scan_out  [get_ports [lmap bit $core_chain_bits {format {scan_out[%d]} $bit}]]
