@@ -60,12 +60,18 @@ if {![info exists route_incremental]} {
 if {$route_incremental} {
   global_route -start_incremental
 }
+if {[info exists route_repair_design] && $route_repair_design} {
+  repair_design {*}$repair_design_args
+}
 if {$route_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 }
 set_dont_use $slvt_cells
 if {![info exists route_repair_hold]} {
   set route_repair_hold 1
+}
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
 }
 # A port whose fanout is too wide for hold repair takes its delay at the
 # root: buffers between the port and its net until every path from it
@@ -82,7 +88,7 @@ foreach port $hold_root_ports {
   set count 0
   while {$count < $hold_root_limit} {
     set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
-    if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+    if {$path eq "" || [get_property $path slack] >= $route_hold_margin} {
       break
     }
     insert_buffer -buffer_cell $hold_root_buffer -net $port_net -location $location \
@@ -92,7 +98,7 @@ foreach port $hold_root_ports {
   utl::report "Hold at the root of $port: $count buffers"
 }
 if {$route_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
 }
 detailed_placement
 if {$route_incremental} {

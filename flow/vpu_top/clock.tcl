@@ -34,7 +34,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-repair_clock_nets
+# Flops in the SRAMs' pin gaps and beside the sensor's halo sat at the ends
+# of long leaf nets, with up to 115 ps of slew at TT, so long clock nets are
+# buffered.
+repair_clock_nets -max_wire_length $clock_leaf_wire_length
 estimate_parasitics -placement
 balance_clock_branches clk $clock_delay_cell 2
 
@@ -46,7 +49,7 @@ hang_early $sram_clock_pins   clk SS $sram_clock_early       $clock_root_buffer
 hang_early $lane_clock_pins   clk SS $lane_clock_insertion   $clock_root_buffer
 hang_early $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_leaf_wire_length
 detailed_placement
 
 # The pin latencies that stood for the tree are taken off first. Reading

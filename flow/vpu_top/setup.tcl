@@ -36,7 +36,22 @@ if {[file exists $lane_dir/vpu_lane_insertion.txt]} {
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_chains        {clk {16 17 18} reg_clk {19}}
+# Each lane chain continues through a column of the top's flops to its
+# scan_out pin on the west edge, and the columns are sized to even out the
+# clk chains. Chains 16 to 18 hold only the top's flops.
+set scan_chains        {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} reg_clk {19}}
+set scan_chain_order   west
+
+# Each clk chain ends on a flop within this distance of its scan_out pin, in um
+set scan_end_reach     30.0
+
+# Flops on each lane chain, from the lane's netlist
+set scan_block_chain_flops 0
+if {[file exists $lane_dir/vpu_lane.v]} {
+  set netlist_file [open $lane_dir/vpu_lane.v]
+  set scan_block_chain_flops [expr {[regexp -all -line {^\s*SDF\S+ } [read $netlist_file]] / 4}]
+  close $netlist_file
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -71,6 +86,9 @@ set sensor_clock_insertion 70
 # arrival hold repair ran out of buffers on their write data.
 set sram_clock_early   80
 
+# Longest clock net before it is buffered, in um
+set clock_leaf_wire_length 40
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -83,6 +101,12 @@ set place_density      0.60
 # where routing is short instead.
 set place_routability  1
 set setup_margin       0
+
+# The load data trunks to lanes 2 and 3 run about 300 um from the load
+# queue, and from single inverters they reached 515 ps of slew at SS once
+# routed. Long nets are buffered at placement, and design repair runs again
+# on the global route's parasitics, both with margins.
+set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 180}
 set max_utilization    85
 set min_route_layer    M2
 set max_route_layer    M7
@@ -97,9 +121,15 @@ set route_congestion_iterations 2
 # the router's overflow iterations again, and setup repair had not finished
 # its first pass after 15 minutes; without it, setup and then 1,078 hold
 # buffers took about five minutes.
+set route_repair_design 1
 set route_repair_setup 1
 set route_repair_hold  1
 set route_incremental  0
+
+# Hold moved by up to 60 ps between the repaired global route and the
+# final one, when congestion took the clock nets' non-default rules away
+# and gave them other routes, so hold at global route keeps a margin.
+set route_hold_margin  20
 
 # scan_en reaches about 5,400 SE pins, and hold repair on them had not
 # finished its first pass after 15 minutes. Its shift-mode hold is met at
@@ -113,11 +143,7 @@ set hold_root_limit    24
 # Detailed route and hold ECO
 # ----------------------------------------------------------------------------
 
-# A detailed-route iteration of the top takes about 20 minutes at 14
-# threads, so the route stops after its fourth iteration and the hold ECO's
-# after its first, with their violations left to the sign-off run's DRC
-# and LVS. The ECO's route starts from the violations that are left.
-set detail_end_iteration 3
+# The hold ECO's route stops after its first iteration.
 set eco_end_iteration    0
 
 # Each global route gives the clock nets other routes, and hold moved by
