@@ -330,8 +330,13 @@ if {![file exists $clock_db_path]} {
     estimate_parasitics -placement
   }
 
+  # The lane's clock pin is driven by the top's tree, not by the driving
+  # cell that the lane's own SDC gives its inputs, which added about 25 ps.
+  # The SDC is read as for the lane's timing model, without it.
   set ::clock_tree_built 1
+  set ::timing_model_view 1
   read_sdc flow/vpu_lane/func.sdc
+  unset ::timing_model_view
   set_propagated_clock [all_clocks]
 
   set macros {}

@@ -206,6 +206,89 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins} -digits 1 > $out/hold.rpt
 
+# ----------------------------------------------------------------------------
+# Lane boundaries
+# ----------------------------------------------------------------------------
+
+# Each lane's clock insertion as the flat netlist gives it: the mean arrival
+# at the lane's registers less the arrival at the lane's clock pin. The top's
+# tree is built for the insertion that the lane's timing model gives at SS,
+# so at SS the two must agree.
+source /opt/signoff/sdc.tcl
+
+# Latency of a rising edge at a pin, midway between early and late, in ps
+proc rise_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk]} {
+    return ""
+  }
+  return [expr {1e12 * [lindex [dict get $found clk] 1]}]
+}
+
+set insertion_file [setting LANE_INSERTION build/vpu_lane/views/vpu_lane_insertion.txt]
+set model_insertion ""
+if {[file exists $insertion_file]} {
+  set channel [open $insertion_file]
+  set model_insertion [string trim [read $channel]]
+  close $channel
+}
+set insertion_tolerance 10.0
+
+set boundary_report [open $out/lane_boundary.rpt w]
+set registers [::clock_arrival::latencies]
+foreach lane $lanes {
+  set pin_arrival ""
+  foreach pin [get_pins -quiet -of_objects [get_nets $lane/clk]] {
+    if {[string match $lane/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      set pin_arrival [rise_arrival $pin]
+    }
+  }
+  set times {}
+  if {[dict exists $registers clk]} {
+    dict for {pin corners} [dict get $registers clk] {
+      if {[string match $lane/* [get_full_name $pin]]} {
+        lappend times [expr {1e12 * [lindex $corners 1]}]
+      }
+    }
+  }
+  if {$pin_arrival eq "" || ![llength $times]} {
+    fail "$lane: no clock arrival at its clock pin or registers"
+    continue
+  }
+  set insertion [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $pin_arrival}]
+  set line [format "%s clock insertion %.1f ps (pin %.1f ps, %d registers)" $lane $insertion $pin_arrival [llength $times]]
+  if {$corner eq "SS"} {
+    if {$model_insertion eq ""} {
+      fail "no lane insertion figure $insertion_file"
+    } else {
+      append line [format ", model %.1f ps" $model_insertion]
+      if {abs($insertion - $model_insertion) > $insertion_tolerance} {
+        fail [format "%s insertion %.1f ps differs from the model's %.1f ps by more than %.0f ps" \
+          $lane $insertion $model_insertion $insertion_tolerance]
+      }
+    }
+  }
+  puts $line
+  puts $boundary_report $line
+
+  # Worst paths into and out of the lane
+  set inputs  [get_pins -quiet -filter "direction == input" $lane/*]
+  set outputs [get_pins -quiet -filter "direction == output" $lane/*]
+  foreach {label pins} [list into $inputs "out of" $outputs] {
+    foreach {check type} {setup max hold min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $type] 0]
+      if {$path eq ""} {
+        puts $boundary_report "$lane $check $label: no path"
+        continue
+      }
+      set slack [get_property $path slack]
+      puts $boundary_report [format "%s worst %s %s: %.1f ps, %s to %s" $lane $check $label $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $boundary_report
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst setup slack  %8.1f ps  (%s %s)" $setup $mode $corner]
