@@ -33,6 +33,7 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 .PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
+.PHONY: lane-handoff top-handoff views
 
 flow: lane-report lane-final top-report top-final
 
@@ -103,7 +104,7 @@ lane-gds: lane-detail
 lane-views: export BLOCK := vpu_lane
 lane-views: export BLOCK_DIR := $(LANE)
 lane-views: lane-detail
-	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
+	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
 	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
 	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
 	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
@@ -139,7 +140,7 @@ lane-checks: lane-place
 lane-abstract: export BLOCK := vpu_lane
 lane-abstract: export BLOCK_DIR := $(LANE)
 lane-abstract: lane-clock
-	@$(STAGE) $(LANE) abstract "$(LANE)/clock.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/vpu_lane/func.sdc" \
+	@$(STAGE) $(LANE) abstract "$(LANE)/clock.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/vpu_lane/func.sdc" \
 	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=clock.odb VIEW_DIR=$(LANE) $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
 
 # ----------------------------------------------------------------------------
@@ -234,6 +235,46 @@ top-checks: top-place
 	MODE=shift $(OPENROAD) flow/lib/checks.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS      := $(BUILD)/views
+LANE_VIEWS := $(VIEWS)/vpu_lane
+TOP_VIEWS  := $(VIEWS)/vpu_top
+
+# The lane's views come from its views, netlist and GDS stages. The kit's
+# extraction rules hold one process corner, so the three SPEF files of the
+# lane's views stage differ only in their date line, and one is handed over.
+lane-handoff: lane-views lane-netlist lane-gds
+	@mkdir -p $(LANE_VIEWS)
+	cp $(LANE)/final.gds $(LANE_VIEWS)/vpu_lane.gds
+	cp $(LANE)/final.v $(LANE_VIEWS)/vpu_lane.v
+	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane_SS.lib $(LANE)/views/vpu_lane_TT.lib \
+	  $(LANE)/views/vpu_lane_FF.lib $(LANE)/views/vpu_lane_func.sdc $(LANE)/views/vpu_lane_shift.sdc $(LANE_VIEWS)
+	cp $(LANE)/views/vpu_lane_SS.spef $(LANE_VIEWS)/vpu_lane.spef
+
+# The top's LEF, Liberty, SPEF and SDC are written from its routed database,
+# one corner per session. Its GDS already holds the lanes' layout. The SRAMs
+# have no layout in the kit and the sensor has none from its team, so the
+# GDS files hold them as empty cells.
+top-handoff: export BLOCK := vpu_top
+top-handoff: export BLOCK_DIR := $(TOP)
+top-handoff: top-final lane-views
+	@$(STAGE) $(TOP) views "$(TOP)/detail.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
+	    CORNER=SS MODE=shift VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl'
+	cp $(TOP)/final.gds $(TOP_VIEWS)/vpu_top.gds
+	cp $(TOP)/final.v $(TOP_VIEWS)/vpu_top.v
+
+# The views are read back in a session for each level, mode and corner.
+views: lane-handoff top-handoff
+	@status=0; \
+	for level in vpu_lane vpu_top; do for mode in func shift; do for corner in SS TT FF; do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; done; done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -262,11 +303,13 @@ early-top: top-synth
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the lane's whole run before the top's, then the
-# project's own checks on the final netlists and parasitics. Every step
-# runs, and the target fails if any of them failed.
+# project's own checks on the final netlists and parasitics, and the
+# hand-off views. Every step runs, and the target fails if any of them
+# failed.
 signoff: lane-final top-final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
 	signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
 	scripts/scan_shift_sim $(LANE)/final.v || status=1; \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/lib/open.tcl
+source flow/lib/model.tcl
 set corner $::env(CORNER)
 
 # One corner per session: with several loaded, every model would get the
@@ -87,36 +88,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib
 
-# The model's arcs already count the lane's clock insertion (its setup
-# values are negative), yet OpenSTA also applies the min and max clock tree
-# paths that it writes on the clock pin. At the top's placement that read
-# -95 ps of hold on lane outputs, and +18 ps without them, so those two
-# groups are removed.
-set model [open $view_dir/${block}_$corner.lib]
-set lines [split [read $model] \n]
-close $model
-set kept {}
-set group {}
-set depth 0
-foreach line $lines {
-  if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
-    set group [list $line]
-    set depth 1
-    continue
-  }
-  if {$depth > 0} {
-    lappend group $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0 && ![regexp {timing_type : (min|max)_clock_tree_path;} [join $group \n]]} {
-      lappend kept {*}$group
-    }
-    continue
-  }
-  lappend kept $line
-}
-set model [open $view_dir/${block}_$corner.lib w]
-puts -nonewline $model [join $kept \n]
-close $model
+finish_timing_model $view_dir/${block}_$corner.lib
 
 # The top's tree reaches the block's clock pin early by this insertion.
 if {$corner eq "SS"} {
