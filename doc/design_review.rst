@@ -6,7 +6,7 @@ Bakewell-VPU Design Review
 1  Review
 =========
 
-The plan was reviewed four times, by readers who had no part in it and who
+The plan was reviewed six times, by readers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the boundary
 and the corners, the clock and power plans, and the design's own hazards. The
@@ -16,7 +16,9 @@ which followed the top's first global route (case C7), and gave S1 to S6. The
 fourth reviewed the strip's next layout, with upright SRAMs at its ends and
 the sensor on its south edge, and gave T1 to T3. The fifth reviewed the
 denser top grid, the lane's straps beside its banks and the store handshake's
-pins at the inner end of their group, and gave U1 to U3. Each case
+pins at the inner end of their group, and gave U1 to U3. The sixth reviewed
+the top's new scan chains, in which each lane chain continues through the top's
+flops (section 7.4), and gave V1 to V6. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -243,5 +245,42 @@ U2    The floorplan script gave the 47 ps miss of an  minor      The comment giv
 U3    The README and section 9.1 still gave the       minor      Both updated from run                   This review table.
       lane's 1.23% drop as open and the 86.4 um                  lane_final_fc74944.
       lane height after the lane's rebuild.
+
+V1    For lanes 0 and 1 no buffer stood between the   serious    The stitch renames the lane pin's net   The scan shift simulation of the final
+      lane's scan_out pin and the port, so after the             (for example u_lane0_scan_out_0) when   netlists (make signoff).
+      stitch moved the port to the chain's last                  it moves the port.
+      flop, the lane's net kept the port's name. The
+      written netlist then drove scan_out[7:0]
+      twice, and the scan shift simulation found
+      chains 0 to 7 forking after 565 or 566 flops.
+
+V2    If the lane's netlist is missing when the top   moderate   The stitch stops with an error when     Floorplan check of the placed top (top
+      is placed, the lane chain length falls back to             chains continue a block chain of        chains; seen failing on chains of 367 to
+      0, the continued chains get 845 or 846 flops               unknown length. The floorplan check     830 flops).
+      against 281 in the own chains, and no check                adds each lane chain's length and
+      fails.                                                     holds the 19 clk chains within 2 flops
+                                                                 of each other.
+
+V3    Section 7.4 gave no chain lengths, no rule for  moderate   Section 7.4 gives the share rule, the   This review table.
+      the share of top flops, no inversion parity,               lengths and the last-flop rule, and
+      no rule for the last flop and no functional-               section 11 the 500 ps functional-mode
+      mode budget for the scan ports.                            budget. The scan shift simulation
+                                                                 finds the parity from the netlist.
+
+V4    scan_out now follows a functional register in   minor      The comments are corrected and the      This review table.
+      the functional mode, while func.sdc and the                Interface Specification states the
+      sign-off configuration called the scan ports               ports' behaviour and budgets in both
+      quiet, and the stitch's comment said that the              modes.
+      last hop is timed only in shift.
+
+V5    The last flops were the 19 clk flops of         minor      Each chain ends on the free flop        Placement of the top (FLW-24 stops it).
+      smallest x, with no bound on their distance to             nearest to its own scan_out pin, which
+      the pins, and the own chains took the lowest               must lie within 30 um, or the stitch
+      of them.                                                   stops.
+
+V6    Where a lane chain reached about 1,775 flops,   minor      The share is at least one flop.         This review table.
+      the share of top flops would round to 0, and
+      the column cut would then put one flop in two
+      chains.
 ====  ==============================================  =========  ======================================  ========================================
 

@@ -115,10 +115,10 @@ given in the following table.
 ====================  =====================  =======  ==================
 Chain inputs          Chain outputs          Clock    Level
 ====================  =====================  =======  ==================
-``scan_in[3:0]``      ``scan_out[3:0]``      clk      ``u_lane0``
-``scan_in[7:4]``      ``scan_out[7:4]``      clk      ``u_lane1``
-``scan_in[11:8]``     ``scan_out[11:8]``     clk      ``u_lane2``
-``scan_in[15:12]``    ``scan_out[15:12]``    clk      ``u_lane3``
+``scan_in[3:0]``      ``scan_out[3:0]``      clk      ``u_lane0``, then top
+``scan_in[7:4]``      ``scan_out[7:4]``      clk      ``u_lane1``, then top
+``scan_in[11:8]``     ``scan_out[11:8]``     clk      ``u_lane2``, then top
+``scan_in[15:12]``    ``scan_out[15:12]``    clk      ``u_lane3``, then top
 ``scan_in[18:16]``    ``scan_out[18:16]``    clk      top
 ``scan_in[19]``       ``scan_out[19]``       reg_clk  top, register port
 ====================  =====================  =======  ==================

@@ -49,6 +49,23 @@ Each output is driven by a flop, or by a flop gated with the core reset
 (``disp_ready``, ``ld_ready``, ``st_valid``, ``cmp_valid``) or the port reset
 (``reg_ack``). No output depends combinationally on an input.
 
+The scan ports are timed in both modes against the mean clock arrival at the
+registers of their chain's clock, ``clk`` for ``scan_in[18:0]`` and
+``scan_out[18:0]`` and ``reg_clk`` for bit 19. Their budgets are given in the
+following table.
+
+=====  =========================  =============  =============  ===============================================
+Mode   Ports                      Input          Output         Conditions
+=====  =========================  =============  =============  ===============================================
+shift  ``scan_in``, ``scan_out``  2 ns of 10 ns  2 ns of 10 ns  ``scan_en`` at 1, both clocks at 100 MHz
+shift  ``scan_en``                2 ns of 10 ns                 to every scan enable and clock-gate test enable
+func   ``scan_in``, ``scan_out``  500 ps         500 ps         ``scan_en`` at 0, ports idle
+=====  =========================  =============  =============  ===============================================
+
+In the functional mode ``scan_out`` carries the output of the chain's last
+flop, which is a functional register of the top next to the west edge, and
+``scan_in`` reaches only the scan input of its chain's first flop.
+
 ============
 2  Transfers
 ============

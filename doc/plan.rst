@@ -607,14 +607,30 @@ in shift mode. The RTL declares the scan ports and ties ``scan_out`` to 0, and
 the flow stitches the chains. No chain mixes clocks. The chains are given in
 the following table.
 
-============  ======================  ======================
-Level         Chains                  Ports
-============  ======================  ======================
-Lane k        4, clk                  ``scan_in[4k+3:4k]``, k = 0 to 3
-Top           3, clk                  ``scan_in[18:16]``
-Top           1, reg_clk              ``scan_in[19]``
-============  ======================  ======================
+=================  ====================================  ======================
+Chains             Path                                  Ports
+=================  ====================================  ======================
+16, clk            lane k's chain j, then top flops      ``scan_in[4k+j]`` to ``scan_out[4k+j]``
+3, clk             top flops                             ``scan_in[18:16]``
+1, reg_clk         top flops                             ``scan_in[19]``
+=================  ====================================  ======================
 
+Each lane chain leaves the lane at its ``scan_out`` pin and continues through a
+column of the top's clk flops to its port. Of the top's 5,325 clk flops, each
+continued chain takes s = round((5,325 + 16 L) / 19 - L), where L is the lane
+chain length (the lane's scan flops over its four chains, 565 with 2,263
+flops), and the three own chains share the rest. With L = 565, s is 191, so the
+continued chains hold 756 or 757 flops and the own chains 756 or 757. The own
+chains take the west columns and the continued chains follow in port order to
+the east. Within a column the flops are taken one clock branch at a time, from
+east to west, each branch in 10 um stripes. Every chain ends on the free flop
+of its clock nearest to its ``scan_out`` pin, within 30 um of it, and the
+stitch stops with an error if there is none. In the functional mode
+``scan_out`` follows that flop, which is a functional register of the top, and
+its path to the port is short.
+
+ASAP7's scan flop has only an inverting output, so a chain inverts once per
+flop, and the scan shift simulation finds each chain's parity from the netlist.
 The sensor, the SRAMs and the synchronizer stages are not scanned.
 
 =========
@@ -860,8 +876,12 @@ longest trunks first. In shift mode the lane ports have 2 ns each way.
 9.5  Clock Insertion
 --------------------
 
-The lanes' clock insertion is about 250 ps, an estimate until the lane's clock
-tree is built. The figure used is the one in the lane's Liberty. The top's tree
+The lanes' clock insertion is 245 ps at SS, the mean register arrival from the
+lane's clock pin with no driver on the pin, as the lane's Liberty gives it (run
+lane_final_fc74944). Flat timing of the assembled top gives 238 to 240 ps from
+each lane's clock pin to its registers at SS (run top_final_b87b759). The
+lane's own sign-off drives the pin with the driving cell of its SDC, which adds
+about 25 ps. The figure used is the one in the lane's Liberty. The top's tree
 reaches each lane's clock pin early by that insertion and the sensor's clock
 pin early by 70 ps, so that both are balanced with the top's flops. The top's
 mean flop arrival must exceed the lane insertion plus the tree's delay from the
@@ -1021,6 +1041,7 @@ Flop to sensor input (pin clock 70 ps early,   1,111 - 70 - 50 - 33 = 958 ps
 Top to lane, lane to top                       one cycle, split 800 and 278 ps
 Register port, each way on reg_clk             2 ns of 5 ns
 Scan ports, each way in shift                  2 ns of 10 ns
+Scan ports, each way in the functional mode    500 ps, as the dispatch port
 =============================================  ================================
 
 Paths between clk and reg_clk are checked as crossings and bounded by
