@@ -128,8 +128,8 @@ lane-picture: lane-detail
 top-picture: export BLOCK := vpu_top
 top-picture: export BLOCK_DIR := $(TOP)
 top-picture: export QT_QPA_PLATFORM := offscreen
-top-picture: top-detail
-	PICTURE_DB=final.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
+top-picture: top-eco
+	PICTURE_DB=eco.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)
@@ -206,24 +206,25 @@ top-detail: top-route
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
 top-eco: top-detail
-	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl" \
-	  $(OPENROAD) flow/lib/eco.tcl
+	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl" \
+	  sh -c '$(OPENROAD) flow/lib/extract.tcl && $(OPENROAD) flow/lib/eco.tcl'
 	@grep -hE "Number of violations|RSZ-0032|worst slack" $(TOP)/eco.log | tail -n 6
 
-# The lanes' layout comes from their own GDS, and the sensor is a black
-# box with no layout. The hold ECO (top-eco) is not yet part of the chain:
-# its detailed route left a million violations on its one run.
+# The top's GDS and netlist come from the hold ECO's database. The lanes'
+# layout comes from their own GDS, and the sensor is a black box with no
+# layout.
 top-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
 top-gds: export STREAM_GDS := $(LANE)/final.gds
 top-gds: export STREAM_EMPTY := droop_thermal_sensor
-top-gds: top-detail lane-gds
-	@$(STAGE) $(TOP) gds "$(TOP)/detail.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
-	  sh flow/lib/stream.sh $(TOP) vpu_top
+top-gds: top-eco lane-gds
+	@$(STAGE) $(TOP) gds "$(TOP)/eco.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(TOP) vpu_top eco
 
 top-netlist: export BLOCK := vpu_top
 top-netlist: export BLOCK_DIR := $(TOP)
-top-netlist: top-detail
-	@$(STAGE) $(TOP) netlist "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
+top-netlist: export NETLIST_DB := eco.odb
+top-netlist: top-eco
+	@$(STAGE) $(TOP) netlist "$(TOP)/eco.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
 	  $(OPENROAD) flow/lib/netlist.tcl
 
 top-final: top-gds top-netlist
@@ -253,17 +254,17 @@ lane-handoff: lane-views lane-netlist lane-gds
 	  $(LANE)/views/vpu_lane_FF.lib $(LANE)/views/vpu_lane_func.sdc $(LANE)/views/vpu_lane_shift.sdc $(LANE_VIEWS)
 	cp $(LANE)/views/vpu_lane_SS.spef $(LANE_VIEWS)/vpu_lane.spef
 
-# The top's LEF, Liberty, SPEF and SDC are written from its routed database,
+# The top's LEF, Liberty, SPEF and SDC are written from its ECO's database,
 # one corner per session. Its GDS already holds the lanes' layout. The SRAMs
 # have no layout in the kit and the sensor has none from its team, so the
 # GDS files hold them as empty cells.
 top-handoff: export BLOCK := vpu_top
 top-handoff: export BLOCK_DIR := $(TOP)
 top-handoff: top-final lane-views
-	@$(STAGE) $(TOP) views "$(TOP)/detail.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
-	  sh -c 'for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
-	    CORNER=SS MODE=shift VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl'
-	cp $(TOP)/final.gds $(TOP_VIEWS)/vpu_top.gds
+	@$(STAGE) $(TOP) views "$(TOP)/eco.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=eco.odb VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
+	    CORNER=SS MODE=shift VIEW_DB=eco.odb VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl'
+	cp $(TOP)/eco.gds $(TOP_VIEWS)/vpu_top.gds
 	cp $(TOP)/final.v $(TOP_VIEWS)/vpu_top.v
 
 # The views are read back in a session for each level, mode and corner.

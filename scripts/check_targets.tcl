@@ -58,7 +58,7 @@ proc vt_counts {block} {
 }
 
 set lane_db_path [setting LANE_DB build/vpu_lane/final.odb]
-set top_db_path  [setting TOP_DB build/vpu_top/final.odb]
+set top_db_path  [setting TOP_DB build/vpu_top/eco.odb]
 set lane [open_database $lane_db_path]
 set top  [open_database $top_db_path]
 

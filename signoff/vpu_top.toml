@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/vpu_top/synth.v"
-odb   = "build/vpu_top/final.odb"
-gds   = "build/vpu_top/final.gds"
+odb   = "build/vpu_top/eco.odb"
+gds   = "build/vpu_top/eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

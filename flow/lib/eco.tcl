@@ -19,12 +19,17 @@ set_dont_use $slvt_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics
 # ----------------------------------------------------------------------------
 
-# One set of extraction rules serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+# The routed block is extracted in a session of its own (extract.tcl).
+# Extraction rewrites every wire and drops the router's patches, and the
+# route of the edits then started from 680,515 violations at 30% of its
+# first iteration. One set of extraction rules serves both corners.
+# The placement estimate goes first, for the nets that repair creates:
+# without it they fell back to wire load models (EST-0027), and a slew
+# buffer sized on them put -125.5 ps on three scan_out paths.
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/final.spef
 }
@@ -80,52 +85,76 @@ proc delay_early_port_registers {clock window buffer} {
 # Hold buffers
 # ----------------------------------------------------------------------------
 
-# Only the new buffers may move. The cells that were there are locked
-# around the legalization and released after it.
+# Only new and resized cells may move. The cells that were there are
+# locked around the legalization and released after it.
 remove_fillers
 set block_db [ord::get_db_block]
 set locked {}
+set before [dict create]
 foreach inst [$block_db getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set before [dict create]
-foreach inst [$block_db getInsts] {
-  dict set before [$inst getName] 1
+set net_pins [dict create]
+foreach net [$block_db getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
 global_route -start_incremental
 if {[info exists eco_port_window]} {
   delay_early_port_registers clk $eco_port_window $clock_delay_cell
 }
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+
+# A resized cell keeps its origin and grows over its neighbours, so it is
+# legalized like the new cells.
+set resized 0
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 2]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The new buffers' nets are routed again, the nets that they split
-# included.
-set rerouted 0
-foreach inst [$block_db getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+# A net is routed again when its pins changed, or when a cell on it moved
+# or changed master, since its old wire ends on pin shapes that are gone.
+set changed [dict create]
+foreach inst $locked {
+  lassign [dict get $before [$inst getName]] location orient master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+    dict set changed [$inst getName] 1
   }
 }
+set rerouted 0
+foreach net [$block_db getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  set stale [expr {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set stale 1
+    }
+  }
+  if {$stale} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::report "Cells resized: $resized, changed after legalization: [dict size $changed]"
 utl::report "Wires removed for rerouting: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_eco.rpt
 

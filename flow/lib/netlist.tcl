@@ -4,7 +4,12 @@
 # ============================================================================
 
 source flow/lib/open.tcl
-read_db $out_dir/final.odb
+# A block with a hold ECO names its database in NETLIST_DB.
+set netlist_db final.odb
+if {[info exists ::env(NETLIST_DB)]} {
+  set netlist_db $::env(NETLIST_DB)
+}
+read_db $out_dir/$netlist_db
 
 # Fill, taps and endcaps stay out, as in a logic netlist.
 set physical_only {}

@@ -4,11 +4,12 @@
 # GDS of a routed block from its DEF
 # ============================================================================
 
-# Usage: stream.sh DIR BLOCK, with STREAM_LEFS, STREAM_GDS and STREAM_EMPTY
-# naming a top's blocks
+# Usage: stream.sh DIR BLOCK [STEM], with STREAM_LEFS, STREAM_GDS and
+# STREAM_EMPTY naming a top's blocks. STEM.def becomes STEM.gds (final).
 set -e
 dir=$1
 block=$2
+stem=${3:-final}
 platform=$FLOW_HOME/platforms/asap7
 
 # KLayout technology
@@ -38,10 +39,10 @@ if [ -n "${STREAM_EMPTY:-}" ]; then
 fi
 GDS_ALLOW_EMPTY="$empty" QT_QPA_PLATFORM=offscreen klayout -zz \
   -rd design_name="$block" \
-  -rd in_def="$dir/final.def" \
+  -rd in_def="$dir/$stem.def" \
   -rd in_files="$cell_gds" \
   -rd seal_file="" \
   -rd layer_map="" \
   -rd tech_file="$dir/klayout.lyt" \
-  -rd out_file="$dir/final.gds" \
+  -rd out_file="$dir/$stem.gds" \
   -r "$FLOW_HOME/util/def2stream.py"

@@ -12,7 +12,7 @@ file mkdir $view_dir
 
 # One corner per session: with several loaded, the fast model would get
 # the slow corner's delays.
-read_db $out_dir/final.odb
+read_db $out_dir/$::env(VIEW_DB)
 read_timing_views $corner
 
 # ----------------------------------------------------------------------------

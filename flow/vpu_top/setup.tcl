@@ -143,9 +143,6 @@ set hold_root_limit    24
 # Detailed route and hold ECO
 # ----------------------------------------------------------------------------
 
-# The hold ECO's route stops after its first iteration.
-set eco_end_iteration    0
-
 # Each global route gives the clock nets other routes, and hold moved by
 # up to 60 ps between the repaired route and the next one, so hold is
 # repaired again on the extracted layout (make top-eco).

@@ -14,7 +14,7 @@ top_netlist=${TOP_NETLIST:-build/vpu_top/final.v}
 lane_spef=${LANE_SPEF:-build/signoff/vpu_lane/parasitics/SS.spef}
 lane_db=${LANE_DB:-build/vpu_lane/final.odb}
 lane_lef=${LANE_LEF:-build/vpu_lane/views/vpu_lane.lef}
-top_db=${TOP_DB:-build/vpu_top/final.odb}
+top_db=${TOP_DB:-build/vpu_top/eco.odb}
 
 status=0
 
