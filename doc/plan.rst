@@ -846,6 +846,13 @@ the strip's M2 and the rest of its M4. The global route decides that cut
 about 40% of its tracks because of the M5 blockage below, so its overflow
 figures there overstate the detailed router's load (Design Review, T1).
 
+The built top's repaired global route uses 31.0% of M4 and 32.0% of M6 with
+one overflow unit, and gives no net of the top a guide over the lanes (run
+``top_scan_order``). The strip's own tracks carry every trunk, and the
+lanes' reserved bands stay free. Before the scan chains were reordered,
+their links crossed the store SRAMs on M6 and the route overflowed by 131
+units.
+
 9.4  Lane Pins and Port Budgets
 -------------------------------
 
@@ -870,8 +877,9 @@ Lane                        278 ps        1,111 - 800 - 33 ps, pin buffer and pi
 ==========================  ============  ==================================================
 
 The lane's pin flops stand next to the pins, so 278 ps is ample. The trial
-placement confirms the top's part, and the southern reserved bands take the
-longest trunks first. In shift mode the lane ports have 2 ns each way.
+placement confirms the top's part. The trunks run in the strip (section 9.3),
+so the top's part needs no route over the lanes. In shift mode the lane ports
+have 2 ns each way.
 
 9.5  Clock Insertion
 --------------------

@@ -6,10 +6,14 @@ include = "signoff/vpu_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout is the hold ECO's; -D stage=final judges the detailed route's.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/vpu_top/synth.v"
-odb   = "build/vpu_top/eco.odb"
-gds   = "build/vpu_top/eco.gds"
+odb   = "build/vpu_top/$stage.odb"
+gds   = "build/vpu_top/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

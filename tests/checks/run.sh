@@ -53,12 +53,18 @@ expect_failure xprop_sim "UNKNOWN st_valid" \
   scripts/xprop_sim "$out/rtl" "$out/xprop"
 
 # ----------------------------------------------------------------------------
-# Missing SPEF
+# Missing SPEF, lane insertion off the model's
 # ----------------------------------------------------------------------------
 
+echo 200.0 > "$out/insertion.txt"
 expect_failure flat_timing "no top SPEF" \
   env CORNER=SS MODE=func LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" LANE_SPEF="$lane_spef" \
-  TOP_SPEF="$out/missing.spef" OUT="$out/flat_timing" sta -no_init -no_splash -exit scripts/flat_timing.tcl
+  TOP_SPEF="$out/missing.spef" LANE_INSERTION="$out/insertion.txt" OUT="$out/flat_timing" \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+if ! grep -q "differs from the model" "$out/flat_timing.log"; then
+  echo "flat_timing: a lane insertion 200 ps off the model's went unreported"
+  status=1
+fi
 
 # ----------------------------------------------------------------------------
 # Lane wire in a reserved band, sensor pins beyond their drop
