@@ -289,6 +289,51 @@ foreach lane $lanes {
 }
 close $boundary_report
 
+# ----------------------------------------------------------------------------
+# Sensor pins
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold at each sensor pin, and its clock pin's arrival
+# against the mean register arrival of the top
+set sensor [get_cells -quiet -filter "ref_name == droop_thermal_sensor" *]
+set sensor_report [open $out/sensor.rpt w]
+if {[llength $sensor] != 1} {
+  fail "found [llength $sensor] sensor instances, not 1"
+} else {
+  set name [get_full_name $sensor]
+  set top_times {}
+  dict for {pin corners} [dict get $registers clk] {
+    if {[llength [split [get_full_name $pin] /]] == 2} {
+      lappend top_times [expr {1e12 * [lindex $corners 1]}]
+    }
+  }
+  set clock_arrival [rise_arrival [get_pins $name/clk]]
+  if {$clock_arrival eq "" || ![llength $top_times]} {
+    fail "no clock arrival at $name/clk or at the top's registers"
+  } else {
+    puts $sensor_report [format "%s/clk arrival %.1f ps, top register mean %.1f ps, %.1f ps early" $name \
+      $clock_arrival [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}] \
+      [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times] - $clock_arrival}]]
+  }
+  set pins [lsort [lmap pin_object [get_pins $name/*] {get_full_name $pin_object}]]
+  foreach pin $pins {
+    if {$pin eq "$name/clk"} {
+      continue
+    }
+    set line $pin
+    foreach {check type} {setup max hold min} {
+      set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $type] 0]
+      if {$path eq ""} {
+        append line "  $check none"
+      } else {
+        append line [format "  %s %.1f ps" $check [get_property $path slack]]
+      }
+    }
+    puts $sensor_report $line
+  }
+}
+close $sensor_report
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst setup slack  %8.1f ps  (%s %s)" $setup $mode $corner]
