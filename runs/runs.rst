@@ -47,6 +47,7 @@ lane_final_84b4b16     2026-12-21  84b4b16           sign-off      +6.8      0  
 top_final_787c988      2026-12-21  787c988           sign-off      -47.5     -139.3    -30.2    174       .     4,176.1     28,637
 lane_final_fc74944     2026-12-21  a31a0ef           sign-off      +3.0      0         +4.9     0         0     2,500.3     18,380
 top_final_b87b759      2026-12-22  e34047f           sign-off      -14.4     -75.4     -15.6    131       32    4,159.8     29,592
+top_final_8f0c6de      2026-12-22  e34047f           sign-off      +31.3     0         +2.3     1         0     4,485.7     32,956
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======

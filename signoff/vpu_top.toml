@@ -6,9 +6,10 @@ include = "signoff/vpu_top.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The layout is the hold ECO's; -D stage=final judges the detailed route's.
+# The layout is the detailed route's, since the hold ECO stops in its
+# design repair; -D stage=eco judges the ECO's.
 [vars]
-stage = "eco"
+stage = "final"
 
 [files]
 synth = "build/vpu_top/synth.v"
