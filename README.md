@@ -26,6 +26,16 @@ sensor on its south edge under lane 2. The routed lane is in
 
 ## Status
 
+The latest figures come from run `top_final_8f0c6de` (`runs/top_final_8f0c6de.rst`),
+which rebuilt both levels from an empty build folder on commit 8f0c6de.
+The lane gave SIGNOFF PASS again. The top's detailed route converged to no
+violations in 57 minutes at 8 threads, and its sign-off on that route passed
+setup (+31.3 ps), hold (+2.3 ps), clocks, routing, DRC and LVS. It is still
+not signed off: 8 pins are over the slew limit at SS, the hold and slew ECO
+stops in its design repair (EST-0104), and flat timing, the scan shift
+simulation, the targets script and the views were not run on that layout.
+The rest of this section and the table below still give the earlier runs.
+
 The design is **not signed off**. The lane is: its whole `signoff run`
 gives SIGNOFF PASS. The top is not. Figures below come from commit 302e6a0
 unless a row names another. **RTL freeze is declared at commit e34047f**:
