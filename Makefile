@@ -33,7 +33,7 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 .PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
-.PHONY: lane-handoff top-handoff views
+.PHONY: lane-handoff top-handoff sensor-handoff views
 
 flow: lane-report lane-final top-report top-final
 
@@ -267,8 +267,17 @@ top-handoff: top-final lane-views
 	cp $(TOP)/eco.gds $(TOP_VIEWS)/vpu_top.gds
 	cp $(TOP)/final.v $(TOP_VIEWS)/vpu_top.v
 
+# The sensor's views are handed over as the top used them: its abstract,
+# Liberty at SS, TT and FF, and its behavioural model.
+SENSOR_HANDOFF := $(VIEWS)/droop_thermal_sensor
+sensor-handoff:
+	@mkdir -p $(SENSOR_HANDOFF)
+	cp views/sensor/droop_thermal_sensor.lef views/sensor/droop_thermal_sensor_SS.lib \
+	  views/sensor/droop_thermal_sensor_TT.lib views/sensor/droop_thermal_sensor_FF.lib \
+	  views/sensor/droop_thermal_sensor_model.sv $(SENSOR_HANDOFF)
+
 # The views are read back in a session for each level, mode and corner.
-views: lane-handoff top-handoff
+views: lane-handoff top-handoff sensor-handoff
 	@status=0; \
 	for level in vpu_lane vpu_top; do for mode in func shift; do for corner in SS TT FF; do \
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) scripts/check_views.tcl || status=1; \

@@ -57,8 +57,8 @@ if {[string first "*DESIGN \"$level\"" $header] < 0} {
 set block_lefs {}
 set block_libs {}
 if {$level eq "vpu_top"} {
-  set block_lefs [list $views/vpu_lane/vpu_lane.lef views/sensor/droop_thermal_sensor.lef]
-  set block_libs [list $views/vpu_lane/vpu_lane_$corner.lib views/sensor/droop_thermal_sensor_$corner.lib]
+  set block_lefs [list $views/vpu_lane/vpu_lane.lef $views/droop_thermal_sensor/droop_thermal_sensor.lef]
+  set block_libs [list $views/vpu_lane/vpu_lane_$corner.lib $views/droop_thermal_sensor/droop_thermal_sensor_$corner.lib]
 }
 
 # ----------------------------------------------------------------------------

@@ -6,10 +6,10 @@ include = "signoff/vpu_top.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The layout is the detailed route's, since the hold ECO stops in its
-# design repair; -D stage=eco judges the ECO's.
+# The layout is the hold and slew ECO's (make top-eco); -D stage=final
+# judges the detailed route before it.
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/vpu_top/synth.v"

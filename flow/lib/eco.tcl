@@ -26,13 +26,17 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # Extraction rewrites every wire and drops the router's patches, and the
 # route of the edits then started from 680,515 violations at 30% of its
 # first iteration. One set of extraction rules serves both corners.
-# The placement estimate goes first, for the nets that repair creates:
-# without it they fell back to wire load models (EST-0027), and a slew
-# buffer sized on them put -125.5 ps on three scan_out paths.
-estimate_parasitics -placement
+# The nets that repair creates or changes are estimated from placement.
+# Estimating every net first and then reading the SPEF stopped repair with
+# EST-0104 (inconsistent parasitics state); reading the SPEF alone left the
+# new nets on wire load models (EST-0027), and a slew buffer sized on them
+# once put -125.5 ps on three scan_out paths. Naming the placement estimate
+# as the source after the SPEF is read serves both (a probe on the routed
+# lane: 3 slew and 21 hold buffers, no EST-0104 and no EST-0027).
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/final.spef
 }
+est::set_parasitics_src placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
