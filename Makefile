@@ -203,11 +203,26 @@ top-detail: top-route
 	  $(OPENROAD) flow/lib/detail.tcl
 	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(TOP)/detail.log | tail -n 3
 
+# The ECO first extracts the detailed route and times it flat with the
+# lanes' netlists in each mode at SS and FF; eco.tcl repairs hold to those
+# figures. Flat timing fails on the detailed route by design, so only its
+# hold lists are required.
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
-top-eco: top-detail
-	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl" \
-	  sh -c '$(OPENROAD) flow/lib/extract.tcl && $(OPENROAD) flow/lib/eco.tcl'
+top-eco: top-detail lane-netlist lane-views
+	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl" \
+	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
+	    NETLIST_DB=final.odb NETLIST_OUT=$(TOP)/detail.v $(OPENROAD) flow/lib/netlist.tcl && \
+	    rm -rf $(TOP)/flat_detail && mkdir -p $(TOP)/flat_detail && \
+	    for run in func_SS func_FF shift_SS shift_FF; do \
+	      MODE=$${run%_*} CORNER=$${run#*_} TOP_NETLIST=$(TOP)/detail.v TOP_SPEF=$(TOP)/final.spef \
+	      LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE)/views/vpu_lane_$${run#*_}.spef \
+	      LANE_INSERTION=$(LANE)/views/vpu_lane_insertion.txt OUT=$(TOP)/flat_detail/$$run \
+	      HOLD_LIST=$(TOP)/flat_detail/hold_$$run.txt \
+	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_detail/$$run.log 2>&1 & \
+	    done; wait; \
+	    grep -h "worst hold" $(TOP)/flat_detail/*.log; \
+	    $(OPENROAD) flow/lib/eco.tcl'
 	@grep -hE "Number of violations|RSZ-0032|worst slack" $(TOP)/eco.log | tail -n 6
 
 # The top's GDS and netlist come from the hold ECO's database. The lanes'

@@ -41,8 +41,8 @@ Port           Requirement
 =============  ===========================================================
 ``clk``        1.111 ns in func, 10 ns in shift, from the core's clock tree
 ``reg_clk``    5.0 ns in func, asynchronous to ``clk``, 10 ns in shift
-``rst_n``      active low, asynchronous
-``reg_rst_n``  active low, asynchronous
+``rst_n``      active low, asynchronous, at least 3 ``clk`` periods
+``reg_rst_n``  active low, asynchronous, at least 20 ns
 =============  ===========================================================
 
 The block synchronizes both edges of each reset inside, so either reset may

@@ -236,6 +236,23 @@ set insertion_tolerance 10.0
 
 set boundary_report [open $out/lane_boundary.rpt w]
 set registers [::clock_arrival::latencies]
+
+# Mean arrival of clk at the top's own registers
+set top_times {}
+if {[dict exists $registers clk]} {
+  dict for {pin corners} [dict get $registers clk] {
+    if {[llength [split [get_full_name $pin] /]] == 2} {
+      lappend top_times [expr {1e12 * [lindex $corners 1]}]
+    }
+  }
+}
+if {![llength $top_times]} {
+  fail "no clk arrival at the top's registers"
+  set top_mean 0.0
+} else {
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  puts $boundary_report [format "top register mean arrival of clk %.1f ps (%d registers)" $top_mean [llength $top_times]]
+}
 foreach lane $lanes {
   set pin_arrival ""
   foreach pin [get_pins -quiet -of_objects [get_nets $lane/clk]] {
@@ -274,6 +291,52 @@ foreach lane $lanes {
   # Worst paths into and out of the lane
   set inputs  [get_pins -quiet -filter "direction == input" $lane/*]
   set outputs [get_pins -quiet -filter "direction == output" $lane/*]
+
+  # The budget split at the lane pin (specification, Lane Pins and Port
+  # Budgets): the latest arrival at any data pin after the mean register
+  # arrival of the top, against 800 ps for the top's side of an input and
+  # 278 ps for the lane's side of an output. clk and scan_en are not
+  # budgeted. A lane pin is hierarchical in the flat netlist and has no
+  # arrival of its own, so an input is read at the lane's cells that load
+  # it and an output at the lane's cell that drives it.
+  # The chain links (scan_in, scan_out) are reported apart from the
+  # functional pins.
+  foreach {label pins budget group} [list input $inputs 800.0 functional output $outputs 278.0 functional \
+                                          input $inputs 800.0 scan output $outputs 278.0 scan] {
+    set worst ""
+    set worst_pin ""
+    set direction [expr {$label eq "input" ? "input" : "output"}]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {$name in [list $lane/clk $lane/scan_en]} {
+        continue
+      }
+      set is_scan [string match "$lane/scan_*" $name]
+      if {$is_scan != ($group eq "scan")} {
+        continue
+      }
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {![string match $lane/* [get_full_name $leaf]] || [get_property $leaf direction] ne $direction} {
+          continue
+        }
+        foreach property {arrival_max_rise arrival_max_fall} {
+          set value [get_property $leaf $property]
+          if {[string is double -strict $value] && $value > -1e30 && ($worst eq "" || $value > $worst)} {
+            set worst $value
+            set worst_pin $name
+          }
+        }
+      }
+    }
+    if {$worst eq ""} {
+      fail "$lane: no arrival at any $group $label pin"
+      continue
+    }
+    set used [expr {$worst - $top_mean}]
+    set side [expr {$label eq "input" ? "top's side" : "lane's side"}]
+    puts $boundary_report [format "%s $group %s pins: latest arrival %.1f ps at %s, %.1f ps after the mean register arrival, %s budget %.0f ps, margin %.1f ps" \
+      $lane $label $worst $worst_pin $used $side $budget [expr {$budget - $used}]]
+  }
   foreach {label pins} [list into $inputs "out of" $outputs] {
     foreach {check type} {setup max hold min} {
       set path [lindex [find_timing_paths -through $pins -path_delay $type] 0]
@@ -333,6 +396,17 @@ if {[llength $sensor] != 1} {
   }
 }
 close $sensor_report
+
+# For the top's hold ECO: every endpoint with less than 40 ps of hold
+# slack, with its slack in ps, one per line
+set hold_list [setting HOLD_LIST ""]
+if {$hold_list ne ""} {
+  set channel [open $hold_list w]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 40] {
+    puts $channel [format "%s %.1f" [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
+  close $channel
+}
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -86,6 +86,104 @@ proc delay_early_port_registers {clock window buffer} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold as flat timing reads it
+# ----------------------------------------------------------------------------
+
+# The lane's Liberty has one delay table per arc, its slowest, so hold from
+# a lane output reads far better here than in flat timing of both levels:
+# on the routed top of commit 8892561, g_capture[2].st_word[38]_reg/D had
+# +26.0 ps at FF here and -21.4 ps flat, report_q[13]_reg/D +48.2 and
+# -21.8 ps. The stage's flat timing of the detailed route lists every
+# endpoint under 40 ps of hold slack in each mode and corner. Each top
+# endpoint under the margin there gets, on its clock pin, the SDC's hold
+# uncertainty plus the amount by which this session reads it better, so
+# that the repair below works to flat timing's figure.
+proc flat_hold_uncertainty {files margin base} {
+  set flat [dict create]
+  foreach file $files {
+    if {![file exists $file]} {
+      utl::error FLW 80 "no flat hold list $file"
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] != 2} {
+        continue
+      }
+      lassign $line pin slack
+      if {![dict exists $flat $pin] || $slack < [dict get $flat $pin]} {
+        dict set flat $pin $slack
+      }
+    }
+    close $channel
+  }
+  # The endpoints under the margin are found first, then timed here in one
+  # pass, and only then given their uncertainty, since each change of
+  # uncertainty makes the next query time the design again.
+  set inside 0
+  set pins {}
+  set clock_pins [dict create]
+  dict for {name slack} $flat {
+    if {$slack >= $margin} {
+      continue
+    }
+    if {[regexp {^u_lane[0-3]/} $name]} {
+      incr inside
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 81 "flat hold endpoint $name not found"
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin eq ""} {
+      utl::error FLW 82 "flat hold endpoint $name has no CLK pin"
+    }
+    lappend pins $pin
+    dict set clock_pins [get_full_name $pin] $clock_pin
+  }
+  set here [dict create]
+  if {[llength $pins]} {
+    foreach path_end [find_timing_paths -to $pins -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set here [get_full_name [$path_end pin]] [get_property $path_end slack]
+    }
+  }
+  # A flop's D and SI share its clock pin, which takes the larger gap.
+  set gaps [dict create]
+  dict for {name clock_pin} $clock_pins {
+    if {![dict exists $here $name]} {
+      utl::error FLW 83 "flat hold endpoint $name has no hold path here"
+    }
+    set gap [expr {[dict get $here $name] - [dict get $flat $name]}]
+    set clock_name [get_full_name $clock_pin]
+    if {$gap > 0 && (![dict exists $gaps $clock_name] || $gap > [lindex [dict get $gaps $clock_name] 1])} {
+      dict set gaps $clock_name [list $clock_pin $gap]
+    }
+  }
+  set raised 0
+  set largest 0.0
+  dict for {clock_name entry} $gaps {
+    lassign $entry clock_pin gap
+    set_clock_uncertainty -hold [expr {$base + $gap}] $clock_pin
+    set largest [expr {max($largest, $gap)}]
+    incr raised
+  }
+  utl::report [format "Flat hold: %d endpoints under %.0f ps, %d clock pins given %.1f ps more at most, %d inside the lanes left out" \
+    [expr {[dict size $clock_pins] + $inside}] $margin $raised $largest $inside]
+}
+
+# The lists come from the stage's flat timing (make top-eco), and 8 ps is
+# the SDC's hold uncertainty.
+set flat_hold_lists {}
+foreach run {func_SS func_FF shift_SS shift_FF} {
+  lappend flat_hold_lists $out_dir/flat_detail/hold_$run.txt
+}
+flat_hold_uncertainty $flat_hold_lists $eco_hold_margin 8
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 
@@ -166,14 +264,50 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out_dir
 # Detailed route, fill and final database
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
-if {[info exists eco_end_iteration]} {
-  lappend route_args -droute_end_iter $eco_end_iteration
+# The edited database is saved, so that the route can be tried again
+# without the repair.
+write_db $out_dir/eco_edits.odb
+
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that the ECO did not touch: on the lane, u_sequencer.contexts[17]_reg/SI,
+# in the third iteration, although every pin had an access point before
+# the route. The wire of each net named so is removed, and the route starts
+# again from the edited database, at most three times more.
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      utl::report "ECO route finished in attempt $attempt"
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || ![llength $pins]} {
+      error "ECO detailed route failed in attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO detailed route: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::report "ECO route attempt $attempt: $pin has no access point, wire of [$net getName] removed"
+    }
+  }
 }
-detailed_route {*}$route_args
+
+set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
+route_eco $route_args
 if {[check_antennas -report_file $out_dir/eco_antenna.rpt]} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
   check_antennas -report_file $out_dir/eco_antenna.rpt
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -20,4 +20,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $out_dir/final.v
+set netlist_file $out_dir/final.v
+if {[info exists ::env(NETLIST_OUT)]} {
+  set netlist_file $::env(NETLIST_OUT)
+}
+write_verilog -remove_cells $physical_only $netlist_file
