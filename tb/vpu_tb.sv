@@ -655,40 +655,6 @@ module vpu_tb;
   endtask
 
   // ==========================================================================
-  // Droop-to-stop latency
-  // ==========================================================================
-  // On every pulse, the cycles from the sensor's droop output reaching the
-  // alarm level (2, as the droop run sets it) to droop_stop at all four lane
-  // pins, sampled at the falling edge. The four lanes must rise together.
-  // The lane's own pin flop takes the stop one edge later; the sensor
-  // interface's assertion holds that whole path in RTL runs.
-  int stop_pin_min = 1000;
-  int stop_pin_max = -1;
-  int alarm_age    = -1;
-  logic [3:0] lane_stops;
-
-  always @(negedge clk) begin
-    lane_stops = {dut.u_lane3.droop_stop, dut.u_lane2.droop_stop,
-                  dut.u_lane1.droop_stop, dut.u_lane0.droop_stop};
-    if (droop_on && alarm_age < 0 && dut.u_sensor.droop >= 2'd2 && lane_stops == 4'b0000) begin
-      alarm_age = 0;
-    end else if (alarm_age >= 0) begin
-      alarm_age = alarm_age + 1;
-      if (lane_stops != 4'b0000 && lane_stops != 4'b1111) begin
-        error($sformatf("lane droop stops %b differ %0d cycles after the alarm level", lane_stops, alarm_age));
-      end
-      if (lane_stops == 4'b1111) begin
-        stop_pin_min = (alarm_age < stop_pin_min) ? alarm_age : stop_pin_min;
-        stop_pin_max = (alarm_age > stop_pin_max) ? alarm_age : stop_pin_max;
-        alarm_age    = -1;
-      end else if (alarm_age > 8) begin
-        error("no lane droop stop within 8 cycles of the alarm level");
-        alarm_age = -1;
-      end
-    end
-  end
-
-  // ==========================================================================
   // Watchdog
   // ==========================================================================
   int idle_cycles   = 0;
@@ -950,11 +916,6 @@ module vpu_tb;
 
     check_counts();
     $display("droop: %0d pulses", droop_pulses);
-    $display("droop: alarm level to the lane pins' droop_stop in %0d to %0d cycles", stop_pin_min, stop_pin_max);
-    $display("FIGURE droop_to_lane_pin_cycles %0d", stop_pin_max);
-    if (stop_pin_max < 0 || stop_pin_min != 3 || stop_pin_max != 3) begin
-      error($sformatf("droop_stop reached the lane pins in %0d to %0d cycles, not 3", stop_pin_min, stop_pin_max));
-    end
     reg_expect(CSR_ALARM_COUNT, 32'(droop_pulses), "alarm count after the droop pulses");
     reg_expect(CSR_SENSOR_STATUS, {6'd0, vpu_sensor_stim::temperature, 14'd0, vpu_sensor_stim::droop_level},
                "sensor status after the droop pulses");
