@@ -30,7 +30,7 @@ CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
-.PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture
+.PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture top-gds-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
 .PHONY: lane-handoff top-handoff sensor-handoff views
@@ -130,6 +130,10 @@ top-picture: export BLOCK_DIR := $(TOP)
 top-picture: export QT_QPA_PLATFORM := offscreen
 top-picture: top-eco
 	PICTURE_DB=eco.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
+
+# The assembled top from its merged GDS, the lanes' layout included
+top-gds-picture: top-gds
+	klayout -b -r flow/lib/gds_picture.py -rd gds=$(TOP)/eco.gds -rd out=doc/images/vpu_top_assembled.png -rd width=1600
 
 lane-checks: export BLOCK := vpu_lane
 lane-checks: export BLOCK_DIR := $(LANE)

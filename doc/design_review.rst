@@ -18,7 +18,8 @@ the sensor on its south edge, and gave T1 to T3. The fifth reviewed the
 denser top grid, the lane's straps beside its banks and the store handshake's
 pins at the inner end of their group, and gave U1 to U3. The sixth reviewed
 the top's new scan chains, in which each lane chain continues through the top's
-flops (section 7.4), and gave V1 to V6. Each case
+flops (section 7.4), and gave V1 to V6. W1 and W2 were found by the
+flow's own runs and probes, not by a review. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -282,5 +283,20 @@ V6    Where a lane chain reached about 1,775 flops,   minor      The share is at
       the share of top flops would round to 0, and
       the column cut would then put one flop in two
       chains.
+
+W1    The lane's Liberty has one delay table per      serious    The top's ECO times the detailed route  Flat timing in both modes at SS and FF
+      arc, its slowest, which also serves as its                 flat first and gives each top endpoint  (run final_02dd76e): -25.0 ps before,
+      minimum. Hold at top registers fed from lane               under its margin there the gap as hold  -7.1 ps after on one endpoint, which
+      outputs read 47 to 121 ps better at the top                uncertainty on its clock pin, so that   stays open.
+      than flat, so the top's sign-off and its ECO               the hold repair works to flat timing.
+      passed paths that flat timing failed by up to
+      25 ps.
+
+W2    The ECO's detailed route on the routed top can  moderate   The ECO saves its edited database and   ECO stage of the lane probe and of the
+      stop with DRT-1231 (a pin without access                   routes again with the named nets'       top (record eco_parasitics_probe).
+      point) on a net that it did not touch, and                 wires removed, at most three times
+      its design repair stopped with EST-0104 when               more; the SPEF is read before any
+      an estimate preceded the SPEF.                             estimate, and placement is then named
+                                                                 as the source for changed nets.
 ====  ==============================================  =========  ======================================  ========================================
 

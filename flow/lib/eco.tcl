@@ -69,6 +69,13 @@ proc delay_early_port_registers {clock window buffer} {
     if {$iterm eq "NULL" || [dict exists $seen [$db_inst getName]]} {
       continue
     }
+    # A clock gate is early by design, and delaying it delays every
+    # register behind it: on run final_02dd76e three buffers ahead of the
+    # store data's gate (an endpoint of st_ready) put 120 port registers
+    # over the port skew limit.
+    if {[$db_inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
     dict set seen [$db_inst getName] 1
     set arrival [pin_arrival [get_pins [$iterm getName]] $clock]
     if {$arrival eq "" || $arrival >= $mean - $window} {
