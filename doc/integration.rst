@@ -126,3 +126,155 @@ Chain inputs          Chain outputs          Clock    Level
 ``scan_en`` also drives the test enables of the clock gates, so the gated
 registers shift with the chains. It must be 0 in functional mode. The chain
 lengths are those of the stitched netlist.
+
+============================
+7  Liberty Models and Limits
+============================
+
+The block's Liberty is written from the routed and extracted top, one
+corner per session, with the lanes and the sensor as their own views. It
+gives each input's setup and hold against its clock, each output's
+clock-to-output delay and the pins' capacitance. It leaves out the
+internal paths, all power (no leakage or internal power groups), pin
+limits of capacitance and transition, the asynchronous
+resets' recovery and removal inside the block (both resets are
+synchronized inside), and any minimum delay: like the lane's, each arc has
+one delay table, its slowest, so hold at a register that the block's
+output feeds must be checked with margin or flat. The clock pins carry no
+tree paths, since every arc already counts the block's clock insertion.
+
+==========================
+8  Sensor Interface Timing
+==========================
+
+The sensor interface as built is given in the following table, from flat
+timing of both levels on the final netlists and extracted parasitics (run
+final_02dd76e). Slack is the worst of each pin group, in ps, in the functional
+mode. The sensor's timing rests on its single set of figures (Bakewell-VPU
+Specification, section 8.1) and is an estimate.
+
+===============================  =========  =========  =========  =========
+Sensor pins                      Setup SS   Hold SS    Setup FF   Hold FF
+===============================  =========  =========  =========  =========
+``droop[1:0]``, out to the top   +790.6     +83.7      +856.1     +92.6
+``temp[9:0]``, out to the top    +783.7     +70.6      +850.7     +84.6
+``en``, in from ``SENSOR_CTRL``  +537.6     +292.2     +765.3     +158.4
+``thresh[7:0]``, in              +534.1     +249.5     +766.6     +128.5
+===============================  =========  =========  =========  =========
+
+The sensor's clock pin is reached 93.7 ps (at 365.2 ps against 458.9 ps; 58.1 ps at FF) before the mean arrival
+at the top's registers at SS, against the 70 ps of internal insertion that
+its Liberty gives. The droop-to-stop latency is four cycles: with the level
+at the sensor output changing in cycle t, the lanes' pin flops and
+``stop_top`` change in cycle t+4. The sensor interface's RTL assertion holds
+that latency on every cycle of every bench run (``+test=droop`` drives
+alarm pulses of 1 to 60 cycles). The bench does not time the stop at the
+ports itself, since sign-off's design check keeps the bench outside the
+design.
+
+===============
+9  Lane Budgets
+===============
+
+Each lane port other than ``clk`` and ``scan_en`` has a full cycle from a
+top flop to a lane flop, split at the lane pin: 800 ps on the top's side
+and 278 ps on the lane's, relative to the mean register arrival
+(Bakewell-VPU Specification, section 9.4). The following table gives, for
+each lane, the latest arrival at its functional input pins after the top's
+mean register arrival (the top's side) and at its functional output pins
+(the lane's side), and the worst flat slack of the paths through its pins,
+at SS (run final_02dd76e).
+
+======  ================  ================  ===========  ===========  ===============  ===============
+Lane    Inputs, top's     Outputs, lane's   Setup into   Setup out    Hold into        Hold out
+        side (of 800)     side (of 278)     (SS)         (SS)         (SS / FF)        (SS / FF)
+======  ================  ================  ===========  ===========  ===============  ===============
+0       489.9             183.3             +289.1       +563.3       +65.1 / +11.8    +12.5 / -7.1
+1       489.9             125.9             +209.5       +632.3       +143.0 / +53.8   +34.5 / +9.9
+2       454.4             101.2             +175.2       +753.7       +152.4 / +64.4   +37.9 / +7.3
+3       454.4             188.3             +172.3       +704.9       +57.2 / +8.2     +34.0 / +12.3
+======  ================  ================  ===========  ===========  ===============  ===============
+
+The scan links (``scan_in`` and ``scan_out`` of each lane) are chain hops
+and are reported apart in the flat timing report: the
+lanes' ``scan_in`` pins are reached 597.6 to 723.7 ps after the mean
+register arrival, inside the 800 ps, and the ``scan_out`` pins of lanes 0
+and 3 are left 286.5 and 289.3 ps after it, 8.5 and 11.3 ps over the
+lane's 278 ps, since each lane chain's last flop stands at its chain's end
+and not at the pin. The full paths through them keep positive slack in
+both modes. The one hold miss across a boundary is
+``u_lane0/sl_rd_valid_reg`` into ``u_scoreboard.lane_sl_rd_valid_reg``,
+-7.1 ps at FF (section 10).
+
+======================
+10  Flat Timing and IR
+======================
+
+Flat timing reads both levels' netlists with the lanes' and the top's
+extracted parasitics, in each mode at SS and FF (``scripts/flat_timing.tcl``,
+run final_02dd76e). Its worst paths are given in the following table.
+
+=========  ===========  ============================================  ===========  ============================================
+Mode, SS   Setup (ps)   Worst setup path                              Hold (ps)    Worst hold path
+or FF
+=========  ===========  ============================================  ===========  ============================================
+func SS    +10.2        ``u_lane3/u_sequencer.issue_parity_reg`` to   +11.0        store-queue SRAM 0 to ``st_data[39]_reg``
+                        ``u_lane3/u_fma.u_element0.row0_term[19]``
+func FF    +266.8       ``st_ready`` to ``push_ready_reg``            -7.1         ``u_lane0/sl_rd_valid_reg`` to
+                                                                                   ``u_scoreboard.lane_sl_rd_valid_reg``
+shift SS   +1,085.3     ``scan_en`` to a lane 3 clock gate            +11.0        as in func SS
+shift FF   +4,357.6     ``scan_en`` to a lane 3 operand register      -7.1         as in func FF
+=========  ===========  ============================================  ===========  ============================================
+
+Flat timing fails hold by 7.1 ps at FF on that one endpoint in both modes;
+the next is +0.6 ps (``u_lane0/cmp_write_reg`` to
+``u_scoreboard.lane_cmp_write_reg``). The top's own sign-off, which reads
+the lanes through their Liberty, cannot see it: the lane model's single
+delay table per arc reads hold from a lane output 47 to 121 ps better than
+flat timing does. The top's ECO repaired hold to flat timing's figures of
+the detailed route, and this endpoint moved by 17 ps between that flat run
+and the final one, as the ECO's buffers and routes changed the lane pin's
+load. It is open.
+
+Static IR drop from each level's sign-off run is given in the following
+table, against 1% in each lane, 2% in the top's grid and 3% for the sum.
+
+=============  ============  ============  ============  ================
+Rail           Lane          Top grid      Sum           Limit
+=============  ============  ============  ============  ================
+VDD            0.40%         1.03%         1.42%         1%, 2%, 3%
+VSS            0.37%         1.12%         1.49%         1%, 2%, 3%
+=============  ============  ============  ============  ================
+
+The lane's figure is from its own run, static, fed at its 16 M6 pin
+shapes of each net; the top's is static, fed at the block's 34 M9 pin
+shapes of each net, with each lane as a load (Design Review, C6). The worst point at the top is ``u_lane2`` on VDD and the clock
+buffer of load-queue SRAM 0 on VSS. The sensor's pins see 0.05%, with all
+four lanes drawing their workload power, against 2%
+(``scripts/check_targets.tcl``). The SRAMs' currents rest on their
+typical-only views and are estimates.
+
+The excerpts are in ``runs/final_02dd76e_excerpts.txt``, generated by ``scripts/excerpts``.
+
+===============
+11  Cell Counts
+===============
+
+The cell counts against the specification's estimates are given in the
+following table (run final_02dd76e).
+
+=========================  ===========  ==============  ================  ===================================
+Level                      Estimate     At synthesis    Final, no taps    Cause
+=========================  ===========  ==============  ================  ===================================
+``vpu_lane``, each         24,000       14,411          18,380            ``OQ_DEPTH`` set to 2
+                                                                          (specification, section 6.6)
+``vpu_top``, own logic     15,000       21,170          34,838            scoreboard, slide and data
+                                                                          engines larger than planned,
+                                                                          and the ECO's hold and slew
+                                                                          buffers
+Block                      111,000                      108,358           (four lanes and the top)
+=========================  ===========  ==============  ================  ===================================
+
+The lane lands under its estimate and the top's own logic over it; the
+specification's size table gives the corrected sizes and their cause. The
+design is neither padded nor cut to meet either count.

@@ -48,6 +48,8 @@ top_final_787c988      2026-12-21  787c988           sign-off      -47.5     -13
 lane_final_fc74944     2026-12-21  a31a0ef           sign-off      +3.0      0         +4.9     0         0     2,500.3     18,380
 top_final_b87b759      2026-12-22  e34047f           sign-off      -14.4     -75.4     -15.6    131       32    4,159.8     29,592
 top_final_8f0c6de      2026-12-22  e34047f           sign-off      +31.3     0         +2.3     1         0     4,485.7     32,956
+eco_parasitics_probe   2026-12-22  e34047f           ECO (lane)    +3.1      .         +6.8     .         .     .           .
+final_02dd76e          2026-12-22  e34047f           sign-off      +26.2     0         +9.9     1         0     4,624.6     34,838
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -70,6 +72,10 @@ iteration (21,487 router violations); its DRC count is in its record. Cells in
 the rows from ``lane_final_d333d04`` on leave taps out. The detailed-route rows give timing at global route and the
 router's own violation count after its last iteration. Run (1) was stopped
 in its first iteration, and run (2) routed clean but stopped at fill. The
+``eco_parasitics_probe`` row gives the routed lane's figures before the
+probes' repairs (record ``eco_parasitics_probe.rst``). The
+``final_02dd76e`` row is the top's sign-off on the ECO's layout; its
+flat timing fails hold by 7.1 ps at FF (record ``final_02dd76e.rst``). The
 ``top_place_trials`` rows give setup after placement and the overflow of a
 global route straight after it, for the placement as built (P0) and in the
 routability mode (P5); the other trials are in the run's record
