@@ -76,7 +76,14 @@ on port skew:
    fail port_skew/func/SS/clk: 0.064104 ns (at most 0.05555), st_data[143]_reg/CLK at 0.5231, mean 0.459; 120 of 925 port registers over
 
 Its cause is in section 4. The figures written to ``runs/signoff.csv``
-are this run's.
+are this run's. With the pending list corrected, ``signoff run
+signoff/vpu_top.toml --only electrical,clocks`` (own output folder, -j 8)
+gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 78 s
+   OPEN  clocks       15 of 16 items passed, 267 s
 
 3 Project's Own Checks
 ----------------------

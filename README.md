@@ -21,7 +21,7 @@ power mesh on M7 to M9 hidden (`make top-gds-picture`, run
 `final_02dd76e`): the four lanes in a row along the north edge, each with
 its four register-file banks at its north edge, and the strip along the
 south with the load-queue SRAMs at its west end, the store-queue SRAMs at
-its east end and the sensor (hatched) on its south edge. The top's own
+its east end and the sensor on its south edge. The top's own
 routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
@@ -49,8 +49,9 @@ is not made.
   (the row is removed). Setup +26.2 ps at SS, hold +9.9 ps at FF, DRC and
   LVS clean, IR 1.03% on VDD and 1.12% on VSS, levels, gate-level
   simulation (20 of 20), bench, coverage, mutants and equivalence pass.
-  With the pending list as it now stands the top is SIGNOFF OPEN on port
-  skew alone.
+  Electrical and clocks were run again with the pending list as it now
+  stands (`--only electrical,clocks`): electrical passes and clocks is
+  open on port skew alone.
 - Flat timing across both levels (`scripts/flat_timing.tcl`): setup passes
   in both modes at SS and FF (worst +10.2 ps, func SS); hold passes at SS
   (+11.0 ps) and fails at FF by **-7.1 ps** on one endpoint,
