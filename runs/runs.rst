@@ -50,6 +50,7 @@ top_final_b87b759      2026-12-22  e34047f           sign-off      -14.4     -75
 top_final_8f0c6de      2026-12-22  e34047f           sign-off      +31.3     0         +2.3     1         0     4,485.7     32,956
 eco_parasitics_probe   2026-12-22  e34047f           ECO (lane)    +3.1      .         +6.8     .         .     .           .
 final_02dd76e          2026-12-22  e34047f           sign-off      +26.2     0         +9.9     1         0     4,624.6     34,838
+top_eco_37d6f44        2026-12-22  e34047f           ECO           +35.3     .         +3.3     .         .     .           .
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -76,6 +77,10 @@ in its first iteration, and run (2) routed clean but stopped at fill. The
 probes' repairs (record ``eco_parasitics_probe.rst``). The
 ``final_02dd76e`` row is the top's sign-off on the ECO's layout; its
 flat timing fails hold by 7.1 ps at FF (record ``final_02dd76e.rst``). The
+``top_eco_37d6f44`` row is the ECO rerun with clock gates kept out of the
+port-register delays, timed in its own session with the flat-hold
+uncertainties; only clocks, slack, electrical and flat timing were run on
+it (record ``top_eco_37d6f44.rst``). The
 ``top_place_trials`` rows give setup after placement and the overflow of a
 global route straight after it, for the placement as built (P0) and in the
 routability mode (P5); the other trials are in the run's record

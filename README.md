@@ -50,8 +50,8 @@ is not made.
   LVS clean, IR 1.03% on VDD and 1.12% on VSS, levels, gate-level
   simulation (20 of 20), bench, coverage, mutants and equivalence pass.
   Electrical and clocks were run again with the pending list as it now
-  stands (`--only electrical,clocks`): electrical passes and clocks is
-  open on port skew alone.
+  stood then (`--only electrical,clocks`): electrical passes and clocks is
+  open on port skew alone, which the ECO's fix then removed (see Open).
 - Flat timing across both levels (`scripts/flat_timing.tcl`): setup passes
   in both modes at SS and FF (worst +10.2 ps, func SS); hold passes at SS
   (+11.0 ps) and fails at FF by **-7.1 ps** on one endpoint,
@@ -82,7 +82,7 @@ of figures are estimates.
 | Uncertainty, derates | setup 33 ps, hold 8 ps; 5% OCV, 10% on typical-only views | in every SDC; the sdc check passes at both levels | same |
 | Modes, scan, gating | func and shift; full scan; clock gating | 4 chains per lane (2,263 flops), 16 top chains continuing them and 4 of the top's own, 14,418 flops in 20 chains; 49 clock gates per lane, 68 in the top | same |
 | SLVT share | at most 32% | 0.5% of the assembled block's 108,358 cells | same |
-| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | met at sign-off (slack); port skew fails at the top, 64.1 ps against 55.6 ps (ECO fault, see Open); lane 25.1 ps | same |
+| Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | met at sign-off (slack); port skew fails at the top, 64.1 ps against 55.6 ps (ECO fault), and passes after the ECO's fix (run `top_eco_37d6f44`); lane 25.1 ps | same |
 | Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.05 um (2.48:1) | same |
 | Lane channels | at most 10 um | 9.89 um | same |
 | Lane utilization | 53% | 53.5% routed | same |
@@ -109,7 +109,7 @@ of figures are estimates.
 
 ## Open
 
-- **Port skew at the top** (clocks): 64.1 ps against 55.6 ps at SS, 120 of 925 port registers over, worst `st_data[143]_reg`. The ECO's step that delays early port registers counted the store data's clock gate (an endpoint of `st_ready`) as a register and put three delay buffers ahead of it, which delayed every register behind it by 53 ps. `flow/lib/eco.tcl` now skips clock gates; cut short after its repair on the same detailed route, it delays no register (6 before, all clock gates), but the whole ECO has not been run with it.
+- **Port skew at the top** (clocks): 64.1 ps against 55.6 ps at SS, 120 of 925 port registers over, worst `st_data[143]_reg`. The ECO's step that delays early port registers counted the store data's clock gate (an endpoint of `st_ready`) as a register and put three delay buffers ahead of it, which delayed every register behind it by 53 ps. `flow/lib/eco.tcl` now skips clock gates. The ECO rerun with that fix on the same detailed route (run `top_eco_37d6f44`, `runs/top_eco_37d6f44.rst`) delays no register, and its clocks, slack and electrical checks pass (port skew included); DRC, LVS, IR and the rest of sign-off were not run on that layout, and flat hold there is -7.5 ps at FF on the same endpoint. The pending row for port skew is removed, since nothing fails under it on the layout that the committed flow now gives.
 - **Flat hold at FF**: -7.1 ps on `u_lane0/sl_rd_valid_reg` into `u_scoreboard.lane_sl_rd_valid_reg` (both modes). The ECO works to flat timing of the detailed route, and this endpoint moved by 17 ps between that flat run and the final one. The lane's Liberty has one delay table per arc, so the top's sign-off reads lane-output hold 47 to 121 ps better than flat timing and cannot see such misses.
 - The `scan_out` pins of lanes 0 and 3 are reached 286.5 and 289.3 ps after the mean register arrival, over the lane's 278 ps side of the budget; the paths through them keep positive slack.
 - No single clean-checkout `make signoff` has run on this commit, and release 1.0 is not made: the rebuild was run stage by stage with content stamps, and the clean run was stopped to free the cores.
