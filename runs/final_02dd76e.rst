@@ -118,8 +118,8 @@ The flat hold miss is ``u_lane0/sl_rd_valid_reg`` into
   register behind it arrived late. ``flow/lib/eco.tcl`` now skips clock
   gates. The fixed script, cut short after the repair and run on the same
   detailed route, delayed no register (``Port registers delayed: 0``,
-  against 6 before): all six were clock gates. The whole ECO has not been
-  run with the fix.
+  against 6 before): all six were clock gates. The whole ECO was then run with the fix
+  (record ``top_eco_37d6f44.rst``): port skew passes there.
 - The hold repair to flat timing's figures took flat hold from -25.0 ps to
   -7.1 ps. The last endpoint moved by 17 ps between the detailed route's
   flat run and the final one, as the ECO's buffers and routes changed the
