@@ -121,6 +121,20 @@ if {[file exists $top_spef]} {
   read_spef $top_spef
 }
 
+# OpenSTA keeps one parasitic network a net, so a net that crosses a lane
+# boundary kept only the top's part of it: the wire and pins inside the lane
+# were lost (about 5 fF and 7 ps on each lane's clock input at FF). The nets
+# that reach a lane pin are read again, whole, from both files.
+if {[file exists $lane_spef] && [file exists $top_spef]} {
+  set boundary_spef $out/boundary.spef
+  if {[catch {exec python3 scripts/merge_boundary_spef $top_spef $lane_spef $boundary_spef {*}$lanes} merge_log]} {
+    fail "merge_boundary_spef failed: $merge_log"
+  } else {
+    puts $merge_log
+    read_spef $boundary_spef
+  }
+}
+
 # The top's SDC derates only its own SRAMs. The lane banks have a typical
 # view only as well, so they take the lane's 10% here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
