@@ -214,7 +214,7 @@ top-detail: top-route
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
 top-eco: top-detail lane-netlist lane-views
-	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl" \
+	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
 	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
 	    NETLIST_DB=final.odb NETLIST_OUT=$(TOP)/detail.v $(OPENROAD) flow/lib/netlist.tcl && \
 	    rm -rf $(TOP)/flat_detail && mkdir -p $(TOP)/flat_detail && \

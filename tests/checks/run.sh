@@ -67,6 +67,15 @@ if ! grep -q "differs from the model" "$out/flat_timing.log"; then
 fi
 
 # ----------------------------------------------------------------------------
+# Boundary parasitics with an unreadable line
+# ----------------------------------------------------------------------------
+
+top_spef=${TOP_SPEF:-build/signoff/vpu_top/parasitics/SS.spef}
+sed '0,/^\*CAP$/s//*CAP\nthis line is damaged/' "$top_spef" > "$out/top_damaged.spef"
+expect_failure merge_boundary_spef "cannot read 'this line is damaged'" \
+  scripts/merge_boundary_spef "$out/top_damaged.spef" "$lane_spef" "$out/boundary.spef" u_lane0 u_lane1 u_lane2 u_lane3
+
+# ----------------------------------------------------------------------------
 # Lane wire in a reserved band, sensor pins beyond their drop
 # ----------------------------------------------------------------------------
 
