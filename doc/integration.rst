@@ -139,9 +139,13 @@ internal paths, all power (no leakage or internal power groups), pin
 limits of capacitance and transition, the asynchronous
 resets' recovery and removal inside the block (both resets are
 synchronized inside), and any minimum delay: like the lane's, each arc has
-one delay table, its slowest, so hold at a register that the block's
-output feeds must be checked with margin or flat. The clock pins carry no
-tree paths, since every arc already counts the block's clock insertion.
+one delay table, from the block's late paths, so hold at a register that
+the block's output feeds must be checked with margin or flat. On the
+routed lane the table is 1.16 to 1.23 times the lane's early-derated
+shortest path to each output at SS, TT and FF (run
+lane_model_hold_probe), and the top's SDCs therefore derate the lane
+cells' arcs early by 0.80 in place of 0.95. The clock pins carry no tree
+paths, since every arc already counts the block's clock insertion.
 
 ==========================
 8  Sensor Interface Timing

@@ -51,6 +51,7 @@ top_final_8f0c6de      2026-12-22  e34047f           sign-off      +31.3     0  
 eco_parasitics_probe   2026-12-22  e34047f           ECO (lane)    +3.1      .         +6.8     .         .     .           .
 final_02dd76e          2026-12-22  e34047f           sign-off      +26.2     0         +9.9     1         0     4,624.6     34,838
 top_eco_37d6f44        2026-12-22  e34047f           ECO           +35.3     .         +3.3     .         .     .           .
+lane_model_hold_probe  2026-12-23  e34047f           flat timing   .         .         +3.7     .         .     .           .
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -80,7 +81,11 @@ flat timing fails hold by 7.1 ps at FF (record ``final_02dd76e.rst``). The
 ``top_eco_37d6f44`` row is the ECO rerun with clock gates kept out of the
 port-register delays, timed in its own session with the flat-hold
 uncertainties; only clocks, slack, electrical and flat timing were run on
-it (record ``top_eco_37d6f44.rst``). The
+it (record ``top_eco_37d6f44.rst``). The ``lane_model_hold_probe`` row is
+flat timing at FF in the functional mode on the layout of
+``top_eco_37d6f44``, with the nets that cross a lane pin read whole; it
+also found the lane Liberty's single table an arc reading hold out of a
+lane 14 to 19% optimistic (record ``lane_model_hold_probe.rst``). The
 ``top_place_trials`` rows give setup after placement and the overflow of a
 global route straight after it, for the placement as built (P0) and in the
 routability mode (P5); the other trials are in the run's record
