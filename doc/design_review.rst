@@ -18,7 +18,7 @@ the sensor on its south edge, and gave T1 to T3. The fifth reviewed the
 denser top grid, the lane's straps beside its banks and the store handshake's
 pins at the inner end of their group, and gave U1 to U3. The sixth reviewed
 the top's new scan chains, in which each lane chain continues through the top's
-flops (section 7.4), and gave V1 to V6. W1 and W2 were found by the
+flops (section 7.4), and gave V1 to V6. W1 to W3 were found by the
 flow's own runs and probes, not by a review. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
@@ -298,5 +298,13 @@ W2    The ECO's detailed route on the routed top can  moderate   The ECO saves i
       its design repair stopped with EST-0104 when               more; the SPEF is read before any
       an estimate preceded the SPEF.                             estimate, and placement is then named
                                                                  as the source for changed nets.
+
+W3    W1's gap had two causes. The lane Liberty's     serious    The top's SDCs derate the lane cells'   Lane probe at SS, TT and FF; sign-off
+      single table follows the lane's late paths                 arcs early by 0.80, below the lowest    sdc and slack with the derate, and flat
+      (1.16 to 1.23 times its early-derated                      ratio measured.                         timing with whole boundary nets, on the
+      shortest path at every corner), and flat                   ``scripts/merge_boundary_spef`` joins   ECO layout of top_eco_37d6f44: flat hold
+      timing kept only the top's part of each net                the lane's part of each boundary net    at FF -7.5 before, +3.7 ps after (record
+      that crosses a lane pin, losing about 10 ps                to the top's, and flat timing reads     lane_model_hold_probe). The release run
+      of each lane's clock insertion.                            those nets whole.                       rebuilds the top with the derate.
 ====  ==============================================  =========  ======================================  ========================================
 
