@@ -286,9 +286,9 @@ V6    Where a lane chain reached about 1,775 flops,   minor      The share is at
 
 W1    The lane's Liberty has one delay table per      serious    The top's ECO times the detailed route  Flat timing in both modes at SS and FF
       arc, its slowest, which also serves as its                 flat first and gives each top endpoint  (run final_02dd76e): -25.0 ps before,
-      minimum. Hold at top registers fed from lane               under its margin there the gap as hold  -7.1 ps after on one endpoint, which
-      outputs read 47 to 121 ps better at the top                uncertainty on its clock pin, so that   stays open.
-      than flat, so the top's sign-off and its ECO               the hold repair works to flat timing.
+      minimum. Hold at top registers fed from lane               under its margin there the gap as hold  -7.1 ps after on one endpoint; closed
+      outputs read 47 to 121 ps better at the top                uncertainty on its clock pin, so that   with W3 (run release_580ccfd: +2.7 ps
+      than flat, so the top's sign-off and its ECO               the hold repair works to flat timing.   at FF).
       passed paths that flat timing failed by up to
       25 ps.
 
@@ -305,6 +305,8 @@ W3    W1's gap had two causes. The lane Liberty's     serious    The top's SDCs 
       shortest path at every corner), and flat                   ``scripts/merge_boundary_spef`` joins   ECO layout of top_eco_37d6f44: flat hold
       timing kept only the top's part of each net                the lane's part of each boundary net    at FF -7.5 before, +3.7 ps after (record
       that crosses a lane pin, losing about 10 ps                to the top's, and flat timing reads     lane_model_hold_probe). The release run
-      of each lane's clock insertion.                            those nets whole.                       rebuilds the top with the derate.
+      of each lane's clock insertion.                            those nets whole.                       (release_580ccfd) rebuilt the top with
+                                                                                                         them: flat timing passes everywhere,
+                                                                                                         hold +2.7 ps at FF.
 ====  ==============================================  =========  ======================================  ========================================
 

@@ -144,8 +144,13 @@ the block's output feeds must be checked with margin or flat. On the
 routed lane the table is 1.16 to 1.23 times the lane's early-derated
 shortest path to each output at SS, TT and FF (run
 lane_model_hold_probe), and the top's SDCs therefore derate the lane
-cells' arcs early by 0.80 in place of 0.95. The clock pins carry no tree
-paths, since every arc already counts the block's clock insertion.
+cells' arcs early by 0.80 in place of 0.95. The block's own Liberty is
+1.12 to 1.62 times its shortest path to each output at SS, TT and FF
+(326 outputs at 2 fF, run release_580ccfd; lowest on ``disp_ready``,
+``st_valid`` and ``ld_ready``): an integrator should derate its arcs
+early by 0.60 or less, or time hold at the block's outputs flat. The clock
+pins carry no tree paths, since every arc already counts the block's clock
+insertion.
 
 ==========================
 8  Sensor Interface Timing
@@ -153,22 +158,22 @@ paths, since every arc already counts the block's clock insertion.
 
 The sensor interface as built is given in the following table, from flat
 timing of both levels on the final netlists and extracted parasitics (run
-final_02dd76e). Slack is the worst of each pin group, in ps, in the functional
+release_580ccfd, release 1.0). Slack is the worst of each pin group, in ps, in the functional
 mode. The sensor's timing rests on its single set of figures (Bakewell-VPU
 Specification, section 8.1) and is an estimate.
 
 ===============================  =========  =========  =========  =========
 Sensor pins                      Setup SS   Hold SS    Setup FF   Hold FF
 ===============================  =========  =========  =========  =========
-``droop[1:0]``, out to the top   +790.6     +83.7      +856.1     +92.6
-``temp[9:0]``, out to the top    +783.7     +70.6      +850.7     +84.6
-``en``, in from ``SENSOR_CTRL``  +537.6     +292.2     +765.3     +158.4
-``thresh[7:0]``, in              +534.1     +249.5     +766.6     +128.5
+``droop[1:0]``, out to the top   +807.9     +64.7      +874.7     +76.7
+``temp[9:0]``, out to the top    +736.8     +50.6      +855.2     +68.0
+``en``, in from ``SENSOR_CTRL``  +557.2     +281.8     +778.6     +149.4
+``thresh[7:0]``, in              +516.3     +260.9     +756.7     +135.6
 ===============================  =========  =========  =========  =========
 
-The sensor's clock pin is reached 93.7 ps before the mean arrival at the
-top's registers at SS (365.2 ps against 458.9 ps) and 58.1 ps before it at
-FF, against the sensor's 70 ps of internal clock insertion (Bakewell-VPU
+The sensor's clock pin is reached 95.1 ps before the mean arrival at the
+top's registers at SS (350.2 ps against 445.3 ps) and 59.2 ps before it at
+FF (202.6 ps against 261.8 ps), against the sensor's 70 ps of internal clock insertion (Bakewell-VPU
 Specification, section 8.1). The droop-to-stop latency is four cycles: with the level
 at the sensor output changing in cycle t, the lanes' pin flops and
 ``stop_top`` change in cycle t+4. The sensor interface's RTL assertion holds
@@ -188,27 +193,30 @@ and 278 ps on the lane's, relative to the mean register arrival
 each lane, the latest arrival at its functional input pins after the top's
 mean register arrival (the top's side) and at its functional output pins
 (the lane's side), and the worst flat slack of the paths through its pins,
-at SS (run final_02dd76e).
+at SS (run release_580ccfd). Each net that crosses a lane pin is timed
+whole, with the lane's part of its wire and pins (run
+lane_model_hold_probe).
 
 ======  ================  ================  ===========  ===========  ===============  ===============
 Lane    Inputs, top's     Outputs, lane's   Setup into   Setup out    Hold into        Hold out
         side (of 800)     side (of 278)     (SS)         (SS)         (SS / FF)        (SS / FF)
 ======  ================  ================  ===========  ===========  ===============  ===============
-0       489.9             183.3             +289.1       +563.3       +65.1 / +11.8    +12.5 / -7.1
-1       489.9             125.9             +209.5       +632.3       +143.0 / +53.8   +34.5 / +9.9
-2       454.4             101.2             +175.2       +753.7       +152.4 / +64.4   +37.9 / +7.3
-3       454.4             188.3             +172.3       +704.9       +57.2 / +8.2     +34.0 / +12.3
+0       506.1             265.9             +320.7       +488.3       +45.0 / +2.7     +90.2 / +38.9
+1       487.3             193.7             +202.6       +630.9       +153.0 / +62.4   +91.2 / +32.2
+2       472.0             130.1             +148.8       +708.4       +162.9 / +66.6   +72.6 / +25.6
+3       497.9             260.1             +129.5       +607.3       +63.3 / +15.4    +82.7 / +40.5
 ======  ================  ================  ===========  ===========  ===============  ===============
 
 The scan links (``scan_in`` and ``scan_out`` of each lane) are chain hops
-and are reported apart in the flat timing report: the
-lanes' ``scan_in`` pins are reached 597.6 to 723.7 ps after the mean
-register arrival, inside the 800 ps, and the ``scan_out`` pins of lanes 0
-and 3 are left 286.5 and 289.3 ps after it, 8.5 and 11.3 ps over the
-lane's 278 ps; the cause inside the lanes was not examined. The full paths through them keep positive slack in
-both modes. The one hold miss across a boundary is
-``u_lane0/sl_rd_valid_reg`` into ``u_scoreboard.lane_sl_rd_valid_reg``,
--7.1 ps at FF (section 10).
+and are reported apart in the flat timing report. In the functional mode
+at SS the lanes' ``scan_in`` pins are reached 588.2 to 753.2 ps after the
+mean register arrival, inside the 800 ps; the ``scan_out`` pins of lanes
+0, 1 and 3 are left 336.9, 283.8 and 371.5 ps after it, 58.9, 5.8 and
+93.5 ps over the lane's 278 ps, and lane 2's 249.6 ps. The lane's own
+sign-off times these pins against its SDC's 10 fF load, without the top's
+wire; the cause inside the lanes was not examined. The full paths through
+them keep positive slack in both modes (worst hold into a lane +2.7 ps at
+FF, ``scan_in[1]`` into lane 0). No hold path across a boundary fails.
 
 ======================
 10  Flat Timing and IR
@@ -216,29 +224,26 @@ both modes. The one hold miss across a boundary is
 
 Flat timing reads both levels' netlists with the lanes' and the top's
 extracted parasitics, in each mode at SS and FF (``scripts/flat_timing.tcl``,
-run final_02dd76e). Its worst paths are given in the following table.
+run release_580ccfd); the nets that cross a lane pin are read whole from
+both levels' SPEF (``scripts/merge_boundary_spef``). Its worst paths are given in the following table.
 
 =========  ===========  ============================================  ===========  ============================================
 Mode, SS   Setup (ps)   Worst setup path                              Hold (ps)    Worst hold path
 or FF
 =========  ===========  ============================================  ===========  ============================================
-func SS    +10.2        ``u_lane3/u_sequencer.issue_parity_reg`` to   +11.0        store-queue SRAM 0 to ``st_data[39]_reg``
-                        ``u_lane3/u_fma.u_element0.row0_term[19]``
-func FF    +266.8       ``st_ready`` to ``push_ready_reg``            -7.1         ``u_lane0/sl_rd_valid_reg`` to
-                                                                                   ``u_scoreboard.lane_sl_rd_valid_reg``
-shift SS   +1,085.3     ``scan_en`` to a lane 3 clock gate            +11.0        as in func SS
-shift FF   +4,357.6     ``scan_en`` to a lane 3 operand register      -7.1         as in func FF
+func SS    +10.2        ``u_lane3/u_sequencer.issue_parity_reg`` to   +18.6        ``head_scalar[30]_reg`` to
+                        ``u_lane3/u_fma.u_element0.row0_term[19]``                 ``op_scalar[30]_reg``
+func FF    +269.2       ``st_ready`` to store-queue SRAM 3            +2.7         ``scan_in[1]`` to
+                                                                                   ``u_lane0/g_operand[0].u_queue.stop_reg``
+shift SS   +1,050.4     ``scan_en`` to a lane 3 clock gate            +18.6        as in func SS
+shift FF   +4,292.4     ``scan_en`` to a lane 3 operand register      +2.7         as in func FF
 =========  ===========  ============================================  ===========  ============================================
 
-Flat timing fails hold by 7.1 ps at FF on that one endpoint in both modes;
-the next is +0.6 ps (``u_lane0/cmp_write_reg`` to
-``u_scoreboard.lane_cmp_write_reg``). The top's own sign-off, which reads
-the lanes through their Liberty, cannot see it: the lane model's single
-delay table per arc reads hold from a lane output 47 to 121 ps better than
-flat timing does. The top's ECO repaired hold to flat timing's figures of
-the detailed route, and this endpoint moved by 17 ps between that flat run
-and the final one, as the ECO's buffers and routes changed the lane pin's
-load. It is open.
+Flat timing passes in both modes at SS and FF. The top's sign-off, which
+reads the lanes through their Liberty with the early derate of 0.80 on
+their arcs (section 7), gives hold +9.7 ps at FF; flat timing's worst hold,
++2.7 ps, is on a path into a lane, whose capture the lane's Liberty
+models as one constraint an input pin.
 
 Static IR drop from each level's sign-off run is given in the following
 table, against 1% in each lane, 2% in the top's grid and 3% for the sum.
@@ -259,26 +264,26 @@ four lanes drawing their workload power, against 2%
 (``scripts/check_targets.tcl``). The SRAMs' currents rest on their
 typical-only views and are estimates.
 
-The excerpts are in ``runs/final_02dd76e_excerpts.txt``, generated by
-``scripts/excerpts``.
+The IR figures are from run release_580ccfd. The excerpts are in
+``runs/release_580ccfd_excerpts.txt``, generated by ``scripts/excerpts``.
 
 ===============
 11  Cell Counts
 ===============
 
 The cell counts against the specification's estimates are given in the
-following table (run final_02dd76e).
+following table (run release_580ccfd).
 
 =========================  ===========  ==============  ================  ===================================
 Level                      Estimate     At synthesis    Final, no taps    Cause
 =========================  ===========  ==============  ================  ===================================
 ``vpu_lane``, each         24,000       14,411          18,380            ``OQ_DEPTH`` set to 2
                                                                           (specification, section 6.6)
-``vpu_top``, own logic     15,000       21,170          34,838            scoreboard, slide and data
+``vpu_top``, own logic     15,000       21,157          33,823            scoreboard, slide and data
                                                                           engines larger than planned,
                                                                           and the ECO's hold and slew
                                                                           buffers
-Block                      111,000                      108,358           (four lanes and the top)
+Block                      111,000                      107,343           (four lanes and the top)
 =========================  ===========  ==============  ================  ===================================
 
 The lane lands under its estimate and the top's own logic over it; the

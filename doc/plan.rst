@@ -38,13 +38,13 @@ read-to-write bound leaves no use for a third entry (section 6.6). If the lane
 then lands under its estimate, the planned size is corrected from the first
 trial placement. No entries are added to reach a count.
 
-The sizes as built (run final_02dd76e, cells without taps) correct the
+The sizes as built (run release_580ccfd, cells without taps) correct the
 estimates: each ``vpu_lane`` has 18,380 cells (14,411 at synthesis), 23%
-under its estimate, with ``OQ_DEPTH`` at 2; the top's own logic has 34,838
-(21,170 at synthesis), more than twice its estimate, because the
+under its estimate, with ``OQ_DEPTH`` at 2; the top's own logic has 33,823
+(21,157 at synthesis), more than twice its estimate, because the
 scoreboard, the slide engine and the load and store engines are larger
-than planned and the top's hold and slew ECO added its buffers; the block
-has 108,358. The design is left as it is.
+than planned and the top's hold repair added its buffers; the block
+has 107,343. The design is left as it is.
 
 The unit executes the operation classes given in the following table.
 

@@ -104,8 +104,11 @@ one damaged line.
 -------------------
 
 - The top's own Liberty (hand-off views) is written the same way and has
-  the same single table an arc; its ratio was not measured in this probe.
+  the same single table an arc; its ratio was not measured in this probe,
+  but on the release run's database (record ``release_580ccfd.rst``,
+  section 4).
 - The lane's Liberty was not rewritten: the derate stands in for a
   shortest-path table, which ``write_timing_model`` does not write.
-- The shift mode at SS and the func mode at SS were not rerun on the ECO
-  layout with the merged boundary nets; the release run does so.
+- The shift mode and the SS corner were not rerun on the ECO layout of
+  ``top_eco_37d6f44`` with the merged boundary nets; the release run timed
+  its own layout in both modes at SS and FF.

@@ -52,6 +52,7 @@ eco_parasitics_probe   2026-12-22  e34047f           ECO (lane)    +3.1      .  
 final_02dd76e          2026-12-22  e34047f           sign-off      +26.2     0         +9.9     1         0     4,624.6     34,838
 top_eco_37d6f44        2026-12-22  e34047f           ECO           +35.3     .         +3.3     .         .     .           .
 lane_model_hold_probe  2026-12-23  e34047f           flat timing   .         .         +3.7     .         .     .           .
+release_580ccfd        2026-12-23  e34047f           sign-off      +33.6     0         +9.7     0         0     4,549.1     33,823
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -86,6 +87,9 @@ flat timing at FF in the functional mode on the layout of
 ``top_eco_37d6f44``, with the nets that cross a lane pin read whole; it
 also found the lane Liberty's single table an arc reading hold out of a
 lane 14 to 19% optimistic (record ``lane_model_hold_probe.rst``). The
+``release_580ccfd`` row is release 1.0: one ``make signoff`` from a clean
+checkout of commit 580ccfd, with SIGNOFF PASS at both levels and every
+project script passing (record ``release_580ccfd.rst``). The
 ``top_place_trials`` rows give setup after placement and the overflow of a
 global route straight after it, for the placement as built (P0) and in the
 routability mode (P5); the other trials are in the run's record

@@ -13,16 +13,16 @@ vpu_lane,synth_cells,14411
 vpu_lane,timed_endpoints,12886
 vpu_lane,wire_length_um,127018
 vpu_top,bench_lane_result_pct,100
-vpu_top,cell_area_um2,4624.62
+vpu_top,cell_area_um2,4549.12
 vpu_top,core_area_um2,47458.9
 vpu_top,die_area_um2,47980.6
 vpu_top,excepted_endpoints,1396
 vpu_top,exceptions,14
-vpu_top,hold_slack_ns,0.009932
+vpu_top,hold_slack_ns,0.009675
 vpu_top,max_delays_ns,14.222
 vpu_top,period_ns,1.111
-vpu_top,power_mw,182.337
-vpu_top,setup_slack_ns,0.026191
+vpu_top,power_mw,182.302
+vpu_top,setup_slack_ns,0.033589
 vpu_top,synth_cells,21157
 vpu_top,timed_endpoints,31144
-vpu_top,wire_length_um,372475
+vpu_top,wire_length_um,363201
