@@ -31,7 +31,7 @@ lane-picture`), both from the same run.
 **Release 1.0 stands on commit 580ccfd.** Its figures come from run
 `release_580ccfd` (`runs/release_580ccfd.rst`): one `make NUM_THREADS=8
 signoff` from a clean checkout of that commit with an empty build folder,
-4 h 10 min, exit 0. Later commits change records and documents only.
+4 h 10 min, exit 0. Later commits change records, documents and the pending list (its last row removed) only.
 
 **Both levels are signed off:**
 
