@@ -32,8 +32,9 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
 .PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture top-gds-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
-.PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff
+.PHONY: flow ci-flow check-floorplan early early-lane early-top early-top-eco1 ci model bench signoff signoff-lane signoff-base
 .PHONY: lane-handoff top-handoff sensor-handoff views
+.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-gds eco1-final eco1-picture eco1-views eco1-hold-views signoff-eco1
 
 flow: lane-report lane-final top-report top-final
 
@@ -304,6 +305,139 @@ views: lane-handoff top-handoff sensor-handoff
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# ECO 1: droop-stop hold time
+# ----------------------------------------------------------------------------
+
+# The frozen design's RTL, testbench and model stay as they are. ECO 1's
+# changes are the patches in eco/, applied to a copy, and its layout is
+# edited from the released top's final database.
+ECO1         := $(BUILD)/eco1
+ECO1_SRC     := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+VIEWS_ECO1   := $(BUILD)/views_eco1
+
+eco1-src:
+	@$(STAGE) $(ECO1) src "$(ECO1_PATCHES) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(sort $(wildcard tb/*)) design.json eco/design.py" \
+	  sh -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb model design.json $(ECO1_SRC)/ && \
+	    ln -s $(CURDIR)/flow $(CURDIR)/views $(CURDIR)/tests $(CURDIR)/scripts $(ECO1_SRC)/ && \
+	    for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	    python3 eco/design.py $(ECO1_SRC) > $(ECO1)/design.json'
+
+# The patched RTL is synthesized as the frozen RTL was, from inside the copy.
+eco1-synth: eco1-src
+	@$(STAGE) $(ECO1) synth "$(ECO1)/src.stamp $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
+	  sh -c 'mkdir -p $(ECO1)/vpu_top && ln -sfn $(abspath $(LANE)) $(ECO1)/vpu_lane && \
+	    cd $(ECO1_SRC) && BLOCK=vpu_top BLOCK_DIR=$(abspath $(ECO1))/vpu_top $(YOSYS) flow/lib/synth.tcl'
+	@grep -E " cells$$|Chip area" $(ECO1)/vpu_top/synth_stat.rpt
+
+eco1-cones: eco1-synth top-synth
+	@$(STAGE) $(ECO1) cones "$(ECO1)/synth.stamp $(TOP)/synth.stamp scripts/eco_cones" \
+	  sh -c 'python3 scripts/eco_cones $(TOP)/synth.v $(ECO1)/vpu_top/synth.v --tcl $(ECO1)/cones.tcl \
+	    --liberty $(ECO1)/vpu_top/lib/*'
+	@grep -h "changed endpoints" $(ECO1)/cones.log
+
+eco1: export BLOCK := vpu_top
+eco1: export BLOCK_DIR := $(TOP)
+eco1: export ECO_DIR := $(ECO1)
+eco1: top-eco eco1-cones
+	@$(STAGE) $(ECO1) eco1 "$(TOP)/eco.stamp $(ECO1)/cones.stamp $(OPEN_FLOW) flow/lib/clock.tcl eco/eco1.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) eco/eco1.tcl
+	@grep -hE "ECO 1 figures|Number of violations|^worst slack" $(ECO1)/eco1.log | tail -n 6
+
+eco1-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
+eco1-gds: export STREAM_GDS := $(LANE)/final.gds
+eco1-gds: export STREAM_EMPTY := droop_thermal_sensor
+eco1-gds: eco1 lane-gds
+	@$(STAGE) $(ECO1) gds "$(ECO1)/eco1.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(ECO1) vpu_top eco1
+
+eco1-final: eco1-gds
+
+eco1-picture: export BLOCK := vpu_top
+eco1-picture: export BLOCK_DIR := $(TOP)
+eco1-picture: export ECO_DIR := $(ECO1)
+eco1-picture: export QT_QPA_PLATFORM := offscreen
+eco1-picture: eco1
+	$(OPENROAD) -gui eco/picture.tcl
+
+# Release 1.1's hand-off views: the lane's as in release 1.0 and the
+# changed top's, each read back in a session for each mode and corner.
+eco1-views: export BLOCK := vpu_top
+eco1-views: export BLOCK_DIR := $(TOP)
+eco1-views: eco1-final lane-handoff sensor-handoff
+	@$(STAGE) $(ECO1) views "$(ECO1)/eco1.stamp $(ECO1)/gds.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
+	  sh -c 'rm -rf $(VIEWS_ECO1) && mkdir -p $(VIEWS_ECO1) && \
+	    cp -r $(LANE_VIEWS) $(SENSOR_HANDOFF) $(VIEWS_ECO1)/ && \
+	    for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=../eco1/eco1.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
+	    CORNER=SS MODE=shift VIEW_DB=../eco1/eco1.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl && \
+	    cp $(ECO1)/eco1.gds $(VIEWS_ECO1)/vpu_top/vpu_top.gds && cp $(ECO1)/eco1.v $(VIEWS_ECO1)/vpu_top/vpu_top.v'
+	@status=0; \
+	for level in vpu_lane vpu_top; do for mode in func shift; do for corner in SS TT FF; do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS_ECO1) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; done; done; \
+	exit $$status
+
+# Early and late Liberty views of release 1.1, safe for hold without a
+# derate: each level's shortest and longest paths at each corner, one
+# session a corner, each then checked against its routed database. The
+# top's sessions read the lane's own early and late views.
+HOLD_CORNERS := SS TT FF
+HOLD_CHECKS  := $(BUILD)/checks/liberty_bounds_eco1
+
+eco1-lane-hold-%: eco1-final lane-final
+	@mkdir -p $(ECO1)/hold_views
+	BLOCK=vpu_lane CORNER=$* VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$*.spef \
+	  VIEW_SDC=flow/vpu_lane/func.sdc VIEW_DIR=$(VIEWS_ECO1)/vpu_lane WORK_DIR=$(ECO1)/hold_views/vpu_lane \
+	  $(OPENROAD) flow/lib/hold_views.tcl > $(ECO1)/hold_views/vpu_lane_$*.log 2>&1
+	@tail -n 1 $(ECO1)/hold_views/vpu_lane_$*.log
+
+eco1-top-hold-%: eco1-lane-hold-%
+	BLOCK=vpu_top CORNER=$* VIEW_DB=$(ECO1)/eco1.odb VIEW_SPEF=$(ECO1)/eco1.spef \
+	  VIEW_SDC=flow/vpu_top/func.sdc VIEW_DIR=$(VIEWS_ECO1)/vpu_top WORK_DIR=$(ECO1)/hold_views/vpu_top \
+	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
+	  VIEW_EARLY_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib" \
+	  $(OPENROAD) flow/lib/hold_views.tcl > $(ECO1)/hold_views/vpu_top_$*.log 2>&1
+	@tail -n 1 $(ECO1)/hold_views/vpu_top_$*.log
+
+eco1-hold-check-%: eco1-top-hold-%
+	@mkdir -p $(HOLD_CHECKS)
+	@status=0; \
+	BLOCK=vpu_lane CORNER=$* CHECK_DB=$(LANE)/final.odb CHECK_SPEF=$(LANE)/views/vpu_lane_$*.spef \
+	  CHECK_SDC=flow/vpu_lane/func.sdc EARLY_LIB=$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib \
+	  LATE_LIB=$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_lane_$* \
+	  $(OPENROAD) scripts/check_liberty_bounds.tcl > $(HOLD_CHECKS)/vpu_lane_$*.log 2>&1 || status=1; \
+	grep -E "^(early|late|FAIL|LIBERTY)" $(HOLD_CHECKS)/vpu_lane_$*.log | head -n 12; \
+	BLOCK=vpu_top CORNER=$* CHECK_DB=$(ECO1)/eco1.odb CHECK_SPEF=$(ECO1)/eco1.spef \
+	  CHECK_SDC=flow/vpu_top/func.sdc EARLY_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_early.lib \
+	  LATE_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_top_$* \
+	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
+	  VIEW_EARLY_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib" \
+	  $(OPENROAD) scripts/check_liberty_bounds.tcl > $(HOLD_CHECKS)/vpu_top_$*.log 2>&1 || status=1; \
+	grep -E "^(early|late|FAIL|LIBERTY)" $(HOLD_CHECKS)/vpu_top_$*.log | head -n 12; \
+	exit $$status
+
+eco1-hold-views: $(addprefix eco1-hold-check-,$(HOLD_CORNERS))
+
+# ECO 1's sign-off and the project's own checks on the changed top. Flat
+# timing reads the lane's sign-off parasitics.
+signoff-eco1: signoff-lane eco1-final
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	$(MAKE) --no-print-directory -j 3 eco1-hold-views || status=1; \
+	$(RECORD_LOCK) signoff run signoff/vpu_top_eco1.toml --record -j $(NUM_THREADS) || status=1; \
+	scripts/scan_shift_sim $(ECO1)/eco1.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 || status=1; \
+	scripts/xprop_sim $(ECO1_SRC)/rtl $(BUILD)/checks/xprop_eco1 || status=1; \
+	for mode in func shift; do for corner in SS FF; do \
+	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO1)/eco1.v \
+	  TOP_SPEF=$(BUILD)/signoff/vpu_top_eco1/parasitics/$$corner.spef \
+	  OUT=$(BUILD)/checks/flat_timing_eco1/$$mode/$$corner \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	TOP_DB=$(ECO1)/eco1.odb IR_DIR=$(BUILD)/signoff/vpu_top_eco1/ir $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/eco1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -323,6 +457,9 @@ early-lane: lane-place
 early-top: top-synth
 	signoff run signoff/vpu_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top -j $(NUM_THREADS)
 
+early-top-eco1: eco1-synth
+	signoff run signoff/vpu_top_eco1.toml --early $(ECO1)/vpu_top/synth.v --out $(BUILD)/signoff/early_top_eco1 -j $(NUM_THREADS)
+
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
@@ -333,14 +470,33 @@ early-top: top-synth
 
 # Both levels to GDS, the lane's whole run before the top's, then the
 # project's own checks on the final netlists and parasitics, and the
-# hand-off views. Every step runs, and the target fails if any of them
-# failed.
-signoff: lane-final top-final
-	@mkdir -p $(BUILD)/signoff
+# hand-off views: release 1.0's, and beside them ECO 1 and its checks on
+# the changed top. Every step runs, each part leaves its status, and the
+# target fails if any step failed. Sign-off runs that record their figures
+# take turns on one lock, since each rewrites runs/signoff.csv.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+RECORD_LOCK    := flock $(BUILD)/signoff/record.lock
+
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/*
+	-@$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco1
+	@status=0; \
+	for part in lane base eco1; do \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" != 0 ]; then echo "signoff: $$part failed"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-lane: lane-final
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; \
+	$(RECORD_LOCK) signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/lane
+
+signoff-base: signoff-lane top-final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
-	signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
+	$(RECORD_LOCK) signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
 	scripts/scan_shift_sim $(LANE)/final.v || status=1; \
 	scripts/scan_shift_sim $(TOP)/final.v $(LANE)/final.v || status=1; \
 	scripts/xprop_sim || status=1; \
@@ -348,7 +504,7 @@ signoff: lane-final top-final
 	  CORNER=$$corner MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	$(OPENROAD) scripts/check_targets.tcl || status=1; \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS)/base
 
 # The test command of every landing
 ci:

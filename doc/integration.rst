@@ -108,24 +108,40 @@ straps and settings need no connection at chip level.
 =======
 
 The block has 20 scan chains, shifted with ``scan_en`` at 1 and both clocks at
-10 ns, with 2 ns each way at the ports. No chain mixes clocks, and the sensor,
-the SRAMs and the synchronizer stages are not in any chain. The chains are
-given in the following table.
+10 ns, with 2 ns each way at the ports. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. Chains 4k to 4k+3 start with the four chains of lane k
+(``u_lane0`` to ``u_lane3``) and continue through a column of the top's clk
+flops. No chain mixes clocks, and the sensor, the SRAMs and the synchronizer
+stages are not in any chain. The chains of the release 1.0 netlists (run
+release_580ccfd) are given in the following table.
 
-====================  =====================  =======  ==================
-Chain inputs          Chain outputs          Clock    Level
-====================  =====================  =======  ==================
-``scan_in[3:0]``      ``scan_out[3:0]``      clk      ``u_lane0``, then top
-``scan_in[7:4]``      ``scan_out[7:4]``      clk      ``u_lane1``, then top
-``scan_in[11:8]``     ``scan_out[11:8]``     clk      ``u_lane2``, then top
-``scan_in[15:12]``    ``scan_out[15:12]``    clk      ``u_lane3``, then top
-``scan_in[18:16]``    ``scan_out[18:16]``    clk      top
-``scan_in[19]``       ``scan_out[19]``       reg_clk  top, register port
-====================  =====================  =======  ==================
+=============  =======  ==========================  ======  ======  ======
+Chains         Clock    Path                        Lane    Top     Total
+                                                    flops   flops
+=============  =======  ==========================  ======  ======  ======
+4k             clk      lane k's chain 0, then top  565     191     756
+4k+1 to 4k+3   clk      lane k's chains 1 to 3,     566     191     757
+                        then top
+16, 17         clk      top                         0       756     756
+18             clk      top                         0       757     757
+19             reg_clk  top, register port          0       41      41
+All 20                                              9,052   5,366   14,418
+=============  =======  ==========================  ======  ======  ======
+
+The lane's own chains hold 565, 566, 566 and 566 flops (2,263 in all), and
+the top's 5,325 clk flops are shared so that every clk chain holds 756 or
+757. The clk chains of 757 flops set the shift time. A full load or unload
+takes 757 shift cycles, or 7.57 us at 10 ns, and the unload of one pattern
+overlaps the load of the next. The reg_clk chain shifts with them and is
+full after 41 cycles.
+
+The scan shift simulation (``scripts/scan_shift_sim``) traces every chain
+through both netlists and shifts 1,578 cycles, twice the longest chain and
+64 more. It therefore compares 821 bits on a 757-flop chain, 822 on a
+756-flop chain and 1,537 on the reg_clk chain, and all 20 chains pass.
 
 ``scan_en`` also drives the test enables of the clock gates, so the gated
-registers shift with the chains. It must be 0 in functional mode. The chain
-lengths are those of the stitched netlist.
+registers shift with the chains. It must be 0 in functional mode.
 
 ============================
 7  Liberty Models and Limits
@@ -210,13 +226,98 @@ Lane    Inputs, top's     Outputs, lane's   Setup into   Setup out    Hold into 
 The scan links (``scan_in`` and ``scan_out`` of each lane) are chain hops
 and are reported apart in the flat timing report. In the functional mode
 at SS the lanes' ``scan_in`` pins are reached 588.2 to 753.2 ps after the
-mean register arrival, inside the 800 ps; the ``scan_out`` pins of lanes
+mean register arrival, inside the 800 ps. The ``scan_out`` pins of lanes
 0, 1 and 3 are left 336.9, 283.8 and 371.5 ps after it, 58.9, 5.8 and
-93.5 ps over the lane's 278 ps, and lane 2's 249.6 ps. The lane's own
-sign-off times these pins against its SDC's 10 fF load, without the top's
-wire; the cause inside the lanes was not examined. The full paths through
-them keep positive slack in both modes (worst hold into a lane +2.7 ps at
-FF, ``scan_in[1]`` into lane 0). No hold path across a boundary fails.
+93.5 ps over the lane's 278 ps, and those of lane 2 at most 249.6 ps after
+it (section 9.1). The full paths through them keep positive slack in both modes
+(worst hold into a lane +2.7 ps at FF, ``scan_in[1]`` into lane 0). No
+hold path across a boundary fails.
+
+9.1  Lane Scan Outputs
+----------------------
+
+Every lane output except ``scan_out`` leaves from a pin flop next to its
+pin (Bakewell-VPU Specification, section 9.4). Each ``scan_out`` pin is
+driven by the last flop of its lane chain, which is the last flop of its
+column in the lane's stitch order and can be any functional register of
+the lane. Its QN drives an unbuffered wire on M3 to M5 to the scan pins at
+the lane's south-west corner, then two BUFx2 (the buffer that tied
+``scan_out`` low in the RTL, and the pin buffer) and the pin. There is no
+hold buffer on these paths. The lane timed alone (final database, SS
+parasitics, func SDC with 10 fF on each output, run release_580ccfd) gives
+the paths in the following table, with ``st_data[8]`` for comparison. The
+distance is from the flop to the pin, the wire is the routed length of the
+flop's output net, and the delay is from the flop's clock pin to the lane
+pin.
+
+===============  ========================================  ========  ======  ======  ========
+Pin              Launching flop                            Distance  Wire    Delay   Slack
+                                                           (um)      (um)    (ps)    (ps)
+===============  ========================================  ========  ======  ======  ========
+``scan_out[0]``  ``fma_write_data[19]_reg``                79        79.4    225.0   +61.9
+``scan_out[1]``  ``load_entries[110]_reg``                 96        101.3   251.0   +21.0
+``scan_out[2]``  ``bank_write_addr[6]_reg``                119       120.8   244.8   +32.2
+``scan_out[3]``  ``u_fma.u_element0.stage3_invalid_reg``   79        78.9    258.4   +3.0
+``st_data[8]``   ``st_data[8]_reg``, a pin flop            4         6.3     171.5   +108.1
+===============  ========================================  ========  ======  ======  ========
+
+The path to ``scan_out[3]`` is the lane's worst setup path at sign-off.
+Its flop takes 136.4 ps from clock to QN on 14.9 fF with a 195 ps slew,
+against 70.5 ps for the pin flop of ``st_data[8]``, and its clock, through
+the FMA's stage 3 clock gate, arrives 18.2 ps after that pin flop's.
+
+In flat timing the part inside the lane is the same in all four lanes. Two
+figures on the top's side differ from lane to lane and decide which lanes
+miss. First, the top's tree reaches the lanes' clock pins at 224.2, 176.4,
+153.5 and 239.8 ps (lanes 0 to 3). With 242.2 ps of insertion in each lane,
+a lane's registers match the top's mean of 445.3 ps when its pin is reached
+at 203.1 ps, so lanes 0 and 3 launch 21.1 and 36.7 ps late and lanes 1 and
+2 launch 26.7 and 49.6 ps early. Second, the top's hop from each
+``scan_out`` pin to the first flop of its column is 11 to 134 um long, and
+the pin buffer drives 3.4 to 21.0 fF in place of the SDC's 10 fF. Flat
+timing reads the arrival at the pin buffer's output, where the top's part
+of the path counts only through that load. The worst ``scan_out`` pin of each lane is
+given in the following table (flat timing at SS, run release_580ccfd).
+
+====  ===============  ===========  ========  ======  ===========  ========  ===========
+Lane  Pin              Launch       Top's     Load    Flop clock   Arrival   After mean
+                       clock (ps)   hop (um)  (fF)    to pin       (ps)      (of 278 ps)
+                                                      buffer (ps)
+====  ===============  ===========  ========  ======  ===========  ========  ===========
+0     ``scan_out[3]``  519.9        65.8      13.4    262.3        782.2     336.9
+1     ``scan_out[1]``  458.7        133.8     21.0    270.4        729.1     283.8
+2     ``scan_out[1]``  434.1        117.2     17.6    260.8        694.9     249.6
+3     ``scan_out[3]``  536.7        95.4      20.1    280.2        816.9     371.5
+====  ===============  ===========  ========  ======  ===========  ========  ===========
+
+On the same pin, ``scan_out[3]``, lane 3 is 138.6 ps later than lane 2:
+91.9 ps of it is the top's clock at the lane pin and 46.7 ps the top's load
+(20.1 against 3.4 fF). The functional outputs of lanes 0 and 3 see the same
+late clock and still land at 265.9 and 260.1 ps, because they leave from
+pin flops.
+
+The cause is the placement of the lane's chain ends. Their paths use
+225.0 to 258.4 ps of the lane's 278 ps at its own sign-off and leave 3.0 to
+61.9 ps, which the top's late clock at lanes 0 and 3 and its longer hops
+exceed. The next
+lane rebuild takes the following fix:
+
+- Each lane chain ends on the free flop nearest its ``scan_out`` pin,
+  within 10 um, as the top's chains already end near the top's ports. The
+  routed lane has 38 flops (load data pin flops) within 10 um of
+  ``scan_out[1]``. The stitch applies this rule only in the top's west
+  order, so it must also apply in the lane's height order once the lane's
+  setup gives a reach.
+- The lane's func SDC loads the ``scan_out`` ports with 25 fF in place of
+  10 fF, to cover the heaviest hop measured (21.0 fF), so that the lane's
+  own sign-off sees the load that flat timing sees.
+
+With a pin flop at the end of each chain, the ``scan_out`` pins are
+expected to land near the functional outputs, which is an estimate until
+a rebuilt lane is timed flat. The shorter path takes hold margin from the
+first flop of each top column, which the top's hold repair covers. The
+top's clock offsets at the lane pins and its hops are unchanged by the
+lane rebuild.
 
 ======================
 10  Flat Timing and IR
@@ -289,3 +390,22 @@ Block                      111,000                      107,343           (four 
 The lane lands under its estimate and the top's own logic over it; the
 specification's size table gives the corrected sizes and their cause. The
 design is neither padded nor cut to meet either count.
+
+=======================
+12  Engineering Changes
+=======================
+
+Neither level contains spare cells. The routed databases of release 1.0
+(run release_580ccfd, the lane's final database and the top's ECO
+database) hold the netlist's logic, its clock, repair and hold buffers,
+tap cells and fill only. No instance is named as a spare, no logic cell
+has an output that drives nothing, and the top's two tie cells drive
+constant inputs (the SRAMs' write masks and the lanes' lane numbers among
+them). The kit's fill cells
+(``FILLER`` and ``FILLERxp5``) have supply pins only, and no decap cell is
+placed.
+
+No change to release 1.x can therefore be made in the metal layers alone.
+ECO 1 of release 1.1, which adds a droop-stop hold time to the top's
+sensor interface, is an all-layer change of ``vpu_top``, placed and routed
+on the release 1.0 database.

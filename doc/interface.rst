@@ -193,6 +193,11 @@ Operations in flight            Discarded. Their completions are never given.
 Queued load and store beats     Discarded.
 Width tags                      All 32.
 Control registers, counters     Reset values of section 5 from F5 on.
+Droop stop and hold             The alarm flop, the hold count, ``STOP_HOLD``, the broadcast
+                                flops and ``stop_top`` are 0 from F5 on. The lanes' stop pin
+                                flops have no reset and are 0 from F6 on, and the lanes' reset,
+                                asserted after F4, overrides their stop. A hold in progress
+                                ends.
 Vector register contents        Undefined.
 ``reg_ack`` already high        Stays high with its read data until ``reg_req`` falls.
 New register accesses           Held off, then performed after R4 (section 3.2).
@@ -221,6 +226,10 @@ Access in progress              Performed in full or not at all, and not acknowl
 ``reg_req`` high at H3          Taken as a new access at H3.
 ``reg_rdata``                   Undefined until the next read is acknowledged.
 Control registers, counters     Unchanged.
+Droop stop and hold             Follow the alarm flop and ``ALARM_CTRL`` only, which the reset
+                                does not change. An ``ALARM_CTRL`` write in progress is
+                                performed in full or not at all, like any access in progress,
+                                and the stop and its hold follow from the outcome.
 Core ports and operations       Unaffected.
 ==============================  ==============================================================
 
@@ -263,7 +272,8 @@ Address  Name             Access  Reset        Content
 =======  ===============  ======  ===========  =====================================================
 0x00     ID               RO      0x42565055   identification
 0x01     SENSOR_CTRL      RW      0            [0] sensor enable, [15:8] threshold
-0x02     ALARM_CTRL       RW      0            [0] alarm enable, [2:1] alarm level
+0x02     ALARM_CTRL       RW      0            [0] alarm enable, [2:1] alarm level,
+                                               [11:4] stop hold (``STOP_HOLD``, release 1.1)
 0x03     SENSOR_STATUS    RO      see 5.2      [1:0] droop sample, [25:16] temperature sample,
                                                [31] alarm
 0x04     ALARM_COUNT      RW      0            alarm events, saturating. A write loads the count
@@ -288,6 +298,10 @@ its flops. ``SENSOR_STATUS`` shows the capture flops of ``droop`` and ``temp``
 and the alarm flop (section 6). The samples have no reset and follow the
 sensor outputs, which are 0 while the sensor is disabled. The alarm bit resets
 to 0.
+
+``ALARM_CTRL[11:4]`` (``STOP_HOLD``) is the number of clk cycles for which the
+droop stop stays asserted after the alarm flop clears (section 6). It reads
+back as written. Release 1.0 has no such field, and its bits 11:4 read 0.
 
 ``ALARM_COUNT`` counts rising edges of the alarm flop and stops at 0xFFFFFFFF.
 The performance counters also stop at 0xFFFFFFFF. A write to ``PERF_CTRL``
@@ -318,6 +332,9 @@ PERF_CTRL clear    counter increments                  the counters are 0, the i
 ERROR_STATUS       error set of a bit being cleared    the bit stays set
 =================  ==================================  ==========================================
 
+The hold count is not a register of the map, and a write of ``STOP_HOLD``
+during a droop stop is specified in section 6.
+
 ===================
 6  Sensor Interface
 ===================
@@ -341,11 +358,43 @@ access. The capture flops take ``droop`` and ``temp`` at each clk edge and
 have no reset. The alarm flop is set at the next edge when ``ALARM_CTRL[0]`` is
 1 and the captured level is at or above ``ALARM_CTRL[2:1]``, and is cleared
 otherwise. With the alarm enabled at level 0 the alarm is always set, and the
-unit stays stopped until the alarm is disabled. A value that appears at the
+unit stays stopped until the alarm is disabled and its hold has run out. A value that appears at the
 sensor output in cycle t shows in
 ``SENSOR_STATUS`` from cycle t+1 (samples) and t+2 (alarm). If the level is at
 or above the alarm level in cycles t to u at the sensor output, the lanes and
-the top are stopped in cycles t+4 to u+4.
+the top are stopped in cycles t+4 to L+H+2. L = u+2 is the last cycle in
+which the alarm flop is set, and H is ``STOP_HOLD`` in cycle L.
+
+The hold count follows one rule. At each clk edge it takes ``STOP_HOLD`` if the
+alarm flop was set in the cycle before the edge, and otherwise it counts down
+by one while it is not zero. It is therefore H in cycle L+1 and 1 in cycle
+L+H, and the stop request, the alarm flop or a nonzero count, is held through
+cycle L+H. The broadcast flops follow the request one cycle later, and the
+lanes' pin flops and ``stop_top`` two cycles later, so they are released in
+cycle L+H+3. The consequences are given in the following table, where a write
+lands at edge e when the register holds the written value from cycle e on.
+
+=======================================  ================================================
+Case                                     Outcome
+=======================================  ================================================
+``STOP_HOLD`` at 0 in cycle L            release in L+3, as in release 1.0
+Alarm flop set again in L+H+1 or         the stop continues without a gap, and the count
+earlier                                  is loaded again at the end of the new alarm
+Alarm flop set again in L+H+2            one cycle free of stop at the lanes and the top
+Write of ``STOP_HOLD`` landing at edge   sets the hold of this alarm
+L or earlier
+Write of ``STOP_HOLD`` landing at edge   leaves the hold in progress unchanged, and
+L+1 or later                             applies from the next alarm
+Write that disables the alarm and sets   the alarm flop is set in cycle e and clear from
+``STOP_HOLD`` to 0, landing at edge e    e+1 on, so L = e, H = 0 and the release is in
+during an alarm                          e+3
+Write that disables the alarm during     the hold of the current ``STOP_HOLD`` then runs
+an alarm, ``STOP_HOLD`` unchanged        before the release
+=======================================  ================================================
+
+The alarm flop and ``ALARM_COUNT`` are unchanged by the hold, so a new alarm
+during a hold counts as an event, and ``SENSOR_STATUS[31]`` reads 0 during a
+hold.
 
 ==========================
 7  Ordering and Collisions
@@ -455,7 +504,7 @@ Dispatch queue                        Accepts until full.
 Load queue push side                  Accepts until full.
 Store queue pop side                  Keeps sending queued beats.
 Register port and registers           Run. ``PERF_CYCLES`` counts and ``PERF_RESULTk`` does not.
-Sensor interface                      Runs. An alarm during the stop extends it.
+Sensor interface                      Runs. An alarm during the stop or its hold extends it.
 Core reset                            Overrides the stop and clears the alarm.
 ====================================  ==============================================================
 

@@ -695,6 +695,40 @@ t+4    lane stop and ``stop_top``
 All four lanes and the top are stopped from cycle t+4 on, which meets the 4-cycle
 requirement. The release follows the same path.
 
+From release 1.1 (ECO 1) the stop has a programmable minimum hold time, so
+that an alarm hovering at the alarm level does not stop and restart the lanes
+every few cycles. Each restart is a current step that deepens the next droop.
+An 8-bit hold counter beside the alarm flop follows the rule of the
+Bakewell-VPU Interface Specification, section 6. The stop request is the
+alarm flop or a nonzero hold count, and it feeds the four broadcast flops and
+the top copy in place of the alarm flop, so the depth of the stop path and its
+equality across the four lanes are unchanged, and assertion is as before.
+With the level at or above the alarm level in cycles t to u at the sensor
+output, L = u+2 is the last cycle in which the alarm flop is set, and H is
+``STOP_HOLD`` (``ALARM_CTRL[11:4]``) in cycle L. The path then advances as
+given in the following table.
+
+=============  ========================================================
+Cycle          State
+=============  ========================================================
+t+2 to L       alarm flop set
+t+3 to L+1     hold count equal to ``STOP_HOLD`` of the cycle before
+L+1 to L+H     alarm flop clear, hold count H down to 1, request held
+t+3 to L+H+1   lane broadcast flops and the top copy set
+t+4 to L+H+2   lane stop and ``stop_top`` set
+=============  ========================================================
+
+The lanes' pin flops and ``stop_top`` are therefore released in cycle L+H+3,
+exactly H cycles later than in release 1.0. With ``STOP_HOLD`` at 0 in the last
+cycle of each alarm, every cycle is as in release 1.0.
+
+``STOP_HOLD`` and the hold counter are registers of 8 bits with a load enable,
+so each is clocked through ``vpu_clock_gate`` (section 7.3). The counter's
+enable is the alarm flop or a nonzero count. Both are reset by the core reset
+and their 16 flops are scanned. ECO 1 stitches each new flop into the clk chain
+of the nearest scanned flop, and the chain lengths that result are given in the
+Bakewell-VPU Integration Notes.
+
 =========================
 9  Floorplan and Clocking
 =========================
@@ -1120,7 +1154,28 @@ Run                               Content
 ``+test=regport``                 all registers, unmapped addresses, counters, saturation,
                                   write-one-to-clear
 ``+test=backpressure``            loads and stores under heavy back-pressure
+``+test=hold_chatter``            release 1.1: an alarm crossing the alarm level every few
+                                  cycles, with gaps shorter and longer than the hold, at
+                                  ``STOP_HOLD`` 0, 1, a middle value and 255, with traffic,
+                                  alarm count
+``+test=hold_realarm``            release 1.1: an alarm set again during a hold, in its last
+                                  held cycle, one cycle after it and two cycles after it
+``+test=hold_write``              release 1.1: ``STOP_HOLD`` written at edges L-5 to L+H+2
+                                  around the end of an alarm, and the alarm disabled with and
+                                  without a new ``STOP_HOLD``
+``+test=hold_reset_core``         release 1.1: core reset in a hold and in an alarm, a
+                                  register access in the first cycle after it
+``+test=hold_reset_reg``          release 1.1: register-port reset in a hold and across its
+                                  release, with a read or write of ``ALARM_CTRL`` in progress,
+                                  an access at H3
+``+test=hold_regs``               release 1.1: ``ALARM_CTRL`` read-back of every bit,
+                                  ``SENSOR_STATUS`` and ``ALARM_CTRL`` in a hold, alarm count
+                                  and saturation for alarms inside one hold
 ================================  ===========================================================
+
+From release 1.1 a model of the stop rule of section 8.2 runs in every
+cycle of every run and checks each lane's registered stop and ``stop_top``,
+both the assertion at t+4 and the exact release cycle.
 
 ``+pressure`` (none, light or heavy) sets the idle share of ``disp_valid``
 and ``ld_valid`` and the stall share of ``st_ready``.
@@ -1141,8 +1196,8 @@ Module                               Property
 ``vpu_lane_write_arbiter``           one writer per bank per cycle
 ``vpu_lane_request_buffer``          no push into a full buffer
 ``vpu_lane_sequencer``               a new operation never arrives for a context still in use
-``vpu_sensor_if``                    lane stop in cycle t+3 at the broadcast flops and
-                                     ``stop_top`` in t+4
+``vpu_sensor_if``                    broadcast flops set in cycles t+3 to L+H+1 and ``stop_top``
+                                     in t+4 to L+H+2 (section 8.2), both edges of each stop
 ``vpu_scoreboard``                   no lane report for an operation the top does not hold
 ``vpu_load_queue``,                  occupancy within 128 beats, no read of the row being
 ``vpu_store_queue``                  written

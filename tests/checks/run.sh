@@ -101,4 +101,16 @@ expect_failure flow_macro_gate "signal pins off the tracks" \
   env BLOCK=vpu_lane BLOCK_DIR="$out/macro_gate" MODE=func \
   openroad -no_init -no_splash -threads 1 -exit flow/lib/checks.tcl
 
+# ----------------------------------------------------------------------------
+# Early Liberty view with one table 30% late
+# ----------------------------------------------------------------------------
+
+lane_views=${LANE_VIEWS:-build/views_eco1/vpu_lane}
+lane_view_spef=${LANE_VIEW_SPEF:-build/vpu_lane/views/vpu_lane_SS.spef}
+python3 tests/checks/scale_liberty_table.py "$lane_views/vpu_lane_SS_early.lib" "$out/vpu_lane_SS_early.lib" st_valid 1.3
+expect_failure check_liberty_bounds "later than the shortest path .* st_valid rise" \
+  env BLOCK=vpu_lane CORNER=SS CHECK_DB="$lane_db" CHECK_SPEF="$lane_view_spef" CHECK_SDC=flow/vpu_lane/func.sdc \
+  EARLY_LIB="$out/vpu_lane_SS_early.lib" LATE_LIB="$lane_views/vpu_lane_SS_late.lib" OUT="$out/liberty_bounds" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_liberty_bounds.tcl
+
 exit $status
