@@ -78,6 +78,12 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# The global router follows every edit from here on, so that the new and
+# changed nets get guides. Edits made before this call leave their nets
+# without guides, and the detailed router then leaves them open (129 nets
+# on the first full run).
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Functional patch
 # ----------------------------------------------------------------------------
@@ -463,10 +469,19 @@ foreach entry $ordered {
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
+# Placed cells keep their masters as well as their places, since a
+# resized cell grows over its neighbours and legalization then moves it
+# (the first full run moved one by 0.05 um, which the frozen placement
+# fails). Repair buffers instead.
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
 repair_design {*}$repair_design_args
 repair_timing -setup -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
 
 # A resized cell keeps its origin and grows over its neighbours, so it is
 # legalized like the new cells.

@@ -16,27 +16,27 @@ gds   = "build/eco1/eco1.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# ECO 1 starts from release 1.0's final database. No placed cell moves but
-# those that repair resizes. Fillers give way around the new and resized
-# cells and are placed again in the gaps under the prefix ECO1_FILLER_, and
-# the 46 gates of the old cones that the patch leaves without a load are
-# removed.
+# ECO 1 starts from release 1.0's final database. No placed cell moves or
+# changes master. Fillers give way around the new cells and are placed
+# again in the gaps under the prefix ECO1_FILLER_ (the check leaves fill
+# out), and the 46 gates of the old cones that the patch leaves without a
+# load are removed.
 [frozen]
 start  = "build/vpu_top/eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_20050_", "_30294_", "_30295_", "_30296_", "_30297_", "_30298_", "_30299_",
+except = ["_20050_", "_30294_", "_30295_", "_30296_", "_30297_", "_30298_", "_30299_",
           "_30300_", "_30301_", "_30302_", "_30303_", "_30304_", "_30305_", "_30306_",
           "_30307_", "_30308_", "_30309_", "_30310_", "_30311_", "_30312_", "_30313_",
           "_30314_", "_30315_", "_30316_", "_30317_", "_30318_", "_30319_", "_30320_",
           "_30321_", "_30322_", "_30323_", "_30324_", "_30325_", "_30326_", "_30327_",
           "_30328_", "_30329_", "_30330_", "_30331_", "_30332_", "_30333_", "_30334_",
           "_30335_", "place2685", "place2686", "place2687"]
-reason = "filler cells give way around the new and resized cells and are placed again in the gaps; the other names are the gates and buffers of the old read-back and stop cones that drive nothing after the patch (listed by the ECO stage in build/eco1/removed_cells.txt)"
+reason = "gates and buffers of the old read-back and stop cones that drive nothing after the patch and are removed (listed by the ECO stage in build/eco1/removed_cells.txt)"
 
 # Targets of the change, from the patch before the first ECO run: 130 cells
 # from the patched netlist (16 flops, 2 clock gates, 112 gates) and up to 70
-# repair buffers; the old cones' dead gates removed; resized cells are the
-# only placed cells that move.
+# repair buffers; the old cones' dead gates removed. Placed cells are not
+# resized, so the resize and move figures stay at zero.
 [[goal]]
 figure = "cells_added"
 max = 200
