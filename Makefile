@@ -358,7 +358,7 @@ eco1-picture: export BLOCK_DIR := $(TOP)
 eco1-picture: export ECO_DIR := $(ECO1)
 eco1-picture: export QT_QPA_PLATFORM := offscreen
 eco1-picture: eco1
-	$(OPENROAD) -gui eco/picture.tcl
+	$(OPENROAD) eco/picture.tcl
 
 # Release 1.1's hand-off views: the lane's as in release 1.0 and the
 # changed top's, each read back in a session for each mode and corner.

@@ -7,8 +7,11 @@ Bakewell-VPU Integration
 ========
 
 Bakewell-VPU is handed to chip integration as one hard block, ``vpu_top``, with
-the four ``vpu_lane`` instances and the sensor inside it. The views handed over
-are given in the following table.
+the four ``vpu_lane`` instances and the sensor inside it. Release 1.1 is
+release 1.0 with ECO 1, the droop stop's hold time, in the top (section
+12), and its views are written by ``make eco1-views eco1-hold-views`` into
+``build/views_eco1``. The views handed over are given in the following
+table.
 
 =========================  =====================================================
 View                       Content
@@ -16,8 +19,9 @@ View                       Content
 GDS                        ``vpu_top`` with the lanes and the sensor in place,
                            and ``vpu_lane`` on its own
 LEF                        ``vpu_top``, ``vpu_lane`` and the sensor abstract
-Liberty                    ``vpu_top``, ``vpu_lane`` and the sensor, at the
-                           slow, typical and fast corners
+Liberty                    ``vpu_top`` and ``vpu_lane``, an early and a late
+                           view at each of the slow, typical and fast corners
+                           (section 7), and the sensor's at each corner
 Netlist                    ``vpu_top`` and ``vpu_lane``, with scan stitched
 SPEF                       ``vpu_top`` and ``vpu_lane``
 SDC                        func and shift modes for each level
@@ -147,26 +151,63 @@ registers shift with the chains. It must be 0 in functional mode.
 7  Liberty Models and Limits
 ============================
 
-The block's Liberty is written from the routed and extracted top, one
-corner per session, with the lanes and the sensor as their own views. It
-gives each input's setup and hold against its clock, each output's
-clock-to-output delay and the pins' capacitance. It leaves out the
-internal paths, all power (no leakage or internal power groups), pin
-limits of capacitance and transition, the asynchronous
-resets' recovery and removal inside the block (both resets are
-synchronized inside), and any minimum delay: like the lane's, each arc has
-one delay table, from the block's late paths, so hold at a register that
-the block's output feeds must be checked with margin or flat. On the
-routed lane the table is 1.16 to 1.23 times the lane's early-derated
-shortest path to each output at SS, TT and FF (run
-lane_model_hold_probe), and the top's SDCs therefore derate the lane
-cells' arcs early by 0.80 in place of 0.95. The block's own Liberty is
-1.12 to 1.62 times its shortest path to each output at SS, TT and FF
-(326 outputs at 2 fF, run release_580ccfd; lowest on ``disp_ready``,
-``st_valid`` and ``ld_ready``): an integrator should derate its arcs
-early by 0.60 or less, or time hold at the block's outputs flat. The clock
-pins carry no tree paths, since every arc already counts the block's clock
-insertion.
+Release 1.1 hands over two Liberty views of each level at each corner, so
+that hold is safe without a derate. The late view (``vpu_top_SS_late.lib``
+and so on) is read with ``read_liberty -max`` and the early view
+(``vpu_top_SS_early.lib``) with ``read_liberty -min``. OpenSTA then takes
+delays of late paths and setup checks from the late view, and delays of
+early paths and hold checks from the early view, in whichever order they
+are read. It matches the two by cell, pin and timing group, and an arc
+missing from the early view silently falls back to the late one, so both
+views hold the same groups.
+
+Each view is written from the routed database with its extracted
+parasitics, one corner per session (``flow/lib/hold_views.tcl``). The arcs
+are those of ``write_timing_model``. Every output is then timed from the
+clock at 25 loads, with the clock slew at 0 and at the SDC driver's slew,
+and every input at the four mixes of those slews on its clock and data
+pins. An early table takes the earliest value at each point and a late
+table the latest, both adjusted so that interpolation between points stays
+on the safe side, with a 0.5% margin for the bend of the delay against the
+load. Hold and setup values are the worst over the slew mixes. Output pins
+are given no capacitance of their own, since the timer adds it to the load.
+
+``scripts/check_liberty_bounds.tcl`` times the routed database again at 14
+loads (the SDC's 10 fF among them) and the same arcs through the views, and
+fails if an early arc is later than the database's shortest path, a late
+arc earlier than its longest path, or a view's hold or setup requirement
+smaller than the database's, or if any arc cannot be matched or any message
+appears while the views are read. It was seen to fail on an early view
+with one table scaled by 1.3 (``tests/checks/run.sh``). The worst ratios
+of release 1.1 (run ``release_RELEASE11``) are given in the following table.
+Early is the view over the shortest path and must not exceed 1, late is the
+view over the longest path and must not fall below 1.
+
+RATIO_TABLE
+
+The views give each input's setup and hold against its clock, each
+output's clock-to-output delay and the pins' capacitance. They leave out
+the internal paths, all power, pin limits of capacitance and transition,
+and the asynchronous resets' recovery and removal inside the block (both
+resets are synchronized inside). The clock pins carry no tree paths, since
+every arc already counts the block's clock insertion. Clock slews above the
+SDC driver's were not checked. A late arc read at a higher clock slew can
+be low by about 2.5 ps per 25 ps of extra slew (lane, FF), and the lanes'
+clock pins inside the top see up to about 51 ps at SS. Transition tables
+are bounded in the same way but not compared by the check, and only the
+functional mode is covered.
+
+Release 1.0's views (``make views``) have one table an arc, from the late
+paths. Checked in the same way on the release 1.0 databases (run
+release_580ccfd), their early ratio is up to 1.23 for the lane and 1.63
+for the top, their late ratio down to 0.95, and their hold requirements at
+inputs are short by up to 30.8 ps in the lane (``droop_stop``, SS) and
+56.3 ps in the top (``scan_in[13]``, SS). The top's SDCs derate the lane
+cells' arcs early by 0.80, which covers the delays but not those hold
+requirements, so hold into the lanes is covered by flat timing of both
+levels (section 10). An integrator of release 1.0 must derate the top's
+arcs early by 0.60 or less and time hold at its inputs with margin, or time
+hold flat.
 
 ==========================
 8  Sensor Interface Timing
@@ -191,12 +232,15 @@ The sensor's clock pin is reached 95.1 ps before the mean arrival at the
 top's registers at SS (350.2 ps against 445.3 ps) and 59.2 ps before it at
 FF (202.6 ps against 261.8 ps), against the sensor's 70 ps of internal clock insertion (Bakewell-VPU
 Specification, section 8.1). The droop-to-stop latency is four cycles: with the level
-at the sensor output changing in cycle t, the lanes' pin flops and
-``stop_top`` change in cycle t+4. The sensor interface's RTL assertion holds
-that latency on every cycle of every bench run (``+test=droop`` drives
-alarm pulses of 1 to 60 cycles). The bench does not time the stop at the
-ports itself, since sign-off's design check keeps the bench outside the
-design.
+at the sensor output rising in cycle t, the lanes' pin flops and
+``stop_top`` are set in cycle t+4. From release 1.1 the stop is released
+``STOP_HOLD`` cycles after release 1.0's release, by the rule of the
+Bakewell-VPU Interface Specification, section 6, and with ``STOP_HOLD`` at
+0 it is released as in release 1.0. The sensor interface's RTL assertion
+checks both edges of every stop in every bench run, and the testbench's own
+model of the rule checks each lane's stop and ``stop_top`` in every cycle,
+the assertion at t+4 and the exact release cycle, in the runs
+``+test=droop`` and ``+test=hold_chatter`` to ``+test=hold_regs``.
 
 ===============
 9  Lane Budgets
@@ -409,3 +453,21 @@ No change to release 1.x can therefore be made in the metal layers alone.
 ECO 1 of release 1.1, which adds a droop-stop hold time to the top's
 sensor interface, is an all-layer change of ``vpu_top``, placed and routed
 on the release 1.0 database.
+
+ECO 1 changes no port, pin, outline, power pin or lane. It adds
+``ALARM_CTRL[11:4]`` (``STOP_HOLD``, reset 0) and the hold counter
+beside the alarm flop, so the register map and the stop's release cycle
+change as the Bakewell-VPU Interface Specification, sections 5 and 6,
+gives. It was made on release 1.0's final database by ``make eco1``:
+the patched RTL is synthesized as the frozen RTL was, the changed cones are
+copied into the database, the gates of the old cones that drive nothing
+are removed, the new cells are legalized into free sites next to the cells
+they connect to with every placed cell locked, the new flops are stitched
+into the chain of their nearest scanned flop, and the changed nets are
+repaired and routed again. Its figures (run ``release_RELEASE11``) are given
+in the following table.
+
+ECO_FIGURES
+
+The routed region of the change is shown in
+``doc/images/vpu_top_eco1_region.png`` (``make eco1-picture``).

@@ -6,8 +6,9 @@
 source flow/lib/open.tcl
 read_db $::env(ECO_DIR)/eco1.odb
 
-# The region is the box around every cell that the release 1.0 database
-# did not hold, fillers left out, with 5 um around it.
+# The region is the box around the new registers and clock gates, with
+# 8 um around it, and every cell that release 1.0's database did not hold
+# is highlighted. Repair buffers on the long nets to the lanes lie outside.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start [odb::dbDatabase_create]
@@ -18,26 +19,33 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
 }
 
 set boxes {}
+set new_cells 0
 foreach inst [$block getInsts] {
   if {[dict exists $old_names [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  gui::select_inst $inst
+  incr new_cells
+  gui::highlight_inst [$inst getName] 0
+  if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 if {![llength $boxes]} {
-  utl::error FLW 100 "ECO 1 picture: no new cells"
+  utl::error FLW 100 "ECO 1 picture: no new registers"
 }
 set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
 set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
 set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
 set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-set area [list [expr {$x0 / $dbu - 5}] [expr {$y0 / $dbu - 5}] [expr {$x1 / $dbu + 5}] [expr {$y1 / $dbu + 5}]]
-utl::report "ECO 1 region: $area um, [llength $boxes] new cells"
+set area [list [expr {$x0 / $dbu - 8}] [expr {$y0 / $dbu - 8}] [expr {$x1 / $dbu + 8}] [expr {$y1 / $dbu + 8}]]
+utl::report "ECO 1 region: $area um, $new_cells new cells in the layout"
 
+# Wires and fill are left out, so that the highlighted new cells stand out
+# among the placed cells.
 set hidden {}
-foreach control {Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9} {
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Layers/M3 Layers/M4 Layers/M5 Layers/M6
+  Layers/M7 Layers/M8 Layers/M9 {Instances/Physical/Fill cell}} {
   lappend hidden -display_option [list $control false]
 }
-save_image -area $area -width 1600 {*}$hidden doc/images/vpu_top_eco1_region.png
+save_image -area $area -width 1200 {*}$hidden doc/images/vpu_top_eco1_region.png

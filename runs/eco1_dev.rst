@@ -1,0 +1,116 @@
+.. ============================================================================
+.. eco1_dev.rst
+.. ECO 1 development runs on the release 1.0 database
+.. ============================================================================
+
+ECO 1 Development Runs
+======================
+
+ECO 1 (the droop stop's hold time, release 1.1) was developed on the
+release 1.0 build of run ``release_580ccfd``, read only, with the ECO's
+outputs in a scratch folder. Each run below decided something about the
+netlist patch (``scripts/eco_cones``) or the ECO stage (``eco/eco1.tcl``).
+All ran on 2026-12-23 at 4 or 8 threads beside other jobs.
+
+1 Finding the Changed Logic
+---------------------------
+
+The first version of ``scripts/eco_cones`` compared each endpoint's fan-in
+cone by structure between release 1.0's synthesized netlist and the patched
+RTL's. It reported 2,045 changed endpoints:
+
+.. code-block:: text
+
+   eco_cones: 2045 changed endpoints, 18 new registers, 11801 cells copied, 2735 leaves
+
+Synthesis is deterministic (the frozen RTL synthesized again gave a netlist
+identical to the release's), but ABC maps the flattened top as a whole, so
+the 18 new registers moved gates far from the change. The cones are now
+compared by function: both netlists are simulated on the same 8,192 random
+patterns of every register, macro output and port, with each cell's
+function read from the kit's Liberty. The result is exactly the change:
+
+.. code-block:: text
+
+   eco_cones: 51 changed endpoints, 18 new registers, 112 cells copied, 99 leaves
+
+The 51 endpoints are the four lane broadcast flops and the top copy, bits
+4 to 11 of the read data register, and the new registers and clock gates.
+A random compare can miss a change that no pattern reaches; sign-off's
+equivalence check proves the patched layout against the patched RTL's
+netlist, and it passed on the run of section 3.
+
+2 Stage Faults on the Way
+-------------------------
+
+The stage's first attempts stopped on faults that the following table
+gives with their fixes.
+
+=================================  ===================================================
+Fault                              Fix
+=================================  ===================================================
+FLW-0090, no instance              The layout escapes the brackets of bus bits in
+``u_csr.g_perf[5].count_q[4]_reg`` names; the stage escapes every name it looks up
+FLW-0090, no instance              Synthesis merged the alarm flop with its equal in
+``u_sensor_if.alarm_q_reg``        the register block (``u_csr.alarm_active_q_reg``);
+                                   the new cells start at the top copy of the stop
+DPL-0036, 5 repair buffers not     Fill covered every free site, so fill gives way
+placed                             around each cell to be legalized
+Crash after legalization           The list of locked cells held fillers that had
+                                   given way; fillers are locked but not listed
+Hold -41.8 ps at the new clock     The gate's test enable came straight from the
+gate's ``SE``                      ``scan_en`` port; it now joins its neighbour's scan
+                                   enable, which carries the port's hold delay
+=================================  ===================================================
+
+3 First Full Run
+----------------
+
+The first full run (4 threads, 62 minutes beside the top's detailed route of
+another build) placed 130 cells from the patch, removed 46 dead gates of the
+old cones, and repaired 21 nets (6 buffers, 3 resized cells) and 3 hold
+endpoints (3 buffers). Its figures:
+
+.. code-block:: text
+
+   ECO 1 figures: cells added 139, dead cells removed 46, cells resized 2, placed cells moved 1, nets rerouted 251
+   Number of violations = 792, 200, 180, 7, 2, 2, 0
+   [INFO ANT-0002] Found 0 net violations.
+
+Fill gave way in a box of 12 by 6 um around each cell, 27,106 fill cells
+in all; the box is now 6 um by 3 rows (about 55 fill cells a cell). The run
+stopped after writing its SPEF, because the script was edited while it ran
+and OpenROAD reads a script in pieces, so the last lines read were broken.
+Scripts of a running stage are no longer edited.
+
+A sign-off run of ``vpu_top_eco1`` on that layout (with the frozen test
+bench, before the testbench patch) gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 129 of 35450 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  frozen       4 of 6 items passed
+         fail placement: 1 changes: _22608_ (was 44.334 48.06 R0, is 44.28 48.06 R0)
+         fail listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  routing      fail opens: 129 of 35500 signal nets open
+   FAIL  lvs          fail opens: 129 of 35502 nets open
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+
+Cause and fixes:
+
+- Every net that the patch created before ``global_route
+  -start_incremental`` had no guides, and the detailed router, which
+  reported no violations, left all 129 open. The global router now follows
+  the edits from before the patch; a test of the stage to the end of the
+  global route then found no new net without guides.
+- A cell resized by design repair grew and was legalized 0.05 um away,
+  which the frozen placement fails. Placed cells are now marked do-not-touch
+  during repair, so repair buffers instead of resizing them.
+- Sign-off leaves fill out of the frozen comparison, so the exception for
+  ``FILLER_*`` matched nothing and was removed. The 46 dead gates stay
+  listed as exceptions.
+- The bench failed only on ``+test=regport``, whose expectation of
+  ``ALARM_CTRL`` follows the new field in the testbench patch.
