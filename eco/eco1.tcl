@@ -469,29 +469,31 @@ foreach entry $ordered {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Placed cells keep their masters as well as their places, since a
-# resized cell grows over its neighbours and legalization then moves it
-# (the first full run moved one by 0.05 um, which the frozen placement
-# fails). Repair buffers instead.
-foreach inst $locked {
-  $inst setDoNotTouch 1
-}
 repair_design {*}$repair_design_args
 repair_timing -setup -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-foreach inst $locked {
-  $inst setDoNotTouch 0
-}
 
-# A resized cell keeps its origin and grows over its neighbours, so it is
-# legalized like the new cells.
+# No placed cell may move. A resized cell keeps its origin, so one that
+# grew would overlap its neighbours and be moved by legalization (the first
+# full run moved one by 0.05 um, which the frozen placement fails); it gets
+# its old master back. Marking placed cells do-not-touch instead stopped
+# repair with RSZ-3006, since no buffer may then go before their pins.
 set resized 0
+set reverted 0
 foreach inst $locked {
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 2]} {
-    $inst setPlacementStatus PLACED
+  set original [find_master [lindex [dict get $before [$inst getName]] 2]]
+  if {[$inst getMaster] eq $original} {
+    continue
+  }
+  if {[[$inst getMaster] getWidth] > [$original getWidth]} {
+    utl::report "Resize of [$inst getName] to [[$inst getMaster] getName] undone"
+    $inst swapMaster $original
+    incr reverted
+  } else {
     incr resized
   }
 }
+utl::report "Cells resized in place: $resized, resizes undone: $reverted"
 legalize
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -107,8 +107,11 @@ Cause and fixes:
   the edits from before the patch; a test of the stage to the end of the
   global route then found no new net without guides.
 - A cell resized by design repair grew and was legalized 0.05 um away,
-  which the frozen placement fails. Placed cells are now marked do-not-touch
-  during repair, so repair buffers instead of resizing them.
+  which the frozen placement fails. Marking placed cells do-not-touch
+  during repair stopped the next run at once with RSZ-3006 (no buffer may
+  go before a do-not-touch pin: ``lane_droop_stop[3]_reg/D``). A placed cell
+  that repair makes wider now gets its old master back, and placed cells
+  stay locked through legalization, so none moves.
 - Sign-off leaves fill out of the frozen comparison, so the exception for
   ``FILLER_*`` matched nothing and was removed. The 46 dead gates stay
   listed as exceptions.

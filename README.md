@@ -26,49 +26,48 @@ routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
 
-## Status: release 1.0
+## Status: release 1.1
 
-**Release 1.0 stands on commit 580ccfd.** Its figures come from run
-`release_580ccfd` (`runs/release_580ccfd.rst`): one `make NUM_THREADS=8
-signoff` from a clean checkout of that commit with an empty build folder,
-4 h 10 min, exit 0. Later commits change records, documents and the pending list (its last row removed) only.
+**Release 1.1 stands on commit COMMIT11**, run `RUN11`
+(`runs/RUN11.rst`). It is release 1.0 with ECO 1, the droop stop's
+programmable hold time, made as an ECO on release 1.0's final top
+database. **Release 1.0 stands on commit 580ccfd** (run
+`release_580ccfd`) and is unchanged: this commit's `make` rebuilds its
+databases exactly, and the release run did so.
 
-**Both levels are signed off:**
+VERDICTS11
 
-- The lane: **SIGNOFF PASS** (28 checks passed; `signoff run --record`).
-  Setup +3.0 ps at SS, hold +4.9 ps, IR 0.40% on VDD and 0.37% on VSS,
-  DRC and LVS clean.
-- The top: **SIGNOFF PASS** (29 checks passed; `--record`). Setup +33.6 ps
-  at SS, hold +9.7 ps at FF, port skew 72.6 ps within its limit, DRC 0
-  markers, LVS clean, IR 1.03% on VDD and 1.12% on VSS, levels, gate-level
-  simulation (20 of 20), bench, coverage, mutants and equivalence pass.
-- `signoff run --release` at each level: **SIGNOFF PASS** (lane 29 checks, top 30, the `record` check included).
-- The project's own scripts all pass: flat timing across both levels in
-  both modes at SS and FF (worst setup +10.2 ps at SS, worst hold +2.7 ps
-  at FF), the scan shift simulation through the top's 20 chains (14,418
-  flops) and the lane's 4, the four-state reset simulation, the views of
-  both levels and the sensor read back in all 12 sessions, and the targets
-  script (IR at the sensor's pins 0.05%).
+### What changed since release 1.0
 
-**RTL freeze is declared at commit e34047f**: no RTL has changed since.
+- **ECO 1, the droop stop's hold time.** `ALARM_CTRL[11:4]` (`STOP_HOLD`,
+  reset 0) keeps the stop asserted for `STOP_HOLD` cycles after the alarm
+  flop clears, so an alarm hovering at the alarm level no longer stops and
+  restarts the lanes every few cycles. Assertion at t+4 is unchanged, and
+  with `STOP_HOLD` at 0 every cycle is as in release 1.0. The
+  specification change was reviewed before the RTL patch was written
+  (Design Review, X1 to X7). The frozen RTL, testbench and scripts are
+  unchanged; the RTL, testbench and design-file changes are patches in
+  `eco/`, applied to a copy by `make eco1-src`, and the layout change is
+  the scripted stage `make eco1` on release 1.0's final database
+  (`eco/eco1.tcl`, with the patch found by `scripts/eco_cones`). Release
+  1.0 has no spare cells, so this is an all-layer change. Its own sign-off
+  configuration `signoff/vpu_top_eco1.toml` holds a `[frozen]` table
+  (ports, pins, pin order, outline, placement) and the ECO's goals.
+- **Hold-safe Liberty views.** Both levels' hand-off Liberty is now an
+  early view (read with `-min`, from the shortest paths) and a late view
+  (read with `-max`, from the longest paths) at each corner, each checked
+  against its routed database (`scripts/check_liberty_bounds.tcl`); no
+  derate is needed at chip level. Release 1.0's single-table views stay
+  as they were built.
+- **Integration notes** (`doc/integration.rst`): the cause of the lane
+  `scan_out` pins' late arrival and the fix that the next lane rebuild
+  takes, each scan chain's length, the absence of spare cells, ECO 1's
+  figures and the new views.
+- `make signoff` runs release 1.0's checks and ECO 1's side by side.
 
-Changes since RTL freeze, all in the flow, constraints and checks:
+### ECO 1 figures
 
-- The top's detailed route converges with the router's normal iteration
-  limit (no cap), with no global-route overflow left before it.
-- The post-route hold and slew ECO is a scripted stage (`make top-eco`):
-  SPEF read before any estimate (EST-0104), detailed route retried after
-  DRT-1231, clock gates kept out of the port-register delays, and hold
-  repaired to flat timing's figures of the detailed route.
-- The top's SDCs derate the lanes' Liberty arcs early by 0.80, since that
-  view has one table an arc from the lane's late paths, 1.16 to 1.23 times
-  the lane's shortest path (`runs/lane_model_hold_probe.rst`).
-- Flat timing reads each net that crosses a lane pin whole, from both
-  levels' SPEF (`scripts/merge_boundary_spef`); it had lost the lane's
-  part of those nets.
-- The hand-off views of both levels and the sensor build from `make views`
-  and are read back; the integration notes (`doc/integration.rst`) give
-  the block as an integrator sees it.
+ECOTABLE11
 
 ## Targets and results
 
