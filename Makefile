@@ -487,11 +487,18 @@ signoff:
 	done; \
 	exit $$status
 
+# The lane is signed off once a sign-off run, since make signoff clears the
+# status folder first; signoff-base and signoff-eco1 made on their own
+# reuse a lane sign-off that has left its status.
 signoff-lane: lane-final
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; \
-	$(RECORD_LOCK) signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
-	echo $$status > $(SIGNOFF_STATUS)/lane
+	@if [ -f $(SIGNOFF_STATUS)/lane ]; then \
+	  echo "lane sign-off of this run already made, status $$(cat $(SIGNOFF_STATUS)/lane)"; \
+	else \
+	  status=0; \
+	  $(RECORD_LOCK) signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
+	  echo $$status > $(SIGNOFF_STATUS)/lane; \
+	fi
 
 signoff-base: signoff-lane top-final
 	@status=0; \
