@@ -324,8 +324,10 @@ eco1-src:
 	    python3 eco/design.py $(ECO1_SRC) > $(ECO1)/design.json'
 
 # The patched RTL is synthesized as the frozen RTL was, from inside the copy.
+# The stage depends on the RTL and its patch alone, so that a change of the
+# testbench patch leaves the layout stages standing.
 eco1-synth: eco1-src
-	@$(STAGE) $(ECO1) synth "$(ECO1)/src.stamp $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
+	@$(STAGE) $(ECO1) synth "$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) eco/rtl.patch $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
 	  sh -c 'mkdir -p $(ECO1)/vpu_top && ln -sfn $(abspath $(LANE)) $(ECO1)/vpu_lane && \
 	    cd $(ECO1_SRC) && BLOCK=vpu_top BLOCK_DIR=$(abspath $(ECO1))/vpu_top $(YOSYS) flow/lib/synth.tcl'
 	@grep -E " cells$$|Chip area" $(ECO1)/vpu_top/synth_stat.rpt
