@@ -420,23 +420,36 @@ eco1-hold-check-%: eco1-top-hold-%
 
 eco1-hold-views: $(addprefix eco1-hold-check-,$(HOLD_CORNERS))
 
-# ECO 1's sign-off and the project's own checks on the changed top. Flat
-# timing reads the lane's sign-off parasitics.
+# ECO 1's sign-off and the project's own checks on the changed top. The
+# views, the scan shift and the four-state simulation run beside the
+# sign-off run, each with its log in the checks folder; flat timing and the
+# targets follow it, since they read its parasitics and IR drop, and flat
+# timing also reads the lane's sign-off parasitics.
+ECO1_CHECKS := $(BUILD)/checks/eco1
+
 signoff-eco1: signoff-lane eco1-final
-	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(MAKE) --no-print-directory -j 3 eco1-hold-views || status=1; \
+	@mkdir -p $(SIGNOFF_STATUS) $(ECO1_CHECKS)
+	@status=0; flat=""; \
+	( $(MAKE) --no-print-directory eco1-views && $(MAKE) --no-print-directory -j 3 eco1-hold-views ) \
+	  > $(ECO1_CHECKS)/views.log 2>&1 & views=$$!; \
+	scripts/scan_shift_sim $(ECO1)/eco1.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 \
+	  > $(ECO1_CHECKS)/scan_shift.log 2>&1 & scan=$$!; \
+	scripts/xprop_sim $(ECO1_SRC)/rtl $(BUILD)/checks/xprop_eco1 > $(ECO1_CHECKS)/xprop.log 2>&1 & xprop=$$!; \
 	$(RECORD_LOCK) signoff run signoff/vpu_top_eco1.toml --record -j $(NUM_THREADS) || status=1; \
-	scripts/scan_shift_sim $(ECO1)/eco1.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 || status=1; \
-	scripts/xprop_sim $(ECO1_SRC)/rtl $(BUILD)/checks/xprop_eco1 || status=1; \
 	for mode in func shift; do for corner in SS FF; do \
 	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO1)/eco1.v \
 	  TOP_SPEF=$(BUILD)/signoff/vpu_top_eco1/parasitics/$$corner.spef \
 	  OUT=$(BUILD)/checks/flat_timing_eco1/$$mode/$$corner \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(ECO1_CHECKS)/flat_$${mode}_$$corner.log 2>&1 & \
+	  flat="$$flat $$!"; \
 	done; done; \
 	TOP_DB=$(ECO1)/eco1.odb IR_DIR=$(BUILD)/signoff/vpu_top_eco1/ir $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	for job in $$flat $$views $$scan $$xprop; do wait $$job || status=1; done; \
+	for log in $(ECO1_CHECKS)/views.log $(ECO1_CHECKS)/scan_shift.log $(ECO1_CHECKS)/xprop.log; do tail -n 15 $$log; done; \
+	for mode in func shift; do for corner in SS FF; do \
+	  tail -n 8 $(ECO1_CHECKS)/flat_$${mode}_$$corner.log; \
+	  grep -q "^FLAT TIMING PASS" $(ECO1_CHECKS)/flat_$${mode}_$$corner.log || status=1; \
+	done; done; \
 	echo $$status > $(SIGNOFF_STATUS)/eco1
 
 # ----------------------------------------------------------------------------
