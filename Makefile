@@ -34,7 +34,7 @@ REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top early-top-eco1 ci model bench signoff signoff-lane signoff-base
 .PHONY: lane-handoff top-handoff sensor-handoff views
-.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-gds eco1-final eco1-picture eco1-views eco1-hold-views signoff-eco1
+.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-hold eco1-gds eco1-final eco1-picture eco1-views eco1-hold-views signoff-eco1
 
 flow: lane-report lane-final top-report top-final
 
@@ -346,12 +346,22 @@ eco1: top-eco eco1-cones
 	  $(OPENROAD) eco/eco1.tcl
 	@grep -hE "ECO 1 figures|Number of violations|^worst slack" $(ECO1)/eco1.log | tail -n 6
 
+# A second round repairs hold on the routed and extracted layout, since the
+# first one works on estimated wires; its database is ECO 1's final one.
+eco1-hold: export BLOCK := vpu_top
+eco1-hold: export BLOCK_DIR := $(TOP)
+eco1-hold: export ECO_DIR := $(ECO1)
+eco1-hold: eco1
+	@$(STAGE) $(ECO1) hold "$(ECO1)/eco1.stamp $(OPEN_FLOW) flow/lib/clock.tcl eco/eco1_hold.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) eco/eco1_hold.tcl
+	@grep -hE "hold round|Number of violations|^worst slack" $(ECO1)/hold.log | tail -n 6
+
 eco1-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
 eco1-gds: export STREAM_GDS := $(LANE)/final.gds
 eco1-gds: export STREAM_EMPTY := droop_thermal_sensor
-eco1-gds: eco1 lane-gds
-	@$(STAGE) $(ECO1) gds "$(ECO1)/eco1.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
-	  sh flow/lib/stream.sh $(ECO1) vpu_top eco1
+eco1-gds: eco1-hold lane-gds
+	@$(STAGE) $(ECO1) gds "$(ECO1)/hold.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
+	  sh flow/lib/stream.sh $(ECO1) vpu_top eco1_final
 
 eco1-final: eco1-gds
 
@@ -359,7 +369,7 @@ eco1-picture: export BLOCK := vpu_top
 eco1-picture: export BLOCK_DIR := $(TOP)
 eco1-picture: export ECO_DIR := $(ECO1)
 eco1-picture: export QT_QPA_PLATFORM := offscreen
-eco1-picture: eco1
+eco1-picture: eco1-hold
 	$(OPENROAD) eco/picture.tcl
 
 # Release 1.1's hand-off views: the lane's as in release 1.0 and the
@@ -367,12 +377,12 @@ eco1-picture: eco1
 eco1-views: export BLOCK := vpu_top
 eco1-views: export BLOCK_DIR := $(TOP)
 eco1-views: eco1-final lane-handoff sensor-handoff
-	@$(STAGE) $(ECO1) views "$(ECO1)/eco1.stamp $(ECO1)/gds.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
+	@$(STAGE) $(ECO1) views "$(ECO1)/hold.stamp $(ECO1)/gds.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
 	  sh -c 'rm -rf $(VIEWS_ECO1) && mkdir -p $(VIEWS_ECO1) && \
 	    cp -r $(LANE_VIEWS) $(SENSOR_HANDOFF) $(VIEWS_ECO1)/ && \
-	    for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=../eco1/eco1.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
-	    CORNER=SS MODE=shift VIEW_DB=../eco1/eco1.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl && \
-	    cp $(ECO1)/eco1.gds $(VIEWS_ECO1)/vpu_top/vpu_top.gds && cp $(ECO1)/eco1.v $(VIEWS_ECO1)/vpu_top/vpu_top.v'
+	    for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=../eco1/eco1_final.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
+	    CORNER=SS MODE=shift VIEW_DB=../eco1/eco1_final.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl && \
+	    cp $(ECO1)/eco1_final.gds $(VIEWS_ECO1)/vpu_top/vpu_top.gds && cp $(ECO1)/eco1_final.v $(VIEWS_ECO1)/vpu_top/vpu_top.v'
 	@status=0; \
 	for level in vpu_lane vpu_top; do for mode in func shift; do for corner in SS TT FF; do \
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS_ECO1) $(OPENROAD) scripts/check_views.tcl || status=1; \
@@ -394,7 +404,7 @@ eco1-lane-hold-%: eco1-final lane-final
 	@tail -n 1 $(ECO1)/hold_views/vpu_lane_$*.log
 
 eco1-top-hold-%: eco1-lane-hold-%
-	BLOCK=vpu_top CORNER=$* VIEW_DB=$(ECO1)/eco1.odb VIEW_SPEF=$(ECO1)/eco1.spef \
+	BLOCK=vpu_top CORNER=$* VIEW_DB=$(ECO1)/eco1_final.odb VIEW_SPEF=$(ECO1)/eco1_final.spef \
 	  VIEW_SDC=flow/vpu_top/func.sdc VIEW_DIR=$(VIEWS_ECO1)/vpu_top WORK_DIR=$(ECO1)/hold_views/vpu_top \
 	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
 	  VIEW_EARLY_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib" \
@@ -409,7 +419,7 @@ eco1-hold-check-%: eco1-top-hold-%
 	  LATE_LIB=$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_lane_$* \
 	  $(OPENROAD) scripts/check_liberty_bounds.tcl > $(HOLD_CHECKS)/vpu_lane_$*.log 2>&1 || status=1; \
 	grep -E "^(early|late|FAIL|LIBERTY)" $(HOLD_CHECKS)/vpu_lane_$*.log | head -n 12; \
-	BLOCK=vpu_top CORNER=$* CHECK_DB=$(ECO1)/eco1.odb CHECK_SPEF=$(ECO1)/eco1.spef \
+	BLOCK=vpu_top CORNER=$* CHECK_DB=$(ECO1)/eco1_final.odb CHECK_SPEF=$(ECO1)/eco1_final.spef \
 	  CHECK_SDC=flow/vpu_top/func.sdc EARLY_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_early.lib \
 	  LATE_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_top_$* \
 	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
@@ -432,18 +442,18 @@ signoff-eco1: signoff-lane eco1-final
 	@status=0; flat=""; \
 	( $(MAKE) --no-print-directory eco1-views && $(MAKE) --no-print-directory -j 3 eco1-hold-views ) \
 	  > $(ECO1_CHECKS)/views.log 2>&1 & views=$$!; \
-	scripts/scan_shift_sim $(ECO1)/eco1.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 \
+	scripts/scan_shift_sim $(ECO1)/eco1_final.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 \
 	  > $(ECO1_CHECKS)/scan_shift.log 2>&1 & scan=$$!; \
 	scripts/xprop_sim $(ECO1_SRC)/rtl $(BUILD)/checks/xprop_eco1 > $(ECO1_CHECKS)/xprop.log 2>&1 & xprop=$$!; \
 	$(RECORD_LOCK) signoff run signoff/vpu_top_eco1.toml --record -j $(NUM_THREADS) || status=1; \
 	for mode in func shift; do for corner in SS FF; do \
-	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO1)/eco1.v \
+	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO1)/eco1_final.v \
 	  TOP_SPEF=$(BUILD)/signoff/vpu_top_eco1/parasitics/$$corner.spef \
 	  OUT=$(BUILD)/checks/flat_timing_eco1/$$mode/$$corner \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(ECO1_CHECKS)/flat_$${mode}_$$corner.log 2>&1 & \
 	  flat="$$flat $$!"; \
 	done; done; \
-	TOP_DB=$(ECO1)/eco1.odb IR_DIR=$(BUILD)/signoff/vpu_top_eco1/ir $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	TOP_DB=$(ECO1)/eco1_final.odb IR_DIR=$(BUILD)/signoff/vpu_top_eco1/ir $(OPENROAD) scripts/check_targets.tcl || status=1; \
 	for job in $$flat $$views $$scan $$xprop; do wait $$job || status=1; done; \
 	for log in $(ECO1_CHECKS)/views.log $(ECO1_CHECKS)/scan_shift.log $(ECO1_CHECKS)/xprop.log; do tail -n 15 $$log; done; \
 	for mode in func shift; do for corner in SS FF; do \

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/lib/open.tcl
-read_db $::env(ECO_DIR)/eco1.odb
+read_db $::env(ECO_DIR)/eco1_final.odb
 
 # The region is the box around the new registers and clock gates, with
 # 8 um around it, and every cell that release 1.0's database did not hold

@@ -10,8 +10,8 @@ patience = 4
 # the netlist is the patched RTL's, synthesized as the frozen RTL was.
 [files]
 synth = "build/eco1/vpu_top/synth.v"
-odb   = "build/eco1/eco1.odb"
-gds   = "build/eco1/eco1.gds"
+odb   = "build/eco1/eco1_final.odb"
+gds   = "build/eco1/eco1_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout
