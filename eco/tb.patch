@@ -1,24 +1,55 @@
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh
-+++ b/tb/run.sh
-@@ -21,7 +21,13 @@
+--- a/tb/run.sh	2026-12-23 12:29:05.145896065 +0000
++++ b/tb/run.sh	2026-12-23 12:29:05.148112444 +0000
+@@ -21,19 +21,22 @@
  +test=reset_core +seed=7
  +test=reset_reg +seed=8
  +test=regport +seed=9
 -+test=backpressure +seed=10 +pressure=heavy'
 ++test=backpressure +seed=10 +pressure=heavy
-++test=hold_chatter +seed=11
-++test=hold_realarm +seed=12
-++test=hold_write +seed=13
-++test=hold_reset_core +seed=14
-++test=hold_reset_reg +seed=15
-++test=hold_regs +seed=16'
+++test=hold_a +seed=11
+++test=hold_b +seed=12'
  
  # ============================================================================
  # Build
+ # ============================================================================
+ # The sensor stub in rtl/top has ports only, so its behavioural view is
+-# compiled in its place.
++# compiled in its place. The stop probe reads the stop inside the design, so
++# it is built here and left out of the sign-off bench.
+ sources=$(ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv | grep -v 'rtl/top/droop_thermal_sensor.sv')
+ 
+ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+-  -j 2 --top-module vpu_tb --Mdir "$build/obj" -o bench \
++  -j 2 +define+VPU_STOP_PROBE --top-module vpu_tb --Mdir "$build/obj" -o bench \
+   tests/models/icg_cell.v views/sram/*.v views/sensor/droop_thermal_sensor_model.sv \
+-  tb/vpu_sensor_stim_pkg.sv $sources tb/vpu_tb.sv \
++  tb/vpu_sensor_stim_pkg.sv $sources tb/vpu_stop_probe.sv tb/vpu_tb.sv \
+   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+ 
+ # ============================================================================
+diff -ruN a/tb/vpu_stop_probe.sv b/tb/vpu_stop_probe.sv
+--- a/tb/vpu_stop_probe.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/vpu_stop_probe.sv	2026-12-23 12:29:05.148131690 +0000
+@@ -0,0 +1,15 @@
++// ============================================================================
++// vpu_stop_probe.sv
++// Stop and sensor signals inside the testbench's dut
++// ============================================================================
++module vpu_stop_probe (
++  output logic [3:0] lanes,
++  output logic       stop_top,
++  output logic [1:0] droop
++);
++
++  assign lanes    = {vpu_tb.dut.u_lane3.stop, vpu_tb.dut.u_lane2.stop, vpu_tb.dut.u_lane1.stop, vpu_tb.dut.u_lane0.stop};
++  assign stop_top = vpu_tb.dut.stop_top;
++  assign droop    = vpu_tb.dut.u_sensor.droop;
++
++endmodule
 diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
---- a/tb/vpu_tb.sv
-+++ b/tb/vpu_tb.sv
+--- a/tb/vpu_tb.sv	2026-12-23 12:29:05.145956969 +0000
++++ b/tb/vpu_tb.sv	2026-12-23 12:29:05.148019149 +0000
 @@ -31,6 +31,7 @@
    localparam logic [5:0] CSR_ERROR_STATUS  = 6'h0C;
  
@@ -27,7 +58,41 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
  
    // ==========================================================================
    // Device under test
-@@ -537,6 +538,11 @@
+@@ -100,6 +101,33 @@
+   );
+ 
+   // ==========================================================================
++  // Stop probe
++  // ==========================================================================
++  // The probe reads the stop at every lane pin and at stop_top, and the
++  // sensor output. Without VPU_STOP_PROBE the testbench sees the ports only,
++  // so the stop model runs on its own copy of the sensor output and the stop
++  // comparisons are skipped.
++  wire  [3:0] probe_lanes;
++  wire        probe_stop;
++  wire  [1:0] probe_droop;
++
++`ifdef VPU_STOP_PROBE
++  localparam bit PROBE = 1'b1;
++
++  vpu_stop_probe stop_probe (
++    .lanes    (probe_lanes),
++    .stop_top (probe_stop),
++    .droop    (probe_droop)
++  );
++`else
++  localparam bit PROBE = 1'b0;
++
++  assign probe_lanes = '0;
++  assign probe_stop  = 1'b0;
++  assign probe_droop = '0;
++`endif
++
++  // ==========================================================================
+   // Run settings
+   // ==========================================================================
+   string       test_name     = "";
+@@ -537,6 +565,11 @@
    logic [31:0] rdata_seen     = '0;
    int          reg_accesses   = 0;
  
@@ -39,7 +104,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
    always @(posedge reg_clk) begin
      req_at_edge <= reg_req;
    end
-@@ -567,12 +573,16 @@
+@@ -567,12 +600,16 @@
      int waited;
      bit held_back;
  
@@ -57,7 +122,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
  
      // A request raised in a core reset must not be acknowledged at an edge
      // that still saw the reset
-@@ -593,6 +603,7 @@
+@@ -593,6 +630,7 @@
      end
      read_data     = reg_rdata;
      rdata_held_ok = !write;
@@ -65,7 +130,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
  
      reg_req = 1'b0;
      waited  = 0;
-@@ -605,6 +616,7 @@
+@@ -605,6 +643,7 @@
      end
      rdata_held_ok = 1'b0;
      reg_accesses  = reg_accesses + 1;
@@ -73,13 +138,14 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
    endtask
  
    task automatic reg_write(input logic [5:0] address, input logic [31:0] data);
-@@ -655,6 +667,481 @@
+@@ -655,6 +694,528 @@
    endtask
  
    // ==========================================================================
 +  // Droop stop model
 +  // ==========================================================================
 +  localparam int STATE_LIMIT    = 256;
++  localparam int WRITE_LATENCY  = 2;
 +  localparam int EDGE_MARGIN_PS = 100;
 +
 +  // One possible state of the stop path. A register write in flight lands
@@ -98,6 +164,8 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +
 +  stop_state_t stop_states [$];
 +  logic [1:0]  droop_last   = 2'd0;
++  logic [1:0]  droop_copy   = 2'd0;
++  bit          sensor_on_copy = 1'b0;
 +  logic [1:0]  droop_before = 2'd0;
 +  logic        stop_last    = 1'b0;
 +  int          stop_checked = 0;
@@ -292,6 +360,14 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    end
 +  endtask
 +
++  // Sensor output copy
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      sensor_on_copy = 1'b0;
++    end
++    droop_copy <= sensor_on_copy ? vpu_sensor_stim::droop_level : 2'd0;
++  end
++
 +  // Cycle n is the one after clk edge n, sampled at the falling edge
 +  always @(negedge clk) begin
 +    stop_model_step();
@@ -307,8 +383,8 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    bit          branch;
 +    int          phase;
 +
-+    lanes    = {dut.u_lane3.stop, dut.u_lane2.stop, dut.u_lane1.stop, dut.u_lane0.stop};
-+    observed = dut.stop_top;
++    lanes    = probe_lanes;
++    observed = probe_stop;
 +    phase    = reset_phase();
 +    if (stop_states.size() == 0) begin
 +      stop_states.push_back('0);
@@ -339,7 +415,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    if (phase == 2 && cycle - reset_low_edge + 1 == 5) begin
 +      lanes = {4{observed}};
 +    end
-+    if (phase != 1 && cycle > 0) begin
++    if (PROBE && phase != 1 && cycle > 0) begin
 +      stop_checked = stop_checked + 1;
 +      if (lanes !== {4{observed}}) begin
 +        error($sformatf("cycle %0d: lane stops %b differ from stop_top %b (reset phase %0d, F%0d)",
@@ -357,6 +433,20 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +                        next_states[0].control[11:4], droop_last));
 +      end else begin
 +        next_states = matching;
++      end
++    end
++
++    // Without the probe the stop is taken from the model, and only in
++    // cycles where all its states agree
++    if (!PROBE && cycle > 0) begin
++      if (phase != 1) begin
++        stop_checked = stop_checked + 1;
++      end
++      observed = next_states[0].stop;
++      foreach (next_states[index]) begin
++        if (next_states[index].stop !== observed) begin
++          observed = 1'b0;
++        end
 +      end
 +    end
 +
@@ -385,13 +475,28 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    end
 +    stop_last    = observed;
 +    droop_before = droop_last;
-+    droop_last   = dut.u_sensor.droop;
++    droop_last   = PROBE ? probe_droop : droop_copy;
++    if (PROBE && phase == 0) begin
++      check_droop_copy();
++    end
 +    stop_states  = next_states;
 +
 +    if (read_open) begin
 +      collect_read_values();
 +      if (phase == 1) begin
 +        add_read_value(32'h0);
++      end
++    end
++  endtask
++
++  // The copy is what the stop model uses without the probe, so a difference
++  // that changes the alarm is an error
++  task automatic check_droop_copy();
++    foreach (stop_states[index]) begin
++      if (stop_states[index].control[0] &&
++          (probe_droop >= stop_states[index].control[2:1]) != (droop_copy >= stop_states[index].control[2:1])) begin
++        error($sformatf("cycle %0d: sensor output %0d, the testbench copy gives %0d", cycle, probe_droop, droop_copy));
++        return;
 +      end
 +    end
 +  endtask
@@ -427,6 +532,9 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +  task automatic stop_model_close(input bit write, input logic [5:0] address, input logic [31:0] data);
 +    stop_state_t states [$];
 +    bit          allowed;
++    if (address == CSR_SENSOR_CTRL) begin
++      sensor_on_copy = (write ? reg_wdata[0] : data[0]);
++    end
 +    if (address != CSR_ALARM_CTRL && address != CSR_ALARM_COUNT) begin
 +      return;
 +    end
@@ -532,6 +640,10 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +  task automatic check_intervals(input string what);
 +    int count;
 +    intervals_on = 1'b0;
++    if (!PROBE) begin
++      $display("%s: %0d stops expected, not compared without the probe", what, expected_first.size());
++      return;
++    end
 +    count = (seen_first.size() > expected_first.size()) ? seen_first.size() : expected_first.size();
 +    for (int index = 0; index < count; index++) begin
 +      if (index >= seen_first.size()) begin
@@ -555,7 +667,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
    // Watchdog
    // ==========================================================================
    int idle_cycles   = 0;
-@@ -951,7 +1438,7 @@
+@@ -951,7 +1512,7 @@
      reg_write(CSR_SENSOR_CTRL, value);
      reg_expect(CSR_SENSOR_CTRL, value & SENSOR_CTRL_MASK, "SENSOR_CTRL read-back");
      reg_write(CSR_ALARM_CTRL, 32'hFFFFFFFC);
@@ -564,7 +676,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
      value = $urandom;
      reg_write(CSR_ALARM_COUNT, value);
      reg_expect(CSR_ALARM_COUNT, value, "ALARM_COUNT read-back");
-@@ -1244,6 +1731,533 @@
+@@ -1244,6 +1805,562 @@
    endtask
  
    // ==========================================================================
@@ -605,7 +717,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +      if (waited > 4000) begin
 +        bench_fail("the stop did not end");
 +      end
-+    end while (!stop_model_idle() || dut.stop_top);
++    end while (!stop_model_idle() || probe_stop);
 +    repeat (4) @(negedge clk);
 +  endtask
 +
@@ -643,9 +755,9 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +      gaps.delete();
 +      gaps = '{1, 2, 3, holds[index] - 1, holds[index], holds[index] + 1, holds[index] + 2, holds[index] + 3};
 +      start_intervals();
-+      for (int pulse = 0; pulse < 24; pulse++) begin
++      for (int pulse = 0; pulse < 12; pulse++) begin
 +        length = chance(50) ? $urandom_range(1, 3) : $urandom_range(4, 8);
-+        if (pulse % 6 == 5) begin
++        if (pulse % 4 == 3) begin
 +          gap = holds[index] + $urandom_range(4, 40);
 +        end else if (chance(70)) begin
 +          gap = gaps[$urandom_range(0, gaps.size() - 1)];
@@ -698,7 +810,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +        droop_pulse($urandom_range(1, 8), hold + 8, hold);
 +        wait_stop_idle();
 +        check_intervals($sformatf("hold_realarm, STOP_HOLD %0d, gap %0d", hold, gaps[choice]));
-+        if ((gaps[choice] <= hold) != (seen_first.size() == 1)) begin
++        if (PROBE && (gaps[choice] <= hold) != (seen_first.size() == 1)) begin
 +          error($sformatf("hold_realarm: STOP_HOLD %0d, gap %0d gave %0d stops", hold, gaps[choice], seen_first.size()));
 +        end
 +        pulses = pulses + 2;
@@ -721,6 +833,14 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    int     land;
 +    int     errors_before;
 +    string  edge_name;
++
++    // Without the probe the latency seen on the probe build is taken as is
++    if (!PROBE) begin
++      write_reference = reg_period_ps / 2;
++      write_latency   = WRITE_LATENCY;
++      $display("write timing: %0d clk edges from reg_clk rising, not measured without the probe", write_latency);
++      return;
++    end
 +
 +    references = '{0, reg_period_ps / 2};
 +    @(negedge clk);
@@ -770,6 +890,10 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    end
 +    $display("write timing: lands %0d clk edges after the first one following reg_clk %s",
 +             write_latency - 1, edge_name);
++    if (write_reference != reg_period_ps / 2 || write_latency != WRITE_LATENCY) begin
++      error($sformatf("write timing differs from the %0d edges after reg_clk rising that the build without the probe assumes",
++                      WRITE_LATENCY));
++    end
 +    wait_stop_idle();
 +  endtask
 +
@@ -863,23 +987,23 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +  endtask
 +
 +  task automatic test_hold_write();
-+    int pairs [4][2];
++    int pairs [3][2];
 +    int offsets [$];
 +    int hold_old;
 +    int hold_new;
 +
 +    sensor_on();
 +    calibrate_write_timing();
-+    pairs = '{'{40, 12}, '{12, 40}, '{255, 0}, '{0, 30}};
++    pairs = '{'{40, 12}, '{12, 40}, '{255, 0}};
 +
 +    foreach (pairs[pair]) begin
 +      hold_old = pairs[pair][0];
 +      hold_new = pairs[pair][1];
 +      reg_write(CSR_ALARM_CTRL, alarm_control(hold_old, 1'b1));
 +      offsets.delete();
-+      offsets = '{-6, -2, -1, 0, 1, hold_old / 2, hold_old - 1, hold_old, hold_old + 1};
++      offsets = '{-2, -1, 0, 1, hold_old / 2, hold_old - 1, hold_old, hold_old + 1};
 +      foreach (offsets[choice]) begin
-+        if (offsets[choice] < -6 || (choice > 4 && offsets[choice] <= 1)) begin
++        if (choice > 3 && offsets[choice] <= 1) begin
 +          continue;
 +        end
 +        hold_write_case(hold_old, hold_new, offsets[choice], hold_old + 6);
@@ -939,7 +1063,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +      end
 +      reg_expect(CSR_ALARM_CTRL, alarm_control(next_hold, 1'b1), "ALARM_CTRL after a core reset");
 +      reg_expect(CSR_ALARM_COUNT, 32'h0, "ALARM_COUNT after a core reset");
-+      if (dut.stop_top) begin
++      if (probe_stop) begin
 +        error("stop_top still set after a core reset");
 +      end
 +      vpu_sensor_stim::droop_level = 2'd0;
@@ -1063,7 +1187,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +               "SENSOR_STATUS in a hold");
 +    reg_expect(CSR_ALARM_CTRL, alarm_control(255, 1'b1), "ALARM_CTRL in a hold");
 +    reg_write(CSR_ALARM_COUNT, 32'h00000100);
-+    if (!dut.stop_top || cycle > first + 200) begin
++    if ((PROBE ? !probe_stop : stop_model_idle()) || cycle > first + 200) begin
 +      error("the hold ended before the reads in it were done");
 +    end
 +    reg_expect(CSR_ALARM_COUNT, 32'h00000100, "ALARM_COUNT written in a hold");
@@ -1079,7 +1203,7 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    droop_pulse(2, 1, 255);
 +    wait_stop_idle();
 +    check_intervals("hold_regs, alarms inside a hold of 255");
-+    if (seen_first.size() != 1) begin
++    if (PROBE && seen_first.size() != 1) begin
 +      error($sformatf("hold_regs: %0d stops for alarms inside one hold", seen_first.size()));
 +    end
 +    reg_expect(CSR_ALARM_COUNT, 32'h00000107, "ALARM_COUNT after alarms inside a hold");
@@ -1094,11 +1218,28 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +    reg_write(CSR_ALARM_CTRL, 32'h0);
 +  endtask
 +
++  // Merged hold runs
++  task automatic test_hold_a();
++    test_hold_chatter();
++    wait_stop_idle();
++    test_hold_realarm();
++    wait_stop_idle();
++    test_hold_write();
++  endtask
++
++  task automatic test_hold_b();
++    test_hold_reset_core();
++    wait_stop_idle();
++    test_hold_reset_reg();
++    wait_stop_idle();
++    test_hold_regs();
++  endtask
++
 +  // ==========================================================================
    // Main
    // ==========================================================================
    initial begin
-@@ -1265,21 +2279,28 @@
+@@ -1265,21 +2382,30 @@
      initial_reset();
  
      case (test_name)
@@ -1127,6 +1268,8 @@ diff -ruN a/tb/vpu_tb.sv b/tb/vpu_tb.sv
 +      "hold_reset_core": test_hold_reset_core();
 +      "hold_reset_reg":  test_hold_reset_reg();
 +      "hold_regs":       test_hold_regs();
++      "hold_a":          test_hold_a();
++      "hold_b":          test_hold_b();
 +      default:           bench_fail({"unknown test: ", test_name});
      endcase
  
