@@ -314,27 +314,27 @@ W3    W1's gap had two causes. The lane Liberty's     serious    The top's SDCs 
 
 X1    With the count loaded "at each edge at which    serious    One rule, in the Interface              RTL assertion in ``vpu_sensor_if``
       the alarm flop is set" and counting down at                Specification, section 6: at each       (both edges of every stop, every
-      each later edge, STOP_HOLD = 1 released the                edge the count takes STOP_HOLD if the   bench run); ``+test=hold_chatter``
+      each later edge, STOP_HOLD = 1 released the                edge the count takes STOP_HOLD if the   bench run); ``+test=hold_a``
       stop in u+4, as STOP_HOLD = 0 does; every                  alarm flop was set in the cycle         (exact release cycle for 0, 1, a
       hold was one cycle short, and a write landing              before, and otherwise counts down       middle value and 255).
       at edge u+2 was missed.                                    while not zero. The plan's table
                                                                  refers to it.
 
-X2    A write of ALARM_CTRL = 0 during a long alarm   serious    The register collision row is           ``+test=hold_write`` (writes landing
+X2    A write of ALARM_CTRL = 0 during a long alarm   serious    The register collision row is           ``+test=hold_a`` (writes landing
       with STOP_HOLD = 40 read as H = 0 in one                   removed. Section 6 states that a hold   at L, L+1 and later, and a write that
       paragraph of section 5.3 and as a 40-cycle                 takes STOP_HOLD from cycle L, so a      disables the alarm and clears
       hold in its table.                                         write landing at edge L or earlier      STOP_HOLD together).
                                                                  sets this alarm's hold and a later
                                                                  one applies from the next alarm.
 
-X3    A register-port reset during an ALARM_CTRL      moderate   The row says the stop and its hold      ``+test=hold_reset_reg``
+X3    A register-port reset during an ALARM_CTRL      moderate   The row says the stop and its hold      ``+test=hold_b``
       write may drop the write, so "a hold ends in               follow the alarm flop and ALARM_CTRL,   (register-port reset in mid-hold and
       the same cycle as without the reset" could not             and an ALARM_CTRL write caught by the   an access in its first cycle after).
       hold.                                                      reset is performed in full or not at
                                                                  all.
 
 X4    The integration notes and the assertion         moderate   The assertion checks both edges of      RTL assertion, every bench run;
-      table held the stop at t+4 on every cycle, so              every stop against the hold rule. The   ``+test=hold_chatter``; integration
+      table held the stop at t+4 on every cycle, so              every stop against the hold rule. The   ``+test=hold_a``; integration
       any hold would have fired the assertion, and               bench gets hold runs, and the           notes of release 1.1.
       nothing checked the release cycle.                         integration notes give the hold.
 
@@ -344,12 +344,12 @@ X5    16 new flops with load enables left the         moderate   STOP_HOLD and t
                                                                  stitches each new flop into the clk
                                                                  chain of its nearest scanned flop.
 
-X6    The core reset row put the lanes' stop at 0     minor      The lanes' stop pin flops have no       ``+test=hold_reset_core``.
+X6    The core reset row put the lanes' stop at 0     minor      The lanes' stop pin flops have no       ``+test=hold_b``.
       from F5, but the lanes' stop pin flop has no               reset and are 0 from F6 on, and the
       reset and follows the broadcast flop a cycle               lanes' reset, asserted after F4,
       later.                                                     overrides their stop.
 
-X7    "With STOP_HOLD at 0 every cycle is as in       minor      Qualified as STOP_HOLD at 0 in the      ``+test=hold_write`` (a write of 0
+X7    "With STOP_HOLD at 0 every cycle is as in       minor      Qualified as STOP_HOLD at 0 in the      ``+test=hold_a`` (a write of 0
       release 1.0" failed for a write of 0 during a              last cycle of each alarm, and "until    during a hold).
       hold, and "stays stopped until the alarm is                the alarm is disabled and its hold has
       disabled" failed at level 0 with a hold.                   run out".

@@ -179,11 +179,25 @@ arc earlier than its longest path, or a view's hold or setup requirement
 smaller than the database's, or if any arc cannot be matched or any message
 appears while the views are read. It was seen to fail on an early view
 with one table scaled by 1.3 (``tests/checks/run.sh``). The worst ratios
-of release 1.1 (run ``release_RELEASE11``) are given in the following table.
-Early is the view over the shortest path and must not exceed 1, late is the
-view over the longest path and must not fall below 1.
+measured on release 1.0's routed databases (run release_580ccfd; the lane
+is unchanged in release 1.1) are given in the following table. Early is the
+view over the shortest path and must not exceed 1, late is the view over
+the longest path and must not fall below 1, and the margins are the view's
+hold and setup requirements less the database's. The check of ECO 1's top
+runs in ``make signoff-eco1``, and its figures are in that run's record.
 
-RATIO_TABLE
+=========  ======  ======  ======  ===========  ============
+Level      Corner  Early   Late    Hold margin  Setup margin
+=========  ======  ======  ======  ===========  ============
+vpu_lane   SS      0.9969  1.0045  +0.000 ps    +0.000 ps
+vpu_lane   TT      0.9978  1.0043  +0.000 ps    -0.000 ps
+vpu_lane   FF      0.9985  1.0041  +0.000 ps    +0.000 ps
+vpu_top    SS      0.9966  1.0047  +0.000 ps    -0.000 ps
+vpu_top    TT      0.9972  1.0045  +0.000 ps    -0.000 ps
+vpu_top    FF      0.9977  1.0044  +0.000 ps    -0.000 ps
+=========  ======  ======  ======  ===========  ============
+
+The margins of -0.000 ps lie within the check's 0.001 ps tolerance.
 
 The views give each input's setup and hold against its clock, each
 output's clock-to-output delay and the pins' capacitance. They leave out
@@ -239,8 +253,9 @@ Bakewell-VPU Interface Specification, section 6, and with ``STOP_HOLD`` at
 0 it is released as in release 1.0. The sensor interface's RTL assertion
 checks both edges of every stop in every bench run, and the testbench's own
 model of the rule checks each lane's stop and ``stop_top`` in every cycle,
-the assertion at t+4 and the exact release cycle, in the runs
-``+test=droop`` and ``+test=hold_chatter`` to ``+test=hold_regs``.
+the assertion at t+4 and the exact release cycle, in every run of the
+project's bench (``tb/run.sh``, with the probe ``tb/vpu_stop_probe.sv``);
+the runs ``+test=hold_a`` and ``+test=hold_b`` drive the hold's cases.
 
 ===============
 9  Lane Budgets
@@ -464,10 +479,28 @@ copied into the database, the gates of the old cones that drive nothing
 are removed, the new cells are legalized into free sites next to the cells
 they connect to with every placed cell locked, the new flops are stitched
 into the chain of their nearest scanned flop, and the changed nets are
-repaired and routed again. Its figures (run ``release_RELEASE11``) are given
-in the following table.
+repaired and routed again; a second round (``make eco1-hold``) repairs hold
+on the routed and extracted layout. Its figures, from the stage logs of run
+``release_2b38838`` (slack in the ECO's own sessions, setup at SS and hold
+at FF, on its own extraction), are given in the following table.
 
-ECO_FIGURES
+=============================  ==========  ===============  ==========
+Figure                         Patch       First round      Hold round
+=============================  ==========  ===============  ==========
+Cells added                    130         139              4
+Dead cells removed                         46
+Placed cells resized, moved                0, 0 (2 undone)  0, 0
+Nets rerouted                              247              8
+Route violations by iteration              1,336, 266,      to 0
+                                           226, 25, 0
+Setup, before and after (ps)               +44.9, +42.7     +35.4, +36.0
+Hold, before and after (ps)                +9.7, -6.0       -6.0, +8.6
+=============================  ==========  ===============  ==========
+
+The first round's hold miss was on ``u_sensor_if.hold_count_q[0]_reg/SI``:
+the new flops behind the new clock gate are clocked about 80 ps after their
+chain neighbour, and the first round repaired them on estimated clock
+wires.
 
 The routed region of the change is shown in
 ``doc/images/vpu_top_eco1_region.png`` (``make eco1-picture``).

@@ -1154,28 +1154,27 @@ Run                               Content
 ``+test=regport``                 all registers, unmapped addresses, counters, saturation,
                                   write-one-to-clear
 ``+test=backpressure``            loads and stores under heavy back-pressure
-``+test=hold_chatter``            release 1.1: an alarm crossing the alarm level every few
-                                  cycles, with gaps shorter and longer than the hold, at
-                                  ``STOP_HOLD`` 0, 1, a middle value and 255, with traffic,
-                                  alarm count
-``+test=hold_realarm``            release 1.1: an alarm set again during a hold, in its last
-                                  held cycle, one cycle after it and two cycles after it
-``+test=hold_write``              release 1.1: ``STOP_HOLD`` written at edges L-5 to L+H+2
-                                  around the end of an alarm, and the alarm disabled with and
-                                  without a new ``STOP_HOLD``
-``+test=hold_reset_core``         release 1.1: core reset in a hold and in an alarm, a
-                                  register access in the first cycle after it
-``+test=hold_reset_reg``          release 1.1: register-port reset in a hold and across its
-                                  release, with a read or write of ``ALARM_CTRL`` in progress,
-                                  an access at H3
-``+test=hold_regs``               release 1.1: ``ALARM_CTRL`` read-back of every bit,
-                                  ``SENSOR_STATUS`` and ``ALARM_CTRL`` in a hold, alarm count
-                                  and saturation for alarms inside one hold
+``+test=hold_a``                  release 1.1: an alarm crossing the alarm level every few
+                                  cycles at ``STOP_HOLD`` 0, 1, a middle value and 255, with
+                                  traffic; an alarm set again in the last held cycle, one
+                                  cycle after it and two after it; ``STOP_HOLD`` written at
+                                  edges L-5 to L+H+2 around the end of an alarm, and the
+                                  alarm disabled with and without a new ``STOP_HOLD``
+``+test=hold_b``                  release 1.1: core reset and register-port reset in a hold,
+                                  with an access in the first cycle after each and a write of
+                                  ``ALARM_CTRL`` in progress; ``ALARM_CTRL`` read-back of every
+                                  bit, ``SENSOR_STATUS`` in a hold, alarm count and saturation
+                                  for alarms inside one hold
 ================================  ===========================================================
 
 From release 1.1 a model of the stop rule of section 8.2 runs in every
-cycle of every run and checks each lane's registered stop and ``stop_top``,
-both the assertion at t+4 and the exact release cycle.
+cycle of every run. The project's bench (``tb/run.sh``) compiles a probe
+(``tb/vpu_stop_probe.sv``) with it, and the model then checks each lane's
+registered stop and ``stop_top`` in every cycle, both the assertion at t+4
+and the exact release cycle. Sign-off's bench stays outside the design, so
+it is built without the probe; there the model predicts the register reads
+and the traffic, and the RTL assertion of ``vpu_sensor_if`` checks both
+edges of every stop.
 
 ``+pressure`` (none, light or heavy) sets the idle share of ``disp_valid``
 and ``ld_valid`` and the stall share of ``st_ready``.

@@ -46,22 +46,22 @@ netlist, and it passed on the run of section 3.
 The stage's first attempts stopped on faults that the following table
 gives with their fixes.
 
-=================================  ===================================================
-Fault                              Fix
-=================================  ===================================================
-FLW-0090, no instance              The layout escapes the brackets of bus bits in
-``u_csr.g_perf[5].count_q[4]_reg`` names; the stage escapes every name it looks up
-FLW-0090, no instance              Synthesis merged the alarm flop with its equal in
-``u_sensor_if.alarm_q_reg``        the register block (``u_csr.alarm_active_q_reg``);
-                                   the new cells start at the top copy of the stop
-DPL-0036, 5 repair buffers not     Fill covered every free site, so fill gives way
-placed                             around each cell to be legalized
-Crash after legalization           The list of locked cells held fillers that had
-                                   given way; fillers are locked but not listed
-Hold -41.8 ps at the new clock     The gate's test enable came straight from the
-gate's ``SE``                      ``scan_en`` port; it now joins its neighbour's scan
-                                   enable, which carries the port's hold delay
-=================================  ===================================================
+====================================  ===================================================
+Fault                                 Fix
+====================================  ===================================================
+FLW-0090, no instance                 The layout escapes the brackets of bus bits in
+``u_csr.g_perf[5].count_q[4]_reg``    names; the stage escapes every name it looks up
+FLW-0090, no instance                 Synthesis merged the alarm flop with its equal in
+``u_sensor_if.alarm_q_reg``           the register block (``u_csr.alarm_active_q_reg``);
+                                      the new cells start at the top copy of the stop
+DPL-0036, 5 repair buffers not        Fill covered every free site, so fill gives way
+placed                                around each cell to be legalized
+Crash after legalization              The list of locked cells held fillers that had
+                                      given way; fillers are locked but not listed
+Hold -41.8 ps at the new clock        The gate's test enable came straight from the
+gate's ``SE``                         ``scan_en`` port; it now joins its neighbour's scan
+                                      enable, which carries the port's hold delay
+====================================  ===================================================
 
 3 First Full Run
 ----------------

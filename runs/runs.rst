@@ -53,6 +53,9 @@ final_02dd76e          2026-12-22  e34047f           sign-off      +26.2     0  
 top_eco_37d6f44        2026-12-22  e34047f           ECO           +35.3     .         +3.3     .         .     .           .
 lane_model_hold_probe  2026-12-23  e34047f           flat timing   .         .         +3.7     .         .     .           .
 release_580ccfd        2026-12-23  e34047f           sign-off      +33.6     0         +9.7     0         0     4,549.1     33,823
+eco1_dev               2026-12-23  eco/ patches      detail route  .         .         .        0         0     .           .
+release_2b38838 (1)    2026-12-23  e34047f           sign-off      +33.6     0         +9.7     0         0     4,549.1     33,823
+release_2b38838 (2)    2026-12-23  e34047f + ECO 1   ECO 1 route   +36.0     0         +8.6     0         0     .           .
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -94,3 +97,11 @@ project script passing (record ``release_580ccfd.rst``). The
 global route straight after it, for the placement as built (P0) and in the
 routability mode (P5); the other trials are in the run's record
 (``top_grid_place_trials.rst``).
+
+The ``eco1_dev`` row is ECO 1's first full run on release 1.0's database
+(record ``eco1_dev.rst``): routed to no violations but with 129 new nets
+left open. The ``release_2b38838`` rows are the release 1.1 build of
+record ``release_2b38838.rst``: (1) release 1.0 rebuilt and signed off
+again with the same figures, (2) ECO 1's final layout, with slack from the
+ECO's own session on its extraction; its sign-off had not finished when the
+record was written.

@@ -26,16 +26,28 @@ routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
 
-## Status: release 1.1
+## Status: release 1.0 signed off; release 1.1 built, its sign-off not yet finished
 
-**Release 1.1 stands on commit COMMIT11**, run `RUN11`
-(`runs/RUN11.rst`). It is release 1.0 with ECO 1, the droop stop's
-programmable hold time, made as an ECO on release 1.0's final top
-database. **Release 1.0 stands on commit 580ccfd** (run
-`release_580ccfd`) and is unchanged: this commit's `make` rebuilds its
-databases exactly, and the release run did so.
+**Release 1.0 stands on commit 580ccfd** (run `release_580ccfd`) and is
+unchanged: the release 1.1 build of this session (run `release_2b38838`,
+commit 2b38838) rebuilt its databases exactly (netlists and DEF equal, the
+top's SPEF equal but for its date line) and signed them off again:
+**SIGNOFF PASS** for `vpu_lane` (28 checks) and `vpu_top` (29 checks), with
+release 1.0's figures, and every project script passes on them (scan shift
+20 chains and 4, four-state reset, flat timing in both modes at SS and FF,
+targets).
 
-VERDICTS11
+**Release 1.1 (release 1.0 with ECO 1) is built but not yet signed off.**
+ECO 1's layout was built by make in run `release_2b38838` from commit
+2b38838: the patch, the ECO stage and its hold round, routed to 0
+violations and 0 antenna violations, with setup +36.0 ps and hold +8.6 ps
+in the ECO's own session on its extraction. Its sign-off (`make
+signoff-eco1`: the views, `signoff run signoff/vpu_top_eco1.toml`, the
+early and late Liberty checks and the project's scripts on the changed top)
+was still running when this commit landed, so `vpu_top_eco1` has no
+verdict yet and release 1.1 is not declared. An earlier layout of the ECO
+(run `eco1_dev`) passed sign-off's equivalence, slack and IR checks and
+failed on open nets, which the stage now routes.
 
 ### What changed since release 1.0
 
@@ -67,7 +79,25 @@ VERDICTS11
 
 ### ECO 1 figures
 
-ECOTABLE11
+The figures of run `release_2b38838`, from the ECO stage's logs (slack in
+the ECO's own sessions, setup at SS and hold at FF), are given below; the
+signed-off figures follow with the sign-off run.
+
+| Figure | Goal | ECO 1 |
+|---|---|---|
+| Cells added | at most 200 | 143 (130 from the patch, 6 repair and 7 hold buffers) |
+| Cells resized | at most 20 | 0 (2 resizes undone, so no placed cell moves) |
+| Cells moved | at most 20 | 0 |
+| Nets rerouted | at most 500 | 255 (247 and 8 in the hold round) |
+| Dead cells removed | | 46 |
+| Setup at SS | | +44.9 ps before, +36.0 ps after |
+| Hold at FF | | +9.7 ps before, +8.6 ps after (the first round left -6.0 ps, repaired by the hold round) |
+
+![ECO 1's changed region](doc/images/vpu_top_eco1_region.png)
+
+The picture shows ECO 1's final layout (run `release_2b38838`) around
+its new registers and clock gates, with the new cells highlighted and wires
+and fill hidden (`make eco1-picture`).
 
 ## Targets and results
 
@@ -98,27 +128,36 @@ of figures are estimates. All figures are from run `release_580ccfd`.
 
 ## Closed
 
-- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6, T1 to T3, U1 to U3, V1 to V6, W1 to W3) and the integration notes (`doc/integration.rst`: views, clocks and resets, pins, power, sensor interface timing, lane budgets, flat timing and IR, cell counts).
-- Bit-exact reference model (`model/`) and the generated bench cases.
-- The whole RTL at full size, frozen at commit e34047f: four lanes with four banks each, eight data-queue SRAMs, the sensor as a black box with its LEF, Liberty (SS, TT, FF) and model. `OQ_DEPTH` is 2, the only depth the 10-cycle bound lets the operand path fill.
-- The self-checking testbench: ten runs; bench, mutants and coverage (100% of lines and branches at the top) in CI.
-- Constraints by mode at both levels; `signoff run --early` passes at both levels.
-- Both levels: the Tcl flow from synthesis to GDS, and SIGNOFF PASS from one clean-checkout `make signoff` (run `release_580ccfd`).
-- The top's detailed route converges to no violations with the router's normal iteration limit (10 iterations; no global-route overflow left after repair), and its ECO's layout signs off.
-- The hold and slew ECO (`make top-eco`) runs as a scripted stage: EST-0104 and the route's DRT-1231 were found and fixed on small cases (`runs/eco_parasitics_probe.rst`), and it repairs hold to flat timing's figures.
-- Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back cleanly.
-- The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged copy of the final files (`tests/checks/run.sh`; on the release build all six, the boundary SPEF merge among them, fail as they should).
-- Flat timing across both levels passes in both modes at SS and FF.
+- The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6, T1 to T3, U1 to U3, V1 to V6, W1 to W3, and X1 to X7 for ECO 1) and the integration notes (`doc/integration.rst`).
+- Bit-exact reference model (`model/`) and the generated bench cases. The model has no registers, so ECO 1 does not change it.
+- The whole RTL at full size, frozen at commit e34047f for release 1.0; ECO 1's change is `eco/rtl.patch`.
+- The self-checking testbench: the ten runs of release 1.0 and, in `eco/tb.patch`, two runs of ECO 1; bench, mutants and coverage in CI for `vpu_top`, `vpu_lane` and `vpu_top_eco1`.
+- Constraints by mode at both levels; `signoff run --early` passes at both levels and on ECO 1's netlist.
+- Release 1.0: both levels from synthesis to GDS, SIGNOFF PASS from one clean-checkout `make signoff` (run `release_580ccfd`), rebuilt exactly and signed off again in run `release_2b38838`.
+- ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (`signoff/vpu_top_eco1.toml`).
+- Hand-off views of release 1.1 (`make eco1-views eco1-hold-views`): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
+- The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
-Nothing fails at sign-off or in the project's own checks; `signoff/pending` lists nothing. The following weaknesses stay open:
+Release 1.0: nothing fails at sign-off or in the project's own checks, and
+`signoff/pending` lists nothing. Release 1.1: the sign-off of
+`vpu_top_eco1` and the project's scripts on the changed top had not
+finished when this landed; until they have, `vpu_top_eco1` is not signed
+off.
 
-- The `scan_out` pins of lanes 0, 1 and 3 are reached 336.9, 283.8 and 371.5 ps after the top's mean register arrival at SS, over the lane's 278 ps side of the budget (by 58.9, 5.8 and 93.5 ps); the paths through them keep positive slack in both modes. The lane's own sign-off times those pins with its SDC's 10 fF load and the lane's clock alone; the cause inside the lanes was not examined.
-- Both levels' Liberty views have one delay table an arc, from their late paths. The lane's is 1.16 to 1.23 times its shortest paths, which the top covers with an early derate of 0.80; the top's own hand-off Liberty is 1.12 to 1.62 times its shortest paths (lowest ratio 0.62 on `disp_ready` at SS), so an integrator must derate it early by 0.60 or less, or time hold flat (`runs/release_580ccfd.rst`, section 4).
-- Flat timing's worst hold is +2.7 ps at FF, into lane 0's operand queue from `scan_in[1]`; the top's sign-off, with the lanes as Liberty cells, reads +9.7 ps.
-- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate; the specification now gives the sizes as built. Neither is padded or cut.
-- The top's scan chains (about 821 flops each, the reg_clk chain 1,537) set the shift time.
+The following weaknesses stay open:
+
+- **The release run was not one `make signoff`.** Release 1.1's build folder was filled by several invocations in one session, on commits 7e59e5e to 2b38838, because ECO 1's stage and its testbench were finished while release 1.0's stages were being rebuilt; each invocation redid only the stages whose inputs changed (`runs/release_2b38838.rst`). A single clean-checkout `make signoff` of the release commit has not been run.
+- **Lane `scan_out` pins.** They are reached 336.9, 283.8 and 371.5 ps after the top's mean register arrival at SS in lanes 0, 1 and 3, over the lane's 278 ps side of the budget, with positive path slack. The cause is now known: each lane chain ends on a functional flop 79 to 119 um from its pin, and the top's clock reaches the lanes' clock pins unevenly (224.2, 176.4, 153.5 and 239.8 ps against a balanced 203.1 ps) and loads the pins with up to 21 fF against the lane SDC's 10 fF. The fix for the next lane rebuild is in the integration notes, section 9.1; the lane is not rebuilt.
+- **Uneven lane clock pins and output loads.** The same uneven clock leaves the functional outputs of lanes 0 and 3 only 12.1 and 17.9 ps inside the 278 ps; 189 of the lanes' 576 outputs see more than the lane SDC's 10 fF at the top, up to 29.6 fF.
+- **Hold into the lanes rests on flat timing.** The top's own sign-off (in both releases) reads the lanes through release 1.0's single-table Liberty, whose hold requirements at inputs are up to 30.8 ps short; the 0.80 early derate covers delays only. Flat timing of both levels covers those paths.
+- **The early and late views' check** covers the functional mode, clock slews up to the SDC driver's, and delays and checks but not transition tables.
+- **Sign-off's bench does not compare the stop's release cycle.** Sign-off keeps its bench outside the design, so the cycle-exact check at the lane pins and `stop_top` runs only in the project's bench (`tb/run.sh` with `tb/vpu_stop_probe.sv`); in sign-off's runs the RTL assertion of `vpu_sensor_if` checks both edges, and in sign-off's mutant runs, which leave assertions out, a stop-timing mutant is caught only through the ports.
+- **Bench run time.** Without the probe the twelve runs took 52.7 s on a loaded machine, against sign-off's advice of 40 s for all runs together; they have not been timed on an idle machine.
+- Flat timing's hold margin is thin (worst +2.7 ps at FF in release 1.0, into lane 0 from `scan_in[1]`).
+- Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate; the specification gives the sizes as built. Neither is padded or cut.
+- The clk chains of 757 flops set the shift time (757 cycles, 7.57 us at 100 MHz); the reg_clk chain holds 41 flops (integration notes, section 6).
 
 ## Using the repository
 
@@ -127,24 +166,34 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs the model's own tests, checks that the generated cases are current,
-`signoff run --only lock,design,bench,mutants` at both levels, the lane's
-flow through global placement with its constraint, macro and supply checks and
-the floorplan check, and `signoff run --early` at both levels. It ends with a
-line `N passed, N failed`.
+the four-state reset simulation on the frozen and the patched RTL,
+`signoff run --only lock,design,bench,mutants` at both levels and on ECO 1's
+patched copy (with coverage for the two top configurations), the lane's flow
+through global placement with its constraint, macro and supply checks and
+the floorplan check, and `signoff run --early` at both levels and on ECO 1's
+netlist. It ends with a line `N passed, N failed`.
 
-Other targets: `make signoff` (both levels to GDS with the top's ECO, the
-hand-off views, the whole sign-off run of each and the project's own checks;
-about four hours at 8 threads), `make views` (hand-off views in
-`build/views`, read back in a fresh session each), `make lane-final`,
-`make top-final`, `make top-picture`, `make lane-picture`,
-`make top-gds-picture`, `make flow`, `make model` (regenerates the cases).
-`scripts/excerpts FILE` writes the excerpts that a run record quotes from a
-finished build.
+Release 1.1 is built by `make signoff` on its commit: both levels to GDS as
+in release 1.0, the top's hold ECO, then ECO 1 (`make eco1-final`), the
+hand-off views of both releases, the sign-off of `vpu_lane`, `vpu_top` and
+`vpu_top_eco1`, and the project's own checks on both tops; about four and a
+half hours at 8 threads. Release 1.0 is built by `make signoff` on commit
+580ccfd; on later commits `make lane-final top-final views` rebuilds its
+databases and views unchanged, and `make signoff-base` signs them off.
+
+Other targets: `make eco1-src` (the patched copy in `build/eco1/src`),
+`make eco1` (the ECO stage), `make eco1-views eco1-hold-views` (release
+1.1's views in `build/views_eco1`), `make signoff-eco1`, `make eco1-picture`,
+`make views`, `make lane-final`, `make top-final`, `make top-picture`,
+`make lane-picture`, `make top-gds-picture`, `make flow`, `make model`
+(regenerates the cases). `scripts/excerpts FILE` writes the excerpts that a
+run record quotes from a finished build.
 
 Tools the project needs, as installed on the build machine: `signoff` 1.6
 (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11
-and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11,
+`flock` (util-linux) and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -153,6 +202,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `rtl/common`, `rtl/lane`, `rtl/top` | SystemVerilog, one module per file |
 | `views/sram`, `views/sensor` | macro models; the sensor's LEF, Liberty and model |
 | `model/` | bit-exact reference model and case generator |
+| `eco/` | ECO 1: RTL, testbench and design-file patches, the ECO stage and its picture |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases and unit benches |
 | `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and SDC |
