@@ -139,6 +139,12 @@ takes 757 shift cycles, or 7.57 us at 10 ns, and the unload of one pattern
 overlaps the load of the next. The reg_clk chain shifts with them and is
 full after 41 cycles.
 
+ECO 1 (release 1.1) stitched its 16 new flops into chains 16 and 17, eight
+each, which now hold 764 flops and set the shift time of release 1.1: a
+full load or unload takes 764 shift cycles, or 7.64 us. The scan shift
+simulation of release 1.1 passes through all 20 chains and 14,434 flops
+(run release_2b38838).
+
 The scan shift simulation (``scripts/scan_shift_sim``) traces every chain
 through both netlists and shifts 1,578 cycles, twice the longest chain and
 64 more. It therefore compares 821 bits on a 757-flop chain, 822 on a

@@ -103,12 +103,39 @@ after their chain neighbour, and the first round repaired their scan
 inputs on estimated clock wires. The hold round (``eco/eco1_hold.tcl``)
 repairs hold on the routed and extracted layout: 7 endpoints, 4 buffers.
 
-3 Not Finished
+3 ECO 1's Checks
+----------------
+
+The checks of ``make signoff-eco1`` that had finished when this record was
+written are given below.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 83.273 ps (at most 60), u_sensor_if.hold_count_q[7]_reg/CLK; 8 of 5394 pins over
+   VIEWS PASS (12 sessions), LIBERTY BOUNDS PASS (vpu_lane and vpu_top at SS, TT, FF)
+   SCAN SHIFT PASS (20 chains, 14434 flops)
+   XPROP PASS
+
+The clock slew fails at the eight hold-counter flops, which the new
+``ICGx1`` gate drives over about 22 um; the ECO placed them by their data
+connections. The fix, not yet run, is a stronger gate or a clock buffer at
+the gate's output in the hold round. The worst early and late ratios of
+release 1.1's views are 0.9966 and 1.0041, as measured on release 1.0's
+databases (integration notes, section 7).
+
+4 Not Finished
 --------------
 
-``make signoff-eco1`` (the views of release 1.1 with their early and late
-Liberty checks, the sign-off of ``vpu_top_eco1``, the scan shift, the
-four-state simulation, flat timing and the targets on the changed top) was
-running when this record was written, so ECO 1 has no sign-off verdict
-here, ``signoff run --release`` was not run on it, and release 1.1 is not
-declared.
+The rest of ``vpu_top_eco1``'s sign-off (DRC, power, IR, gate-level
+simulation, mutants, goals), flat timing and the targets on the changed
+top were running when this record was written. With the clocks check
+failing, ``vpu_top_eco1`` is not signed off, ``signoff run --release`` was
+not run on it, and release 1.1 is not declared.

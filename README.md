@@ -44,8 +44,17 @@ violations and 0 antenna violations, with setup +36.0 ps and hold +8.6 ps
 in the ECO's own session on its extraction. Its sign-off (`make
 signoff-eco1`: the views, `signoff run signoff/vpu_top_eco1.toml`, the
 early and late Liberty checks and the project's scripts on the changed top)
-was still running when this commit landed, so `vpu_top_eco1` has no
-verdict yet and release 1.1 is not declared. An earlier layout of the ECO
+was still running when this commit landed. Of its checks, equivalence,
+frozen (ports, pins, pin order, outline, placement), slack in both modes at
+SS, TT and FF, parasitics, electrical, routing, LVS, bench (12 runs),
+coverage, structure, crossings and macros had passed, and **clocks
+failed**: 83.3 ps of clock slew at TT on the 8 hold-counter flops behind
+ECO 1's new clock gate, against 60 ps (listed in `signoff/pending`, with
+the fix). The views of release 1.1 read back in all 12 sessions, the early
+and late Liberty of both levels pass their check at SS, TT and FF, the scan
+shift simulation passes through 20 chains and 14,434 flops, and the
+four-state simulation passes. `vpu_top_eco1` is therefore not signed off,
+and release 1.1 is not declared. An earlier layout of the ECO
 (run `eco1_dev`) passed sign-off's equivalence, slack and IR checks and
 failed on open nets, which the stage now routes.
 
@@ -157,7 +166,7 @@ The following weaknesses stay open:
 - **Bench run time.** Without the probe the twelve runs took 52.7 s on a loaded machine, against sign-off's advice of 40 s for all runs together; they have not been timed on an idle machine.
 - Flat timing's hold margin is thin (worst +2.7 ps at FF in release 1.0, into lane 0 from `scan_in[1]`).
 - Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate; the specification gives the sizes as built. Neither is padded or cut.
-- The clk chains of 757 flops set the shift time (757 cycles, 7.57 us at 100 MHz); the reg_clk chain holds 41 flops (integration notes, section 6).
+- Shift time: in release 1.0 the clk chains of 757 flops set it (757 cycles, 7.57 us at 100 MHz); in release 1.1 ECO 1's 16 flops lengthen chains 16 and 17 to 764 (7.64 us). The reg_clk chain holds 41 flops (integration notes, section 6).
 
 ## Using the repository
 
