@@ -24,11 +24,11 @@ make signoff-base          5e2ecd3  12:00-12:50   release 1.0's views, lane and 
                                                   the project's scripts: all pass
 make eco1-final            03a4b03  12:05-12:44   ECO 1's patch and first round; hold -6.0 ps
 make eco1-final            e7d00a3  12:46-13:31   ECO 1's hold round and GDS
-make signoff-eco1          2b38838  14:54-        ECO 1's views, sign-off and scripts; running
-                                                  when this record was written
+make signoff-eco1          2b38838  14:54-15:55   ECO 1's views, sign-off and scripts;
+                                                  sign-off FAIL (clocks, goals), scripts pass
 =========================  =======  ============  ================================================
 
-Between 13:31 and 14:54 the machine stood idle; nothing was run.
+Between 13:31 and 14:54 the machine stood idle; nothing was run. The last invocation ended at 15:55.
 
 1 Release 1.0 Rebuilt
 ---------------------
@@ -106,8 +106,7 @@ repairs hold on the routed and extracted layout: 7 endpoints, 4 buffers.
 3 ECO 1's Checks
 ----------------
 
-The checks of ``make signoff-eco1`` that had finished when this record was
-written are given below.
+The checks of ``make signoff-eco1`` are given below.
 
 .. code-block:: text
 
@@ -131,11 +130,22 @@ the gate's output in the hold round. The worst early and late ratios of
 release 1.1's views are 0.9966 and 1.0041, as measured on release 1.0's
 databases (integration notes, section 7).
 
-4 Not Finished
---------------
+4 Verdict
+---------
 
-The rest of ``vpu_top_eco1``'s sign-off (DRC, power, IR, gate-level
-simulation, mutants, goals), flat timing and the targets on the changed
-top were running when this record was written. With the clocks check
-failing, ``vpu_top_eco1`` is not signed off, ``signoff run --release`` was
-not run on it, and release 1.1 is not declared.
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed
+         fail nets_rerouted: 561 (at most 500)
+   SIGNOFF FAIL vpu_top_eco1 (not signed off): 28 passed; failed: clocks, goals; not applicable: antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.033286 hold_slack_ns=0.008582 cell_area_um2=4562.8 power_mw=182.31
+   cells_added 143, cells_removed 46, cells_resized 0, cells_moved 0, nets_rerouted 561; drc 0; IR 1.12%
+   FLAT TIMING PASS (func and shift, SS and FF; setup +10.2 ps at SS, hold +2.4 ps at FF)
+   TARGETS PASS (sensor pin IR 0.05%)
+
+DRC, power, IR, gate-level simulation, mutants and the other checks pass.
+The router rewired more nets than the stage destroyed (561 against 255),
+so the goal of 500 set before the first run is missed; it stays as set.
+With two failing checks, ``vpu_top_eco1`` is not signed off,
+``signoff run --release`` was not run on it, and release 1.1 is not
+declared. The sign-off run recorded its figures in ``runs/signoff.csv``.

@@ -103,5 +103,5 @@ The ``eco1_dev`` row is ECO 1's first full run on release 1.0's database
 left open. The ``release_2b38838`` rows are the release 1.1 build of
 record ``release_2b38838.rst``: (1) release 1.0 rebuilt and signed off
 again with the same figures, (2) ECO 1's final layout, with slack from the
-ECO's own session on its extraction; its sign-off had not finished when the
-record was written.
+ECO's own session on its extraction; its sign-off failed on the clock
+slew at the hold counter and on the goal for rerouted nets (561 of 500).

@@ -26,3 +26,17 @@ vpu_top,setup_slack_ns,0.033589
 vpu_top,synth_cells,21157
 vpu_top,timed_endpoints,31144
 vpu_top,wire_length_um,363201
+vpu_top_eco1,bench_lane_result_pct,100
+vpu_top_eco1,cell_area_um2,4562.81
+vpu_top_eco1,core_area_um2,47458.9
+vpu_top_eco1,die_area_um2,47980.6
+vpu_top_eco1,excepted_endpoints,1432
+vpu_top_eco1,exceptions,14
+vpu_top_eco1,hold_slack_ns,0.008582
+vpu_top_eco1,max_delays_ns,14.222
+vpu_top_eco1,period_ns,1.111
+vpu_top_eco1,power_mw,182.309
+vpu_top_eco1,setup_slack_ns,0.033286
+vpu_top_eco1,synth_cells,21146
+vpu_top_eco1,timed_endpoints,31230
+vpu_top_eco1,wire_length_um,365316

@@ -44,16 +44,21 @@ violations and 0 antenna violations, with setup +36.0 ps and hold +8.6 ps
 in the ECO's own session on its extraction. Its sign-off (`make
 signoff-eco1`: the views, `signoff run signoff/vpu_top_eco1.toml`, the
 early and late Liberty checks and the project's scripts on the changed top)
-was still running when this commit landed. Of its checks, equivalence,
-frozen (ports, pins, pin order, outline, placement), slack in both modes at
-SS, TT and FF, parasitics, electrical, routing, LVS, bench (12 runs),
-coverage, structure, crossings and macros had passed, and **clocks
-failed**: 83.3 ps of clock slew at TT on the 8 hold-counter flops behind
-ECO 1's new clock gate, against 60 ps (listed in `signoff/pending`, with
-the fix). The views of release 1.1 read back in all 12 sessions, the early
-and late Liberty of both levels pass their check at SS, TT and FF, the scan
-shift simulation passes through 20 chains and 14,434 flops, and the
-four-state simulation passes. `vpu_top_eco1` is therefore not signed off,
+finished after the ECO: **SIGNOFF FAIL for `vpu_top_eco1`, 28 checks
+passed, 2 failed.** Equivalence with the patched RTL, frozen (ports, pins,
+pin order, outline, placement), slack in both modes at SS, TT and FF (setup
++33.3 ps, hold +8.6 ps), routing, DRC (0), LVS, IR (1.12%), bench (12
+runs), gate-level simulation, coverage, mutants, structure and crossings
+pass. **Clocks fails**: 83.3 ps of clock slew at TT on the 8 hold-counter
+flops behind ECO 1's new clock gate, against 60 ps. **Goals fails**: 561
+nets rerouted against the goal of at most 500 (cells added 143 of at most
+200, resized 0, moved 0). Both stand in `signoff/pending` with their cause
+and fix. The project's scripts pass on the changed top: flat timing in both
+modes at SS and FF (setup +10.2 ps, hold +2.4 ps at FF), the scan shift
+simulation (20 chains, 14,434 flops), the four-state simulation, the
+targets (sensor pin IR 0.05%), the views read back in all 12 sessions, and
+the early and late Liberty of both levels at SS, TT and FF. `vpu_top_eco1`
+is therefore not signed off, `signoff run --release` was not run on it,
 and release 1.1 is not declared. An earlier layout of the ECO
 (run `eco1_dev`) passed sign-off's equivalence, slack and IR checks and
 failed on open nets, which the stage now routes.
@@ -97,7 +102,7 @@ signed-off figures follow with the sign-off run.
 | Cells added | at most 200 | 143 (130 from the patch, 6 repair and 7 hold buffers) |
 | Cells resized | at most 20 | 0 (2 resizes undone, so no placed cell moves) |
 | Cells moved | at most 20 | 0 |
-| Nets rerouted | at most 500 | 255 (247 and 8 in the hold round) |
+| Nets rerouted | at most 500 | 561 by sign-off (missed); 255 by the stage's own count |
 | Dead cells removed | | 46 |
 | Setup at SS | | +44.9 ps before, +36.0 ps after |
 | Hold at FF | | +9.7 ps before, +8.6 ps after (the first round left -6.0 ps, repaired by the hold round) |
@@ -149,11 +154,12 @@ of figures are estimates. All figures are from run `release_580ccfd`.
 
 ## Open
 
-Release 1.0: nothing fails at sign-off or in the project's own checks, and
-`signoff/pending` lists nothing. Release 1.1: the sign-off of
-`vpu_top_eco1` and the project's scripts on the changed top had not
-finished when this landed; until they have, `vpu_top_eco1` is not signed
-off.
+Release 1.0: nothing fails at sign-off or in the project's own checks.
+Release 1.1: `vpu_top_eco1` fails two checks, listed in `signoff/pending`:
+the clock slew at the hold counter's flops (83.3 ps against 60 ps at TT;
+fix: a stronger clock gate or a clock buffer in the ECO's hold round, not
+yet run) and the goal of at most 500 rerouted nets (561). The project's own
+scripts all pass on the changed top.
 
 The following weaknesses stay open:
 
