@@ -112,13 +112,22 @@ proc new_net {name} {
   return $net
 }
 
-# Clock gates first, since flops behind them take their output
+# Clock gates first, since flops behind them take their output.
+# A new gate drives its eight registers directly, with no clock tree below
+# it, and the resizer may not size clock gates. Synthesis gives ICGx1 (LVT),
+# which drove the hold counter's flops at 83.3 ps of clock slew at TT
+# against the limit of 60 (run release_2b38838). The gate swapped on that
+# extracted layout gave, in RVT: ICGx1 98 ps, ICGx2 52, ICGx3 38, ICGx4 31.
+# ICGx3 leaves margin for the wires of a new placement.
+set eco_gate_master ICGx3
 set ordered [concat [lsearch -all -inline -index 1 $eco_registers ICG*] \
   [lsearch -all -inline -not -index 1 $eco_registers ICG*]]
 foreach entry $ordered {
   lassign $entry name synth_master output_pin output_net clock_kind clock_value
   if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(\w+)$} $synth_master -> flop vt]} {
     set master [find_master [dict get $scan_twins $flop]_ASAP7_75t_$vt]
+  } elseif {[regexp {^ICGx[0-9]+_ASAP7_75t_(\w+)$} $synth_master -> vt]} {
+    set master [find_master ${eco_gate_master}_ASAP7_75t_$vt]
   } else {
     set master [find_master $synth_master]
   }
@@ -188,12 +197,125 @@ foreach entry $eco_cells {
   }
 }
 
-# Changed endpoints move to their new cones. The old data net of each is
-# left to the sweep below.
+# Endpoints that take the same new net may have been fed in release 1.0 by
+# a buffer tree that feeds nothing else: the four lanes' stop flops and the
+# top's copy hang on place2687, place2686 and place2685, whose routed nets
+# cross the strip. Such a tree's root buffer takes the new net instead, so
+# that the tree and its wires stay. Without this, the first full run
+# removed the tree as dead, and repair built a new one on new long wires
+# (run release_2b38838).
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# The endpoint pins that a net reaches through buffers, or "" where it
+# reaches anything else (a port, or a pin of another cell).
+proc buffer_tree_leaves {net} {
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          set below [buffer_tree_leaves [$output getNet]]
+          if {$below eq ""} {
+            return ""
+          }
+          lappend leaves {*}$below
+        }
+      }
+    } else {
+      lappend leaves [$iterm getName]
+    }
+  }
+  return $leaves
+}
+
+proc struct_subtract {items others} {
+  set rest {}
+  foreach item $items {
+    if {[lsearch -exact $others $item] < 0} {
+      lappend rest $item
+    }
+  }
+  return $rest
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set endpoint_groups [dict create]
+foreach entry $eco_endpoints {
+  lassign $entry name pin net_name
+  if {$pin ne "CLK"} {
+    dict lappend endpoint_groups $net_name [list $name $pin]
+  }
+}
+set tree_endpoints [dict create]
+set tree_roots 0
+dict for {net_name group} $endpoint_groups {
+  if {[llength $group] < 2} {
+    continue
+  }
+  set wanted [lsort [lmap endpoint $group {
+    lassign $endpoint name pin
+    [[find_inst $name] findITerm $pin] getName
+  }]]
+  lassign [lindex $group 0] name pin
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  set root ""
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set leaves [buffer_tree_leaves $net]
+    if {$leaves eq "" || [llength [lsort -unique $leaves]] != [llength $leaves]} {
+      break
+    }
+    if {[llength [struct_subtract $leaves $wanted]]} {
+      break
+    }
+    set root $driver
+    set net [$input getNet]
+  }
+  if {$root eq ""} {
+    continue
+  }
+  set covered [lsort [buffer_tree_leaves [[$root findITerm Y] getNet]]]
+  if {$covered ne $wanted} {
+    continue
+  }
+  connect_pin $root A [new_net $net_name]
+  incr tree_roots
+  utl::report "Buffer tree of $net_name kept: [$root getName] takes the new net ([llength $wanted] endpoints)"
+  foreach endpoint $group {
+    dict set tree_endpoints $endpoint 1
+  }
+}
+
+# The other changed endpoints move to their new cones. The old data net of
+# each is left to the sweep below.
 foreach entry $eco_endpoints {
   lassign $entry name pin net_name
   set inst [find_inst $name]
   if {$pin eq "CLK" && [lsearch -exact [lmap entry $eco_registers {lindex $entry 0}] $name] >= 0} {
+    continue
+  }
+  if {[dict exists $tree_endpoints [list $name $pin]]} {
     continue
   }
   connect_pin $inst $pin [new_net $net_name]

@@ -131,14 +131,21 @@ foreach net [$block getNets] {
 utl::report "ECO 1 hold round: cells added $added, nets rerouted $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion_eco1_hold.rpt
 
-detailed_route -output_drc $eco_dir/eco1_hold_drc.rpt -verbose 1
-if {[check_antennas -report_file $eco_dir/eco1_hold_antenna.rpt]} {
-  repair_antennas
+# With nothing to repair the layout stays as the first round left it: the
+# detailed router, run again, rewires nets that no edit touched (49 on run
+# release_2b38838), which counts against the goal on rerouted nets.
+if {$added || $rerouted} {
   detailed_route -output_drc $eco_dir/eco1_hold_drc.rpt -verbose 1
-  check_antennas -report_file $eco_dir/eco1_hold_antenna.rpt
+  if {[check_antennas -report_file $eco_dir/eco1_hold_antenna.rpt]} {
+    repair_antennas
+    detailed_route -output_drc $eco_dir/eco1_hold_drc.rpt -verbose 1
+    check_antennas -report_file $eco_dir/eco1_hold_antenna.rpt
+  }
+  filler_placement -prefix ECO1_HOLD_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+} else {
+  utl::report "ECO 1 hold round: nothing to repair, no routing"
 }
-filler_placement -prefix ECO1_HOLD_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -30,7 +30,7 @@ except = ["_20050_", "_30294_", "_30295_", "_30296_", "_30297_", "_30298_", "_30
           "_30314_", "_30315_", "_30316_", "_30317_", "_30318_", "_30319_", "_30320_",
           "_30321_", "_30322_", "_30323_", "_30324_", "_30325_", "_30326_", "_30327_",
           "_30328_", "_30329_", "_30330_", "_30331_", "_30332_", "_30333_", "_30334_",
-          "_30335_", "place2685", "place2686", "place2687"]
+          "_30335_"]
 reason = "gates and buffers of the old read-back and stop cones that drive nothing after the patch and are removed (listed by the ECO stage in build/eco1/removed_cells.txt)"
 
 # Targets of the change, from the patch before the first ECO run: 130 cells
