@@ -344,41 +344,44 @@ foreach {name net} $net_of {
 # Dead logic
 # ----------------------------------------------------------------------------
 
-# Gates of the old cones that now drive nothing are removed, repeatedly,
-# with their nets. Registers, clock gates, macros and physical cells stay.
-set removed {}
-set pass_removed 1
-while {$pass_removed} {
-  set pass_removed 0
+# Gates of the old cones that now drive nothing stay where they are, with
+# their input wires: removing them changes the live nets that feed them, and
+# each such net is routed again. On run release_2b38838 removal cost 46
+# cells and 16 live nets rerouted beside the 43 nets that went with them,
+# against a goal of 500 rerouted nets that the stage missed. They are
+# listed; only the nets that they drove towards a changed endpoint lose
+# their wires, since the endpoint pin left them.
+set dead [dict create]
+set pass_found 1
+while {$pass_found} {
+  set pass_found 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} {
+    if {[dict exists $dead [$inst getName]] || [$master isBlock] || [$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} {
       continue
     }
     set used 0
-    set outputs {}
+    set outputs 0
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      incr outputs
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      lappend outputs $net
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      if {[llength [$net getBTerms]]} {
         set used 1
       }
+      foreach other [$net getITerms] {
+        if {$other ne $iterm && ![dict exists $dead [[$other getInst] getName]]} {
+          set used 1
+        }
+      }
     }
-    if {$used || ![llength $outputs]} {
+    if {$used || !$outputs} {
       continue
     }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-      odb::dbNet_destroy $net
-    }
-    incr pass_removed
+    dict set dead [$inst getName] 1
+    incr pass_found
   }
 }
 foreach net [$block getNets] {
@@ -386,10 +389,11 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-utl::report "ECO 1 netlist: [llength $new_insts] cells added, [llength $removed] dead cells removed"
-set removed_file [open $eco_dir/removed_cells.txt w]
-puts $removed_file [join $removed \n]
-close $removed_file
+set removed {}
+utl::report "ECO 1 netlist: [llength $new_insts] cells added, [dict size $dead] dead cells left in place"
+set dead_file [open $eco_dir/dead_cells.txt w]
+puts $dead_file [join [dict keys $dead] \n]
+close $dead_file
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
@@ -664,7 +668,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Fillers removed around new and resized cells: $fillers_removed"
-utl::report "ECO 1 figures: cells added $added, dead cells removed [llength $removed], cells resized $resized, placed cells moved $moved, nets rerouted $rerouted"
+utl::report "ECO 1 figures: cells added $added, dead cells left in place [dict size $dead], cells resized $resized, placed cells moved $moved, nets rerouted $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion_eco1.rpt
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+# Only a real miss is repaired here, with the flow's margin. The first
+# round repairs with that margin on estimated wires; on the extracted layout
+# its worst hold was +3.1 ps (stop_hold[0]_reg/SI at FF), and repairing that
+# to the margin took two buffers and a second detailed route that rewired
+# 52 nets no edit touched, against the goal on rerouted nets.
+set worst_hold [worst_slack -min]
+utl::report [format "ECO 1 hold round: worst hold slack %.1f ps on the extracted layout" $worst_hold]
+if {$worst_hold < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+}
 
 # Resizes of placed cells are undone, as in the first round, so that no
 # placed cell moves.

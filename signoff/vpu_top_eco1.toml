@@ -24,19 +24,14 @@ gds   = "build/eco1/eco1_final.gds"
 [frozen]
 start  = "build/vpu_top/eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_20050_", "_30294_", "_30295_", "_30296_", "_30297_", "_30298_", "_30299_",
-          "_30300_", "_30301_", "_30302_", "_30303_", "_30304_", "_30305_", "_30306_",
-          "_30307_", "_30308_", "_30309_", "_30310_", "_30311_", "_30312_", "_30313_",
-          "_30314_", "_30315_", "_30316_", "_30317_", "_30318_", "_30319_", "_30320_",
-          "_30321_", "_30322_", "_30323_", "_30324_", "_30325_", "_30326_", "_30327_",
-          "_30328_", "_30329_", "_30330_", "_30331_", "_30332_", "_30333_", "_30334_",
-          "_30335_"]
-reason = "gates and buffers of the old read-back and stop cones that drive nothing after the patch and are removed (listed by the ECO stage in build/eco1/removed_cells.txt)"
 
 # Targets of the change, from the patch before the first ECO run: 130 cells
 # from the patched netlist (16 flops, 2 clock gates, 112 gates) and up to 70
 # repair buffers; the old cones' dead gates removed. Placed cells are not
-# resized, so the resize and move figures stay at zero.
+# resized, so the resize and move figures stay at zero. The goals are as
+# set then. Since the third ECO run the dead gates stay in place (eco/eco1.tcl,
+# section Dead logic), so no start cell is removed and [frozen] needs no
+# exception.
 [[goal]]
 figure = "cells_added"
 max = 200
