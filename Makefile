@@ -369,8 +369,9 @@ eco1-picture: export BLOCK := vpu_top
 eco1-picture: export BLOCK_DIR := $(TOP)
 eco1-picture: export ECO_DIR := $(ECO1)
 eco1-picture: export QT_QPA_PLATFORM := offscreen
+# The highlight of the new cells needs the GUI's session, drawn offscreen.
 eco1-picture: eco1-hold
-	$(OPENROAD) eco/picture.tcl
+	openroad -gui -no_init -threads $(NUM_THREADS) -exit eco/picture.tcl
 
 # Release 1.1's hand-off views: the lane's as in release 1.0 and the
 # changed top's, each read back in a session for each mode and corner.

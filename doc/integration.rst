@@ -139,11 +139,12 @@ takes 757 shift cycles, or 7.57 us at 10 ns, and the unload of one pattern
 overlaps the load of the next. The reg_clk chain shifts with them and is
 full after 41 cycles.
 
-ECO 1 (release 1.1) stitched its 16 new flops into chains 16 and 17, eight
-each, which now hold 764 flops and set the shift time of release 1.1: a
-full load or unload takes 764 shift cycles, or 7.64 us. The scan shift
-simulation of release 1.1 passes through all 20 chains and 14,434 flops
-(run release_2b38838).
+ECO 1 (release 1.1) stitched its 16 new flops into chains 16 and 17, nine
+and seven, each ahead of its nearest scanned flop; they now hold 765 and
+763 flops, and chain 16 sets the shift time of release 1.1: a full load or
+unload takes 765 shift cycles, or 7.65 us. The scan shift simulation of
+release 1.1 passes through all 20 chains and 14,434 flops (run
+release_cb744c9).
 
 The scan shift simulation (``scripts/scan_shift_sim``) traces every chain
 through both netlists and shifts 1,578 cycles, twice the longest chain and
@@ -481,32 +482,43 @@ beside the alarm flop, so the register map and the stop's release cycle
 change as the Bakewell-VPU Interface Specification, sections 5 and 6,
 gives. It was made on release 1.0's final database by ``make eco1``:
 the patched RTL is synthesized as the frozen RTL was, the changed cones are
-copied into the database, the gates of the old cones that drive nothing
-are removed, the new cells are legalized into free sites next to the cells
-they connect to with every placed cell locked, the new flops are stitched
-into the chain of their nearest scanned flop, and the changed nets are
-repaired and routed again; a second round (``make eco1-hold``) repairs hold
-on the routed and extracted layout. Its figures, from the stage logs of run
-``release_2b38838`` (slack in the ECO's own sessions, setup at SS and hold
-at FF, on its own extraction), are given in the following table.
+copied into the database, the new cells are legalized into free sites next
+to the cells they connect to with every placed cell locked, the new flops
+are stitched into the chain of their nearest scanned flop, and the changed
+nets are repaired and routed again; a second round (``make eco1-hold``)
+checks hold on the routed and extracted layout and repairs a miss. Where
+the endpoints of a new net were fed in release 1.0 by a buffer tree that
+feeds nothing else (the four lanes' stop flops and the top's copy, on
+``place2687``, ``place2686`` and ``place2685``), the tree's root takes the
+new net and the tree keeps its wires. The new clock gates are ``ICGx3``,
+since they drive their flops with no clock tree below them.
 
-=============================  ==========  ===============  ==========
-Figure                         Patch       First round      Hold round
-=============================  ==========  ===============  ==========
-Cells added                    130         139              4
-Dead cells removed                         46
-Placed cells resized, moved                0, 0 (2 undone)  0, 0
-Nets rerouted                              247              8
-Route violations by iteration              1,336, 266,      to 0
-                                           226, 25, 0
-Setup, before and after (ps)               +44.9, +42.7     +35.4, +36.0
-Hold, before and after (ps)                +9.7, -6.0       -6.0, +8.6
-=============================  ==========  ===============  ==========
+The 43 gates of the old cones that drive nothing after the patch stay in
+place, with their inputs on live nets as in release 1.0: removing them
+would change those nets, and the router rewires untouched nets on every
+call, so the ECO keeps the routed layout as unchanged as it can (run
+``eco1_dev``, section 4). They are not spare cells: their inputs are
+connected to live logic, and their outputs drive nothing.
 
-The first round's hold miss was on ``u_sensor_if.hold_count_q[0]_reg/SI``:
-the new flops behind the new clock gate are clocked about 80 ps after their
-chain neighbour, and the first round repaired them on estimated clock
-wires.
+ECO 1's figures, from the stage logs of run ``release_cb744c9`` (slack
+in the ECO's own sessions, setup at SS and hold at FF, on its own
+extraction), are given in the following table.
+
+=============================  ==========  ====================================
+Figure                         Patch       ECO 1
+=============================  ==========  ====================================
+Cells added                    130         133 (1 repair and 2 hold buffers)
+Dead gates                                 43, left in place
+Placed cells resized, moved                0, 0 (2 resizes by repair undone)
+Nets rerouted (sign-off)                   497 (233 destroyed by the stage)
+Route violations by iteration              1,094, 322, 301, 36, 11, 11, 0
+Setup, before and after (ps)               +44.9, +35.4
+Hold, before and after (ps)                +9.7, +2.7
+=============================  ==========  ====================================
+
+The hold round found no miss (worst +2.7 ps at ``stop_hold[0]_reg/SI``),
+so the layout was routed once. Earlier attempts, with the figures that
+failed sign-off, are in run ``eco1_dev``, section 4.
 
 The routed region of the change is shown in
 ``doc/images/vpu_top_eco1_region.png`` (``make eco1-picture``).

@@ -117,3 +117,84 @@ Cause and fixes:
   listed as exceptions.
 - The bench failed only on ``+test=regport``, whose expectation of
   ``ALARM_CTRL`` follows the new field in the testbench patch.
+
+4 Clock Slew and Rerouted Nets
+------------------------------
+
+The release 1.1 build of run ``release_2b38838`` (its own record) failed
+sign-off on two items: the clock slew at the hold counter's flops (83.3 ps
+at TT, limit 60) and the goal of at most 500 rerouted nets (561). The runs
+below were made on 2026-12-23 in the build folder of that run, at 8
+threads, beside a clean rebuild of release 1.0 (record
+``release_cb744c9.rst``). The goals stayed as set before the first ECO run.
+
+**Clock slew.** The new gates drive their eight flops with no clock tree
+below them, and the resizer may not size clock gates. On the extracted
+layout of run ``release_2b38838``, the hold counter's gate swapped to each
+size gave this worst clock slew at the flops at TT (RVT gates; the
+synthesized ``ICGx1`` in LVT gave 83.3 ps):
+
+.. code-block:: text
+
+   ICGx1 97.9 ps   ICGx2 52.0 ps   ICGx3 37.9 ps   ICGx4 31.2 ps   ICGx5 28.1 ps
+
+The stage now instantiates new gates as ``ICGx3`` of the synthesized Vt.
+On the next layout the worst slew was 30.5 ps at the hold counter and
+22.1 ps at ``STOP_HOLD`` (project session at TT on the stage's
+extraction), and sign-off's ``clocks`` check passed (16 of 16 items).
+
+**Where the rerouted nets came from.** The final DEF of run
+``release_2b38838`` was compared net by net with release 1.0's: 143 new
+nets, 109 nets whose pins changed, and about 290 nets whose pins did not
+change but whose wires did (250 after the first round, 49 more after the
+hold round). Those nets lie all over the die, most of them clock nets far
+from the change: the root net ``clk`` changed only where one access point
+at x = 165 um, y = 16 um moved by 36 nm. A detailed route of release 1.0's
+unchanged database (no edit, with and without its fill) found 34
+violations by 30% of its first iteration in both cases; it was stopped
+there. The router thus rewires untouched nets on every call, and each
+route of the stage costs about 50 or more such nets.
+
+Three attempts at the goal, each judged by sign-off's ``frozen`` and
+``goals`` checks:
+
+=====================================  ===========  ===========  ===========
+Attempt                                Added        Rerouted     Clock slew
+=====================================  ===========  ===========  ===========
+1 (``release_2b38838``, commit         143          561          83.3 ps
+2b38838): dead gates removed, hold
+round to the 10 ps margin
+2 (commit 1795326): ``ICGx3`` gates,   133          564          pass
+the lanes' stop buffer tree kept;
+hold round to the margin from +3.1 ps
+(2 buffers, a second route)
+3 (commit cb744c9): dead gates left    133          497          pass
+in place; the hold round repairs
+only a miss (+2.7 ps, no second
+route)
+=====================================  ===========  ===========  ===========
+
+- Attempt 2: release 1.0 fed the four lanes' stop flops and the top's
+  copy through ``place2687``, ``place2686`` and ``place2685``. The stage
+  had removed them as dead and repair built a new tree of 6 buffers on new
+  long wires; now the root buffer takes the new net, and the tree and its
+  wires stay (3 fewer cells removed, 7 fewer nets destroyed). Its first
+  round routed from 1,102 violations to 0 and left hold at +3.1 ps on
+  ``stop_hold[0]_reg/SI``; the hold round repaired that to the 10 ps
+  margin with 2 buffers, and its detailed route (through its stubborn
+  tiles iterations) rewired 52 more nets.
+- Attempt 3: the 43 dead gates of the old cones stay in place, so the live
+  nets that feed them keep their wires (16 nets in attempt 2 had changed
+  only by losing such pins), and no start cell is removed, so ``[frozen]``
+  needs no exception. The hold round repairs only a negative slack on the
+  extracted layout, with the flow's margin; the first round's +2.7 ps
+  (FF) needs none, so the layout is routed once. Its first round routed
+  from 1,094 violations (1,094, 322, 301, 36, 11, 11, 0) with 0 antenna
+  violations; 4,586 fill cells gave way. Compared with release 1.0: 133
+  new nets, 100 nets with changed pins and 275 unchanged nets rewired by
+  the router; sign-off counts 497 rerouted nets.
+
+The cost of attempt 3: 43 gates of the old cones stay on the die, driving
+nothing, with their inputs on live nets as in release 1.0; hold at the
+changed flops stands at +2.7 ps in the stage's own session instead of the
+10 ps that the flow's margin aims at.
