@@ -56,6 +56,9 @@ release_580ccfd        2026-12-23  e34047f           sign-off      +33.6     0  
 eco1_dev               2026-12-23  eco/ patches      detail route  .         .         .        0         0     .           .
 release_2b38838 (1)    2026-12-23  e34047f           sign-off      +33.6     0         +9.7     0         0     4,549.1     33,823
 release_2b38838 (2)    2026-12-23  e34047f + ECO 1   ECO 1 route   +36.0     0         +8.6     0         0     .           .
+eco1_dev (2)           2026-12-23  e34047f + ECO 1   ECO 1 route   +35.9     0         +10.6    0         0     .           .
+release_cb744c9 (1)    2026-12-23  e34047f           top ECO       +44.9     0         +9.7     0         0     .           .
+release_cb744c9 (2)    2026-12-23  e34047f + ECO 1   sign-off      +33.0     0         +2.7     0         0     4,567.4     .
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
@@ -105,3 +108,13 @@ record ``release_2b38838.rst``: (1) release 1.0 rebuilt and signed off
 again with the same figures, (2) ECO 1's final layout, with slack from the
 ECO's own session on its extraction; its sign-off failed on the clock
 slew at the hold counter and on the goal for rerouted nets (561 of 500).
+
+The ``eco1_dev (2)`` row is ECO 1's second attempt at its two failed
+checks (``ICGx3`` gates, the lanes' stop buffer tree kept), with slack from
+the ECO's own session after its hold round; sign-off's ``clocks`` passed
+on it and its goal on rerouted nets failed (564 of 500; record
+``eco1_dev.rst``, section 4). The ``release_cb744c9`` rows are the release
+1.1 build of record ``release_cb744c9.rst``: (1) release 1.0 rebuilt in a
+clean clone, byte for byte equal, with slack from the top's ECO stage
+session; (2) ECO 1's third attempt, the layout of release 1.1, with
+sign-off's figures.

@@ -26,42 +26,30 @@ routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
 
-## Status: release 1.0 signed off; release 1.1 built, its sign-off not yet finished
+## Status: release 1.0 and release 1.1 signed off
+
+**Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
+`release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
+top, gives **SIGNOFF PASS** (31 checks passed in the release run), with its `[frozen]` table
+(ports, pins, pin order, outline, placement: no start cell moved, resized
+or removed) and its goals met: 133 cells added (at most 200), 0 resized, 0
+moved, 497 nets rerouted (at most 500). `signoff run --release` on it:
+**SIGNOFF PASS vpu_top_eco1**. The project's scripts pass on the changed top: flat timing in both modes at SS and FF (setup +10.2 ps at SS, hold +2.5 ps at FF), the scan shift simulation (20 chains, 14,434 flops), the four-state simulation, the targets (sensor pin IR 0.05%), the views read back in all 12 sessions, and the early and late Liberty of both levels at SS, TT and FF.
 
 **Release 1.0 stands on commit 580ccfd** (run `release_580ccfd`) and is
-unchanged: the release 1.1 build of this session (run `release_2b38838`,
-commit 2b38838) rebuilt its databases exactly (netlists and DEF equal, the
-top's SPEF equal but for its date line) and signed them off again:
-**SIGNOFF PASS** for `vpu_lane` (28 checks) and `vpu_top` (29 checks), with
-release 1.0's figures, and every project script passes on them (scan shift
-20 chains and 4, four-state reset, flat timing in both modes at SS and FF,
-targets).
+unchanged; `vpu_lane` and `vpu_top` give SIGNOFF PASS. This session rebuilt
+it in a clean clone (run `release_cb744c9`, section 1), byte for byte equal
+to the build that ECO 1 starts from and to run `release_2b38838`, where
+both levels were last signed off with release 1.0's figures. Their sign-off
+was not run again in this session.
 
-**Release 1.1 (release 1.0 with ECO 1) is built but not yet signed off.**
-ECO 1's layout was built by make in run `release_2b38838` from commit
-2b38838: the patch, the ECO stage and its hold round, routed to 0
-violations and 0 antenna violations, with setup +36.0 ps and hold +8.6 ps
-in the ECO's own session on its extraction. Its sign-off (`make
-signoff-eco1`: the views, `signoff run signoff/vpu_top_eco1.toml`, the
-early and late Liberty checks and the project's scripts on the changed top)
-finished after the ECO: **SIGNOFF FAIL for `vpu_top_eco1`, 28 checks
-passed, 2 failed.** Equivalence with the patched RTL, frozen (ports, pins,
-pin order, outline, placement), slack in both modes at SS, TT and FF (setup
-+33.3 ps, hold +8.6 ps), routing, DRC (0), LVS, IR (1.12%), bench (12
-runs), gate-level simulation, coverage, mutants, structure and crossings
-pass. **Clocks fails**: 83.3 ps of clock slew at TT on the 8 hold-counter
-flops behind ECO 1's new clock gate, against 60 ps. **Goals fails**: 561
-nets rerouted against the goal of at most 500 (cells added 143 of at most
-200, resized 0, moved 0). Both stand in `signoff/pending` with their cause
-and fix. The project's scripts pass on the changed top: flat timing in both
-modes at SS and FF (setup +10.2 ps, hold +2.4 ps at FF), the scan shift
-simulation (20 chains, 14,434 flops), the four-state simulation, the
-targets (sensor pin IR 0.05%), the views read back in all 12 sessions, and
-the early and late Liberty of both levels at SS, TT and FF. `vpu_top_eco1`
-is therefore not signed off, `signoff run --release` was not run on it,
-and release 1.1 is not declared. An earlier layout of the ECO
-(run `eco1_dev`) passed sign-off's equivalence, slack and IR checks and
-failed on open nets, which the stage now routes.
+**The release run was not one clean-checkout `make signoff`**, as the
+release process asks: release 1.0 was rebuilt in a clean clone, but ECO 1
+and its sign-off ran in the build folder of run `release_2b38838`, at the
+fix commits, because the fixes for the two checks that had failed there
+(the clock slew at the hold counter and the goal on rerouted nets) were
+ready only late in the session. The record `runs/release_cb744c9.rst`
+lists each invocation and what was cut.
 
 ### What changed since release 1.0
 
@@ -78,7 +66,10 @@ failed on open nets, which the stage now routes.
   (`eco/eco1.tcl`, with the patch found by `scripts/eco_cones`). Release
   1.0 has no spare cells, so this is an all-layer change. Its own sign-off
   configuration `signoff/vpu_top_eco1.toml` holds a `[frozen]` table
-  (ports, pins, pin order, outline, placement) and the ECO's goals.
+  (ports, pins, pin order, outline, placement) and the ECO's goals. The
+  new clock gates are `ICGx3`, the lanes' stop buffer tree keeps its
+  wires, and the old cones' 43 dead gates stay in place, so that the
+  change reroutes as few nets as it can.
 - **Hold-safe Liberty views.** Both levels' hand-off Liberty is now an
   early view (read with `-min`, from the shortest paths) and a late view
   (read with `-max`, from the longest paths) at each corner, each checked
@@ -93,31 +84,36 @@ failed on open nets, which the stage now routes.
 
 ### ECO 1 figures
 
-The figures of run `release_2b38838`, from the ECO stage's logs (slack in
-the ECO's own sessions, setup at SS and hold at FF), are given below; the
-signed-off figures follow with the sign-off run.
+The figures of run `release_cb744c9` (commit cb744c9), from sign-off and,
+for slack before and after, from the ECO stage's own sessions (setup at SS
+and hold at FF), are given below.
 
 | Figure | Goal | ECO 1 |
 |---|---|---|
-| Cells added | at most 200 | 143 (130 from the patch, 6 repair and 7 hold buffers) |
-| Cells resized | at most 20 | 0 (2 resizes undone, so no placed cell moves) |
+| Cells added | at most 200 | 133 (130 from the patch, 1 repair and 2 hold buffers) |
+| Cells resized | at most 20 | 0 (2 resizes by repair undone, so no placed cell moves) |
 | Cells moved | at most 20 | 0 |
-| Nets rerouted | at most 500 | 561 by sign-off (missed); 255 by the stage's own count |
-| Dead cells removed | | 46 |
-| Setup at SS | | +44.9 ps before, +36.0 ps after |
-| Hold at FF | | +9.7 ps before, +8.6 ps after (the first round left -6.0 ps, repaired by the hold round) |
+| Cells removed | | 0 (the old cones' 43 dead gates stay in place) |
+| Nets rerouted | at most 500 | 497 (233 destroyed by the stage; the router rewires untouched nets too) |
+| Setup at SS | | +44.9 ps before, +35.4 ps after (sign-off: +33.0 ps) |
+| Hold at FF | | +9.7 ps before, +2.7 ps after (sign-off: +2.7 ps) |
+| Clock slew at the new flops | 60 ps (limit) | 30.5 ps at TT (new clock gates are ICGx3) |
+
+The goal on rerouted nets took three attempts (run `eco1_dev`, section 4):
+561 and 564 nets before, 497 once the dead gates stayed in place and the
+layout was routed only once.
 
 ![ECO 1's changed region](doc/images/vpu_top_eco1_region.png)
 
-The picture shows ECO 1's final layout (run `release_2b38838`) around
-its new registers and clock gates, with the new cells highlighted and wires
-and fill hidden (`make eco1-picture`).
+The picture shows ECO 1's final layout (run `release_cb744c9`) around
+its new registers and clock gates, with the new cells highlighted in green
+and wires and fill hidden (`make eco1-picture`).
 
 ## Targets and results
 
 Sign-off figures are on extracted parasitics with 5% OCV; figures that rest
 on the SRAMs' typical-only views (derated 10%) or on the sensor's single set
-of figures are estimates. All figures are from run `release_580ccfd`.
+of figures are estimates. All figures are from run `release_580ccfd` (release 1.0). Release 1.1 changes only the top: its sign-off (run `release_cb744c9`) gives setup +33.0 ps, hold +2.7 ps, cell area 4,567.4 um2, power 182.31 mW and IR drop 1.12%; flat timing gives setup +10.2 ps at SS and hold +2.5 ps at FF; the clk chains of up to 765 flops shift in 7.65 us; the other rows stand as in release 1.0.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -147,23 +143,23 @@ of figures are estimates. All figures are from run `release_580ccfd`.
 - The whole RTL at full size, frozen at commit e34047f for release 1.0; ECO 1's change is `eco/rtl.patch`.
 - The self-checking testbench: the ten runs of release 1.0 and, in `eco/tb.patch`, two runs of ECO 1; bench, mutants and coverage in CI for `vpu_top`, `vpu_lane` and `vpu_top_eco1`.
 - Constraints by mode at both levels; `signoff run --early` passes at both levels and on ECO 1's netlist.
-- Release 1.0: both levels from synthesis to GDS, SIGNOFF PASS from one clean-checkout `make signoff` (run `release_580ccfd`), rebuilt exactly and signed off again in run `release_2b38838`.
+- Release 1.0: both levels from synthesis to GDS, SIGNOFF PASS from one clean-checkout `make signoff` (run `release_580ccfd`), rebuilt exactly and signed off again in run `release_2b38838`, and rebuilt exactly in a clean clone in run `release_cb744c9`.
+- Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
 - ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (`signoff/vpu_top_eco1.toml`).
 - Hand-off views of release 1.1 (`make eco1-views eco1-hold-views`): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
-Release 1.0: nothing fails at sign-off or in the project's own checks.
-Release 1.1: `vpu_top_eco1` fails two checks, listed in `signoff/pending`:
-the clock slew at the hold counter's flops (83.3 ps against 60 ps at TT;
-fix: a stronger clock gate or a clock buffer in the ECO's hold round, not
-yet run) and the goal of at most 500 rerouted nets (561). The project's own
-scripts all pass on the changed top.
+Release 1.0 and release 1.1: nothing fails at sign-off or in the project's
+own checks, and `signoff/pending` holds no row.
 
 The following weaknesses stay open:
 
-- **The release run was not one `make signoff`.** Release 1.1's build folder was filled by several invocations in one session, on commits 7e59e5e to 2b38838, because ECO 1's stage and its testbench were finished while release 1.0's stages were being rebuilt; each invocation redid only the stages whose inputs changed (`runs/release_2b38838.rst`). A single clean-checkout `make signoff` of the release commit has not been run.
+- **The release run was not one `make signoff`.** Release 1.1's build ran as several invocations: release 1.0 rebuilt in a clean clone at commit 0b75a9d, and ECO 1 with its sign-off in the build folder of run `release_2b38838` at commits 1795326 and cb744c9; release 1.0's sign-off was not run again in this session (record `runs/release_cb744c9.rst`). A single clean-checkout `make signoff` of the release commit has not been run.
+- **ECO 1 leaves 43 dead gates.** The old cones' gates that drive nothing after the patch stay on the die with their inputs on live nets, so that the nets feeding them keep their wires (integration notes, section 12). They cost a little leakage and switching power, and they are not spare cells.
+- **Hold at ECO 1's new flops is thin.** The first round repaired hold with the flow's 10 ps margin on estimated wires; on the extracted layout the worst hold is +2.7 ps (`stop_hold[0]_reg/SI`, FF), and the hold round repairs only a miss, since a second detailed route rewires about 50 untouched nets and the goal on rerouted nets would fail (497 of 500 with one route).
+- **The router rewires untouched nets.** A detailed route of release 1.0's unchanged database found violations by 30% of its first iteration, with or without fill; ECO 1's single route rewired 275 nets that no edit touched, most of them clock nets far from the change (run `eco1_dev`, section 4). A later ECO has little room under the same goal.
 - **Lane `scan_out` pins.** They are reached 336.9, 283.8 and 371.5 ps after the top's mean register arrival at SS in lanes 0, 1 and 3, over the lane's 278 ps side of the budget, with positive path slack. The cause is now known: each lane chain ends on a functional flop 79 to 119 um from its pin, and the top's clock reaches the lanes' clock pins unevenly (224.2, 176.4, 153.5 and 239.8 ps against a balanced 203.1 ps) and loads the pins with up to 21 fF against the lane SDC's 10 fF. The fix for the next lane rebuild is in the integration notes, section 9.1; the lane is not rebuilt.
 - **Uneven lane clock pins and output loads.** The same uneven clock leaves the functional outputs of lanes 0 and 3 only 12.1 and 17.9 ps inside the 278 ps; 189 of the lanes' 576 outputs see more than the lane SDC's 10 fF at the top, up to 29.6 fF.
 - **Hold into the lanes rests on flat timing.** The top's own sign-off (in both releases) reads the lanes through release 1.0's single-table Liberty, whose hold requirements at inputs are up to 30.8 ps short; the 0.80 early derate covers delays only. Flat timing of both levels covers those paths.
@@ -172,7 +168,7 @@ The following weaknesses stay open:
 - **Bench run time.** Without the probe the twelve runs took 52.7 s on a loaded machine, against sign-off's advice of 40 s for all runs together; they have not been timed on an idle machine.
 - Flat timing's hold margin is thin (worst +2.7 ps at FF in release 1.0, into lane 0 from `scan_in[1]`).
 - Cell counts: the lane lands under its 24,000-cell estimate and the top's own logic over its 15,000-cell estimate; the specification gives the sizes as built. Neither is padded or cut.
-- Shift time: in release 1.0 the clk chains of 757 flops set it (757 cycles, 7.57 us at 100 MHz); in release 1.1 ECO 1's 16 flops lengthen chains 16 and 17 to 764 (7.64 us). The reg_clk chain holds 41 flops (integration notes, section 6).
+- Shift time: in release 1.0 the clk chains of 757 flops set it (757 cycles, 7.57 us at 100 MHz); in release 1.1 ECO 1's 16 flops lengthen chains 16 and 17 to 765 and 763, and chain 16 sets it (765 cycles, 7.65 us; run `release_cb744c9`). The reg_clk chain holds 41 flops (integration notes, section 6).
 
 ## Using the repository
 
