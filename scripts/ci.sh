@@ -44,10 +44,6 @@ step model_ops       python3 model/test_vpu_model.py
 step cases_current   bash -c 'python3 model/gen_cases.py && git diff --exit-code -- tests/cases'
 step xprop_reset     scripts/xprop_sim
 
-# ECO 1's patched copy of the RTL and testbench
-step eco1_src        make eco1-src
-step xprop_reset_eco1 scripts/xprop_sim build/eco1/src/rtl build/checks/xprop_eco1
-
 # Function at both levels, beside the lane's flow through global placement
 step_bg() {
   local name=$1
@@ -56,10 +52,9 @@ step_bg() {
 }
 step_bg signoff_top   signoff_step build/ci/signoff_top  run signoff/vpu_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top  -j 3
 step_bg signoff_lane  signoff_step build/ci/signoff_lane run signoff/vpu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane -j 3
-step_bg signoff_top_eco1 signoff_step build/ci/signoff_top_eco1 run signoff/vpu_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_eco1 -j 3
 step flow_lane       make ci-flow NUM_THREADS="$threads"
 wait
-for name in signoff_top signoff_lane signoff_top_eco1; do
+for name in signoff_top signoff_lane; do
   if [ "$(cat "build/ci/$name.status")" = 0 ]; then
     passed=$((passed + 1))
     printf '%-28s PASS\n' "$name"
@@ -74,7 +69,6 @@ done
 # Constraints and taps before routing
 step early_lane      make early-lane NUM_THREADS="$threads"
 step early_top       make early-top NUM_THREADS="$threads"
-step early_top_eco1  make early-top-eco1 NUM_THREADS="$threads"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -21,19 +21,22 @@ runs='+test=classes +seed=1
 +test=reset_core +seed=7
 +test=reset_reg +seed=8
 +test=regport +seed=9
-+test=backpressure +seed=10 +pressure=heavy'
++test=backpressure +seed=10 +pressure=heavy
++test=hold_a +seed=11
++test=hold_b +seed=12'
 
 # ============================================================================
 # Build
 # ============================================================================
 # The sensor stub in rtl/top has ports only, so its behavioural view is
-# compiled in its place.
+# compiled in its place. The stop probe reads the stop inside the design, so
+# it is built here and left out of the sign-off bench.
 sources=$(ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv | grep -v 'rtl/top/droop_thermal_sensor.sv')
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -j 2 --top-module vpu_tb --Mdir "$build/obj" -o bench \
+  -j 2 +define+VPU_STOP_PROBE --top-module vpu_tb --Mdir "$build/obj" -o bench \
   tests/models/icg_cell.v views/sram/*.v views/sensor/droop_thermal_sensor_model.sv \
-  tb/vpu_sensor_stim_pkg.sv $sources tb/vpu_tb.sv \
+  tb/vpu_sensor_stim_pkg.sv $sources tb/vpu_stop_probe.sv tb/vpu_tb.sv \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 # ============================================================================

@@ -17,6 +17,7 @@ module vpu_csr (
   output logic [7:0]  sensor_threshold,
   output logic        alarm_enable,
   output logic [1:0]  alarm_level,
+  output logic [7:0]  stop_hold,
   input  logic [1:0]  droop_sample,
   input  logic [9:0]  temp_sample,
 
@@ -88,6 +89,23 @@ module vpu_csr (
     end else if (write_alarm_ctrl) begin
       alarm_enable <= csr_wdata[0];
       alarm_level  <= csr_wdata[2:1];
+    end
+  end
+
+  logic stop_hold_clk;
+
+  vpu_clock_gate u_stop_hold_gate (
+    .clk         (clk),
+    .enable      (write_alarm_ctrl | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stop_hold_clk)
+  );
+
+  always_ff @(posedge stop_hold_clk) begin
+    if (reset) begin
+      stop_hold <= 8'd0;
+    end else begin
+      stop_hold <= csr_wdata[11:4];
     end
   end
 
@@ -203,7 +221,7 @@ module vpu_csr (
     case (csr_addr)
       ADDR_ID:            csr_rdata = ID_VALUE;
       ADDR_SENSOR_CTRL:   csr_rdata = {16'd0, sensor_threshold, 7'd0, sensor_enable};
-      ADDR_ALARM_CTRL:    csr_rdata = {29'd0, alarm_level, alarm_enable};
+      ADDR_ALARM_CTRL:    csr_rdata = {20'd0, stop_hold, 1'b0, alarm_level, alarm_enable};
       ADDR_SENSOR_STATUS: csr_rdata = {alarm_active_q, 5'd0, temp_sample, 14'd0, droop_sample};
       ADDR_ALARM_COUNT:   csr_rdata = alarm_count_q;
       ADDR_PERF_CTRL:     csr_rdata = {31'd0, perf_run_q};

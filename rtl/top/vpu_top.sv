@@ -70,6 +70,7 @@ module vpu_top (
   logic [9:0]  sensor_temp;
   logic        alarm_enable;
   logic [1:0]  alarm_level;
+  logic [7:0]  stop_hold;
   logic [1:0]  droop_sample;
   logic [9:0]  temp_sample;
   logic        alarm_event;
@@ -101,6 +102,7 @@ module vpu_top (
     .temp            (sensor_temp),
     .alarm_enable    (alarm_enable),
     .alarm_level     (alarm_level),
+    .stop_hold       (stop_hold),
     .droop_sample    (droop_sample),
     .temp_sample     (temp_sample),
     .alarm_event     (alarm_event),
@@ -141,6 +143,7 @@ module vpu_top (
     .sensor_threshold (sensor_threshold),
     .alarm_enable     (alarm_enable),
     .alarm_level      (alarm_level),
+    .stop_hold        (stop_hold),
     .droop_sample     (droop_sample),
     .temp_sample      (temp_sample),
     .alarm_event      (alarm_event),

@@ -105,7 +105,7 @@ expect_failure flow_macro_gate "signal pins off the tracks" \
 # Early Liberty view with one table 30% late
 # ----------------------------------------------------------------------------
 
-lane_views=${LANE_VIEWS:-build/views_eco1/vpu_lane}
+lane_views=${LANE_VIEWS:-build/views/vpu_lane}
 lane_view_spef=${LANE_VIEW_SPEF:-build/vpu_lane/views/vpu_lane_SS.spef}
 python3 tests/checks/scale_liberty_table.py "$lane_views/vpu_lane_SS_early.lib" "$out/vpu_lane_SS_early.lib" st_valid 1.3
 expect_failure check_liberty_bounds "later than the shortest path .* st_valid rise" \

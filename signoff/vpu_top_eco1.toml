@@ -1,154 +1,0 @@
-# ============================================================================
-# vpu_top_eco1.toml
-# Sign-off configuration of the top after ECO 1
-# ============================================================================
-include = "signoff/vpu_top_eco1.limits.toml"
-design  = "build/eco1/design.json"
-patience = 4
-
-# The patched RTL and testbench are the copy that make eco1-src writes, and
-# the netlist is the patched RTL's, synthesized as the frozen RTL was.
-[files]
-synth = "build/eco1/vpu_top/synth.v"
-odb   = "build/eco1/eco1_final.odb"
-gds   = "build/eco1/eco1_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-# ECO 1 starts from release 1.0's final database. No placed cell moves or
-# changes master. Fillers give way around the new cells and are placed
-# again in the gaps under the prefix ECO1_FILLER_ (the check leaves fill
-# out), and the 46 gates of the old cones that the patch leaves without a
-# load are removed.
-[frozen]
-start  = "build/vpu_top/eco.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# Targets of the change, from the patch before the first ECO run: 130 cells
-# from the patched netlist (16 flops, 2 clock gates, 112 gates) and up to 70
-# repair buffers; the old cones' dead gates removed. Placed cells are not
-# resized, so the resize and move figures stay at zero. The goals are as
-# set then. Since the third ECO run the dead gates stay in place (eco/eco1.tcl,
-# section Dead logic), so no start cell is removed and [frozen] needs no
-# exception.
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_resized"
-max = 20
-
-[[goal]]
-figure = "cells_moved"
-max = 20
-
-[[goal]]
-figure = "nets_rerouted"
-max = 500
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["flow/vpu_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/vpu_top/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the locked ones
-# ----------------------------------------------------------------------------
-# Scan ports are unused in the functional mode, where scan_out follows the
-# functional register that ends each chain, and take the core interfaces'
-# budget there; in shift every port has 2 ns each way at 100 MHz.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["views/sram/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["views/sram/fakeregfile_64x64.v"]
-
-[[macro]]
-name  = "droop_thermal_sensor"
-lef   = "views/sensor/droop_thermal_sensor.lef"
-lib   = { slow = "views/sensor/droop_thermal_sensor_SS.lib", typical = "views/sensor/droop_thermal_sensor_TT.lib", fast = "views/sensor/droop_thermal_sensor_FF.lib" }
-model = ["views/sensor/droop_thermal_sensor_model.sv"]
-
-[[macro]]
-name = "vpu_lane"
-lef  = "build/vpu_lane/views/vpu_lane.lef"
-gds  = "build/vpu_lane/final.gds"
-lib  = { slow = "build/vpu_lane/views/vpu_lane_SS.lib", typical = "build/vpu_lane/views/vpu_lane_TT.lib", fast = "build/vpu_lane/views/vpu_lane_FF.lib" }
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "both resets are asynchronous pins, each synchronized on both edges in every domain that uses it"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "as in the functional mode: the synchronizer stages are not scanned, so no scan mux stands in a reset path"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regport.request_q_reg", "u_regport.ack_q_reg"]
-reason = "request and acknowledge levels of the register port's four-phase handshake, each taken by a two-flop synchronizer in the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["csr_addr[*]_reg", "csr_wdata[*]_reg", "csr_write_reg"]
-reason = "hold registers loaded on reg_clk with the request; the clk side reads them only after the synchronized request, and they stay unchanged until the acknowledge has returned"
-
-[[crossing]]
-scheme = "other"
-from   = ["reg_rdata[*]_reg"]
-to     = ["reg_rdata"]
-reason = "read data on clk, stable before the acknowledge level is raised; the requester samples reg_rdata on reg_clk only once it sees reg_ack, which reaches it through the two-flop synchronizer"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["disp_op[46]", "disp_op[47]", "disp_op[48]", "disp_op[49]", "disp_op[50]", "disp_op[51]", "disp_op[52]", "disp_op[53]", "disp_op[54]", "disp_op[55]", "disp_op[56]", "disp_op[57]", "disp_op[58]", "disp_op[59]", "disp_op[60]", "disp_op[61]", "disp_op[62]", "disp_op[63]", "disp_op[64]", "disp_op[65]", "disp_op[66]", "disp_op[67]", "disp_op[68]", "disp_op[69]", "disp_op[70]", "disp_op[71]", "disp_op[72]", "disp_op[73]", "disp_op[74]", "disp_op[75]", "disp_op[76]", "disp_op[77]", "disp_op[78]", "disp_op[79]", "disp_op[80]", "disp_op[81]", "disp_op[82]", "disp_op[83]", "disp_op[84]", "disp_op[85]", "disp_op[86]", "disp_op[87]", "disp_op[88]", "disp_op[89]", "disp_op[90]", "disp_op[91]", "disp_op[92]", "disp_op[93]", "disp_op[94]", "disp_op[95]"]
-reason = "reserved bits 95:46 of the operation, which the specification marks as ignored"
-
-[[allow]]
-what   = "constant_output"
-names  = ["cmp_data[32]", "cmp_data[33]", "cmp_data[34]", "cmp_data[35]", "cmp_data[36]", "cmp_data[37]", "cmp_data[38]", "cmp_data[39]", "cmp_data[40]", "cmp_data[41]", "cmp_data[42]", "cmp_data[43]", "cmp_data[44]", "cmp_data[45]", "cmp_data[46]", "cmp_data[47]", "cmp_data[48]", "cmp_data[49]", "cmp_data[50]", "cmp_data[51]", "cmp_data[52]", "cmp_data[53]", "cmp_data[54]", "cmp_data[55]", "cmp_data[56]", "cmp_data[57]", "cmp_data[58]", "cmp_data[59]", "cmp_data[60]", "cmp_data[61]", "cmp_data[62]", "cmp_data[63]"]
-reason = "upper half of the completion data, zero because a move returns one element of at most 32 bits"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are stitched by the flow after synthesis"

@@ -26,88 +26,35 @@ routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
 
-## Status: release 1.0 and release 1.1 signed off
+## Status: release 2.0 in development
+
+The head of the main branch is the base-layer rebuild for release 2.0:
+ECO 1 is merged into the RTL, the testbench and the design file, and the
+rebuild's recovery of power, hold buffers and lane clocking is in
+progress. Nothing at the head is signed off yet; the figures below are
+those of the releases.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
-top, gives **SIGNOFF PASS** (31 checks passed in the release run), with its `[frozen]` table
-(ports, pins, pin order, outline, placement: no start cell moved, resized
-or removed) and its goals met: 133 cells added (at most 200), 0 resized, 0
-moved, 497 nets rerouted (at most 500). `signoff run --release` on it:
-**SIGNOFF PASS vpu_top_eco1**. The project's scripts pass on the changed top: flat timing in both modes at SS and FF (setup +10.2 ps at SS, hold +2.5 ps at FF), the scan shift simulation (20 chains, 14,434 flops), the four-state simulation, the targets (sensor pin IR 0.05%), the views read back in all 12 sessions, and the early and late Liberty of both levels at SS, TT and FF.
+top, gives **SIGNOFF PASS** and `signoff run --release` gives **SIGNOFF
+PASS vpu_top_eco1**. It is built by `make signoff` on that commit.
 
-**Release 1.0 stands on commit 580ccfd** (run `release_580ccfd`) and is
-unchanged; `vpu_lane` and `vpu_top` give SIGNOFF PASS. This session rebuilt
-it in a clean clone (run `release_cb744c9`, section 1), byte for byte equal
-to the build that ECO 1 starts from and to run `release_2b38838`, where
-both levels were last signed off with release 1.0's figures. Their sign-off
-was not run again in this session.
+**Release 1.0 stands on commit 580ccfd** (run `release_580ccfd`);
+`vpu_lane` and `vpu_top` give SIGNOFF PASS. It is built by `make signoff`
+on that commit.
 
-**The release run was not one clean-checkout `make signoff`**, as the
-release process asks: release 1.0 was rebuilt in a clean clone, but ECO 1
-and its sign-off ran in the build folder of run `release_2b38838`, at the
-fix commits, because the fixes for the two checks that had failed there
-(the clock slew at the hold counter and the goal on rerouted nets) were
-ready only late in the session. The record `runs/release_cb744c9.rst`
-lists each invocation and what was cut.
+### ECO 1 at the head
 
-### What changed since release 1.0
-
-- **ECO 1, the droop stop's hold time.** `ALARM_CTRL[11:4]` (`STOP_HOLD`,
-  reset 0) keeps the stop asserted for `STOP_HOLD` cycles after the alarm
-  flop clears, so an alarm hovering at the alarm level no longer stops and
-  restarts the lanes every few cycles. Assertion at t+4 is unchanged, and
-  with `STOP_HOLD` at 0 every cycle is as in release 1.0. The
-  specification change was reviewed before the RTL patch was written
-  (Design Review, X1 to X7). The frozen RTL, testbench and scripts are
-  unchanged; the RTL, testbench and design-file changes are patches in
-  `eco/`, applied to a copy by `make eco1-src`, and the layout change is
-  the scripted stage `make eco1` on release 1.0's final database
-  (`eco/eco1.tcl`, with the patch found by `scripts/eco_cones`). Release
-  1.0 has no spare cells, so this is an all-layer change. Its own sign-off
-  configuration `signoff/vpu_top_eco1.toml` holds a `[frozen]` table
-  (ports, pins, pin order, outline, placement) and the ECO's goals. The
-  new clock gates are `ICGx3`, the lanes' stop buffer tree keeps its
-  wires, and the old cones' 43 dead gates stay in place, so that the
-  change reroutes as few nets as it can.
-- **Hold-safe Liberty views.** Both levels' hand-off Liberty is now an
-  early view (read with `-min`, from the shortest paths) and a late view
-  (read with `-max`, from the longest paths) at each corner, each checked
-  against its routed database (`scripts/check_liberty_bounds.tcl`); no
-  derate is needed at chip level. Release 1.0's single-table views stay
-  as they were built.
-- **Integration notes** (`doc/integration.rst`): the cause of the lane
-  `scan_out` pins' late arrival and the fix that the next lane rebuild
-  takes, each scan chain's length, the absence of spare cells, ECO 1's
-  figures and the new views.
-- `make signoff` runs release 1.0's checks and ECO 1's side by side.
-
-### ECO 1 figures
-
-The figures of run `release_cb744c9` (commit cb744c9), from sign-off and,
-for slack before and after, from the ECO stage's own sessions (setup at SS
-and hold at FF), are given below.
-
-| Figure | Goal | ECO 1 |
-|---|---|---|
-| Cells added | at most 200 | 133 (130 from the patch, 1 repair and 2 hold buffers) |
-| Cells resized | at most 20 | 0 (2 resizes by repair undone, so no placed cell moves) |
-| Cells moved | at most 20 | 0 |
-| Cells removed | | 0 (the old cones' 43 dead gates stay in place) |
-| Nets rerouted | at most 500 | 497 (233 destroyed by the stage; the router rewires untouched nets too) |
-| Setup at SS | | +44.9 ps before, +35.4 ps after (sign-off: +33.0 ps) |
-| Hold at FF | | +9.7 ps before, +2.7 ps after (sign-off: +2.7 ps) |
-| Clock slew at the new flops | 60 ps (limit) | 30.5 ps at TT (new clock gates are ICGx3) |
-
-The goal on rerouted nets took three attempts (run `eco1_dev`, section 4):
-561 and 564 nets before, 497 once the dead gates stayed in place and the
-layout was routed only once.
-
-![ECO 1's changed region](doc/images/vpu_top_eco1_region.png)
-
-The picture shows ECO 1's final layout (run `release_cb744c9`) around
-its new registers and clock gates, with the new cells highlighted in green
-and wires and fill hidden (`make eco1-picture`).
+ECO 1 (`ALARM_CTRL[11:4]`, `STOP_HOLD`) is part of the RTL, the
+testbench's twelve runs and `design.json`, as release 1.1 defines it.
+ECO 1's patches, its ECO stage and its sign-off configuration
+(`eco/`, `signoff/vpu_top_eco1.toml`) serve only release 1.1's layout,
+which is edited from release 1.0's database, so they stay on release
+1.1's commit and are not at the head; `vpu_top` now signs off the merged
+design. The locked limits `signoff/vpu_top_eco1.limits.toml` stay in
+`signoff/` as a copy of the lock. `scripts/eco_cones`, which finds a
+functional patch between two netlists, stays for the next metal-only
+change.
 
 ## Targets and results
 
@@ -140,13 +87,13 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 
 - The Bakewell-VPU Specification, the Interface Specification, the Design Review table (R1 to R12, C1 to C7, S1 to S6, T1 to T3, U1 to U3, V1 to V6, W1 to W3, and X1 to X7 for ECO 1) and the integration notes (`doc/integration.rst`).
 - Bit-exact reference model (`model/`) and the generated bench cases. The model has no registers, so ECO 1 does not change it.
-- The whole RTL at full size, frozen at commit e34047f for release 1.0; ECO 1's change is `eco/rtl.patch`.
-- The self-checking testbench: the ten runs of release 1.0 and, in `eco/tb.patch`, two runs of ECO 1; bench, mutants and coverage in CI for `vpu_top`, `vpu_lane` and `vpu_top_eco1`.
+- The whole RTL at full size, frozen at commit e34047f for release 1.0; ECO 1's change is merged at the head.
+- The self-checking testbench: the ten runs of release 1.0 and two runs of ECO 1; bench, mutants and coverage in CI for `vpu_top` and `vpu_lane`.
 - Constraints by mode at both levels; `signoff run --early` passes at both levels and on ECO 1's netlist.
 - Release 1.0: both levels from synthesis to GDS, SIGNOFF PASS from one clean-checkout `make signoff` (run `release_580ccfd`), rebuilt exactly and signed off again in run `release_2b38838`, and rebuilt exactly in a clean clone in run `release_cb744c9`.
 - Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
-- ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (`signoff/vpu_top_eco1.toml`).
-- Hand-off views of release 1.1 (`make eco1-views eco1-hold-views`): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
+- ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (on release 1.1's commit).
+- Hand-off views of release 1.1 (`make eco1-views eco1-hold-views` on its commit): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
@@ -177,28 +124,22 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs the model's own tests, checks that the generated cases are current,
-the four-state reset simulation on the frozen and the patched RTL,
-`signoff run --only lock,design,bench,mutants` at both levels and on ECO 1's
-patched copy (with coverage for the two top configurations), the lane's flow
-through global placement with its constraint, macro and supply checks and
-the floorplan check, and `signoff run --early` at both levels and on ECO 1's
-netlist. It ends with a line `N passed, N failed`.
+the four-state reset simulation, `signoff run --only
+lock,design,bench,mutants` at both levels (with coverage for the top), the
+lane's flow through global placement with its constraint, macro and supply
+checks and the floorplan check, and `signoff run --early` at both levels.
+It ends with a line `N passed, N failed`.
 
-Release 1.1 is built by `make signoff` on its commit: both levels to GDS as
-in release 1.0, the top's hold ECO, then ECO 1 (`make eco1-final`), the
-hand-off views of both releases, the sign-off of `vpu_lane`, `vpu_top` and
-`vpu_top_eco1`, and the project's own checks on both tops; about four and a
-half hours at 8 threads. Release 1.0 is built by `make signoff` on commit
-580ccfd; on later commits `make lane-final top-final views` rebuilds its
-databases and views unchanged, and `make signoff-base` signs them off.
+`make signoff` builds both levels to GDS, the hand-off views with their
+early and late Liberty (`make views hold-views`), the sign-off of
+`vpu_lane` and `vpu_top`, and the project's own checks. Releases 1.0 and
+1.1 are each built by `make signoff` on their own commits (580ccfd and
+b3a3407).
 
-Other targets: `make eco1-src` (the patched copy in `build/eco1/src`),
-`make eco1` (the ECO stage), `make eco1-views eco1-hold-views` (release
-1.1's views in `build/views_eco1`), `make signoff-eco1`, `make eco1-picture`,
-`make views`, `make lane-final`, `make top-final`, `make top-picture`,
-`make lane-picture`, `make top-gds-picture`, `make flow`, `make model`
-(regenerates the cases). `scripts/excerpts FILE` writes the excerpts that a
-run record quotes from a finished build.
+Other targets: `make views`, `make lane-final`, `make top-final`, `make
+top-picture`, `make lane-picture`, `make top-gds-picture`, `make flow`,
+`make model` (regenerates the cases). `scripts/excerpts FILE` writes the
+excerpts that a run record quotes from a finished build.
 
 Tools the project needs, as installed on the build machine: `signoff` 1.6
 (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD,
@@ -213,7 +154,6 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11,
 | `rtl/common`, `rtl/lane`, `rtl/top` | SystemVerilog, one module per file |
 | `views/sram`, `views/sensor` | macro models; the sensor's LEF, Liberty and model |
 | `model/` | bit-exact reference model and case generator |
-| `eco/` | ECO 1: RTL, testbench and design-file patches, the ECO stage and its picture |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases and unit benches |
 | `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and SDC |
