@@ -19,6 +19,7 @@ module tb_csr;
   logic [7:0]  sensor_threshold;
   logic        alarm_enable;
   logic [1:0]  alarm_level;
+  logic [7:0]  stop_hold;
   logic [1:0]  droop_sample;
   logic [9:0]  temp_sample;
   logic        alarm_event;
@@ -40,6 +41,7 @@ module tb_csr;
     .sensor_threshold (sensor_threshold),
     .alarm_enable     (alarm_enable),
     .alarm_level      (alarm_level),
+    .stop_hold        (stop_hold),
     .droop_sample     (droop_sample),
     .temp_sample      (temp_sample),
     .alarm_event      (alarm_event),
@@ -58,6 +60,7 @@ module tb_csr;
   logic [7:0]  model_threshold;
   logic        model_alarm_enable;
   logic [1:0]  model_alarm_level;
+  logic [7:0]  model_stop_hold;
   logic        model_alarm;
   logic [31:0] model_alarm_count;
   logic        model_run;
@@ -68,7 +71,7 @@ module tb_csr;
     case (address)
       6'h00:   return 32'h4256_5055;
       6'h01:   return {16'd0, model_threshold, 7'd0, model_sensor_enable};
-      6'h02:   return {29'd0, model_alarm_level, model_alarm_enable};
+      6'h02:   return {20'd0, model_stop_hold, 1'b0, model_alarm_level, model_alarm_enable};
       6'h03:   return {model_alarm, 5'd0, temp_sample, 14'd0, droop_sample};
       6'h04:   return model_alarm_count;
       6'h05:   return {31'd0, model_run};
@@ -108,6 +111,7 @@ module tb_csr;
       model_threshold     = 8'd0;
       model_alarm_enable  = 1'b0;
       model_alarm_level   = 2'd0;
+      model_stop_hold     = 8'd0;
       model_alarm         = 1'b0;
       model_alarm_count   = 32'd0;
       model_run           = 1'b0;
@@ -125,6 +129,7 @@ module tb_csr;
     if (write_access && csr_addr == 6'h02) begin
       model_alarm_enable = csr_wdata[0];
       model_alarm_level  = csr_wdata[2:1];
+      model_stop_hold    = csr_wdata[11:4];
     end
     model_alarm = enable && droop_sample >= level;
 
@@ -175,8 +180,8 @@ module tb_csr;
       $display("ERROR %0t: address %h reads %h, expected %h", $time, csr_addr, csr_rdata, model_read(csr_addr));
       errors++;
     end
-    if ({sensor_enable, sensor_threshold, alarm_enable, alarm_level} !==
-        {model_sensor_enable, model_threshold, model_alarm_enable, model_alarm_level}) begin
+    if ({sensor_enable, sensor_threshold, alarm_enable, alarm_level, stop_hold} !==
+        {model_sensor_enable, model_threshold, model_alarm_enable, model_alarm_level, model_stop_hold}) begin
       $display("ERROR %0t: control outputs differ from the model", $time);
       errors++;
     end
@@ -308,6 +313,33 @@ module tb_csr;
     write_register(6'h2A, 32'hFFFF_FFFF);
     next_cycle();
     expect_read(6'h2A, 32'h0);
+
+    // ALARM_CTRL bits, one at a time
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      write_register(6'h02, 32'd1 << bit_index);
+      next_cycle();
+      expect_read(6'h02, (32'd1 << bit_index) & 32'h0000_0FF7);
+    end
+    write_register(6'h02, 32'hFFFF_FFFF);
+    next_cycle();
+    expect_read(6'h02, 32'h0000_0FF7);
+    write_register(6'h02, 32'h0000_0A5D);
+    next_cycle();
+    expect_read(6'h02, 32'h0000_0A55);
+    if (stop_hold != 8'hA5 || !alarm_enable || alarm_level != 2'd2) begin
+      $display("ERROR alarm control outputs %b %0d %h", alarm_enable, alarm_level, stop_hold);
+      errors++;
+    end
+
+    // STOP_HOLD cleared by reset
+    reset = 1'b1;
+    next_cycle();
+    reset = 1'b0;
+    expect_read(6'h02, 32'h0);
+    if (stop_hold != 8'd0) begin
+      $display("ERROR stop_hold %h after reset", stop_hold);
+      errors++;
+    end
     repeat (3) next_cycle();
 
     // Random traffic with occasional resets
