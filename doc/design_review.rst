@@ -22,7 +22,9 @@ flops (section 7.4), and gave V1 to V6. W1 to W3 were found by the
 flow's own runs and probes, not by a review. The seventh reviewed ECO 1,
 the droop stop's programmable hold time of release 1.1, as written into
 both specifications before its RTL patch was written, and gave X1 to X7.
-Each case
+The eighth reviewed the plan of release 2.0 (section 13 of the
+specification, with the sections that it changes) before the rebuild, and
+gave Y1 to Y10. Each case
 held for the plan as it then stood, and each fix below is part of the
 Bakewell-VPU Specification and the Bakewell-VPU Interface Specification.
 
@@ -353,4 +355,51 @@ X7    "With STOP_HOLD at 0 every cycle is as in       minor      Qualified as ST
       release 1.0" failed for a write of 0 during a              last cycle of each alarm, and "until    during a hold).
       hold, and "stays stopped until the alarm is                the alarm is disabled and its hold has
       disabled" failed at level 0 with a hold.                   run out".
+
+Y1    The first plan gated ``rclk`` and ``wclk``      serious    One gate a macro, enabled by the read   Structure of the wrappers; the flow
+      through two gates. The macro's Liberty has no              or the write enable, drives both        stops (FLW 41) on a macro clock pin
+      check between them, so a write edge ahead of               clock pins from one net, as the free    without a gate; sign-off equivalence
+      the read edge by 1 ps would return the new                 clock did.                              and RTL checks; every bench run.
+      word to a read of the row being written in
+      the same cycle.
+
+Y2    The gate's own delay (35 to 70 ps) was not      serious    The planned lead is given at the        Clock stage report of the macro pins'
+      counted in the 80 ps early feed, so the                    macro's pins (80 ps in the top, none    arrival (run ``lane_recovery``); hold
+      macro pins came only about 10 ps early and                 in the lane), and the gates are hung    at the SRAM inputs at sign-off.
+      every SRAM input net would need hold cells.                again until the pins meet it.
+
+Y3    The shared gate wrapper instantiates            moderate   The flow places each macro's gate at    Sign-off clock slew at the macro
+      ``ICGx1``, which takes 156 ps and a 325 ps                 its clock pins and gives it             pins; clock stage report.
+      slew on the macro's clock pins at SS.                      ``ICGx3`` before the tree.
+
+Y4    The 25 ps minimum on lane inputs counts from    moderate   Kept: hold that the top's skew takes    Flat timing hold at FF; the hold
+      the mean arrival; a top flop 10 ps early and               is repaired at the top, through the     buffers of both levels counted by
+      a lane 6 ps late at FF leave about 10 ps.                  lane's early view, and counted in the   ``scripts/power_classes``.
+                                                                 top's hold buffers.
+
+Y5    ``scan_en`` is not launched by a top flop, so   minor      ``scan_en`` keeps a minimum of 0, as    Sign-off sdc check of the lane.
+      the rule "every input but ``scan_in``" would               ``scan_in`` does.
+      give it 25 ps.
+
+Y6    Sign-off takes one Liberty a corner, so SS      moderate   Stated in section 13.2: the late view   Flat timing of both netlists in both
+      hold and FF setup across the lane boundary                 at SS and TT, the early view at FF,     modes at SS and FF.
+      are read from the other bound's view.                      and flat timing is the record there.
+
+Y7    Half a delay step (10 ps), the Liberty's        moderate   The pin buffer's size trims the last    Flat timing's mean register arrival
+      insertion against the flat one (5 to 7 ps)                 step, and the target is measured in     of each lane at SS.
+      and the 1.1 figures being pin offsets could                flat timing at SS.
+      leave a lane beyond 10 ps.
+
+Y8    The lane chain-end rule pointed to section      minor      Section 7.4 gives the lane's rule with  Floorplan check of the lane's chain
+      7.4, which gave 30 um for the top's, and the               10 um, and the targets script checks    ends; targets script.
+      30 fF output load has 0.4 fF of margin over a              the top's load on every lane output.
+      load measured on release 1.1's top.
+
+Y9    Unscanned spare flops with tied clocks broke    minor      Section 7.4 exempts the spare flops,    Scan shift simulation; the views
+      "all flops are scanned", and checks that list              the checks accept only ``spare_``       read-back check.
+      unclocked registers would fail on them.                    clock pins, and section 13.3 leaves
+                                                                 out halos and channels.
+
+Y10   The target row "Top power" gave 182.31 mW,      minor      Renamed "Block power (``vpu_top``       Sign-off power of ``vpu_top``.
+      which is the whole block's, lanes included.                sign-off)".
 ====  ==============================================  =========  ======================================  ========================================

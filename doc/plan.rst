@@ -604,6 +604,9 @@ Every register of 8 bits or more that has a load enable is clocked through
 ``vpu_clock_gate``, whose enable is the load enable and whose test enable is
 ``scan_en``. Smaller enabled registers may use a plain enable. SRAMs and
 synchronizers are placed only through their wrappers in ``rtl/common``.
+Each SRAM wrapper clocks the macro's read clock through a gate enabled by
+the read enable and its write clock through a gate enabled by the write
+enable (section 13), so the macro sees only the edges of its own accesses.
 
 7.4  Scan
 ---------
@@ -635,11 +638,14 @@ east to west, each branch in 10 um stripes. Every chain ends on the free flop
 of its clock nearest to its ``scan_out`` pin, within 30 um of it, and the
 stitch stops with an error if there is none. In the functional mode
 ``scan_out`` follows that flop, which is a functional register of the top, and
-its path to the port is short.
+its path to the port is short. Inside the lane, each of the four chains
+likewise ends on the free flop nearest to the lane's ``scan_out`` pin,
+within 10 um of it.
 
 ASAP7's scan flop has only an inverting output, so a chain inverts once per
 flop, and the scan shift simulation finds each chain's parity from the netlist.
-The sensor, the SRAMs and the synchronizer stages are not scanned.
+The sensor, the SRAMs and the synchronizer stages are not scanned, and
+neither are the spare flops (section 13.3), which hold no state.
 
 =========
 8  Sensor
@@ -923,6 +929,15 @@ placement confirms the top's part. The trunks run in the strip (section 9.3),
 so the top's part needs no route over the lanes. In shift mode the lane ports
 have 2 ns each way.
 
+For hold, every lane input but ``scan_in`` is launched by a flop of the
+top, so its minimum input delay is 25 ps in both modes, that flop's
+clock-to-output at FF with the early derate (``SDFHx1`` gives 26.8 ps at
+the smallest load and slew). Any hold that a lane input needs beyond it
+is the top's, which reads it from the lane's early view. ``scan_in``
+reaches the lane from the top's ports through buffers alone and keeps a
+minimum of 0. Every lane output is timed with 30 fF, the top's heaviest
+load on a lane output being 29.6 fF.
+
 9.5  Clock Insertion
 --------------------
 
@@ -949,9 +964,13 @@ Sensor clock pin            330 ps
 
 After the top's tree on the lane's final views (commit 8089152) the top's
 flops arrive at 480.1 ps on average at SS, and the lanes' clock pins are fed
-for 191 ps. Each SRAM, lane and the sensor gets a clock buffer of its own at
-its clock pin, fed from a tree net near it that the clock reaches early
-enough (SRAMs 80 ps before the mean flop arrival).
+for 191 ps. Each SRAM's pair of clock gates and the sensor get a clock
+buffer of their own at their clock pins, fed from a tree net near them that
+the clock reaches early enough (SRAM gates 80 ps before the mean flop
+arrival). Each lane's clock pin gets a buffer fed from a tree net at least
+20 ps earlier than its planned arrival, the mean register arrival less the
+lane's insertion, and delay cells and the buffer's size then bring all four
+pins to that arrival within 10 ps (section 13).
 
 9.6  Hold Buffers at the SRAM Inputs
 ------------------------------------
@@ -975,6 +994,12 @@ Block              4 lanes and the top                         5,568 to 9,280
 
 The buffers are part of the counts as placed in section 1. Placing each SRAM's
 launching flops next to its pin edge keeps the count at the low end.
+
+Since release 2.0 each macro's clock gate is fed so that the macro's pins
+are reached 80 ps before the mean register arrival at SS in the top and no
+later than it in the lane (section 13), and the estimate above no longer
+applies. In run ``lane_recovery`` the lane's global route had 490 hold
+buffers in all.
 
 ====================
 10  Layers and Power
@@ -1214,3 +1239,137 @@ netlists, a four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, and the checks of the placed design
 against the floorplan and scan targets (utilization, keep-outs, pin sides,
 macro orientation, chains and routing layers).
+
+===========================
+13  Power and Hold Recovery
+===========================
+
+Release 2.0 rebuilds both levels from the RTL with ECO 1 merged. It wins
+back power, hold buffers and clock balance that releases 1.0 and 1.1 spend,
+adds spare cells, and keeps every target of the earlier sections. The
+figures of release 1.1 that this plan starts from are measured on its
+sign-off data (run ``power_b3a3407``), and each fix below is judged at the
+clock tree or at global route before a level is routed in detail.
+
+13.1  Where the Power Goes
+--------------------------
+
+Each macro's Liberty charges 1.345 pJ at every rising and every falling
+edge of ``rclk`` and of ``wclk``, whether or not the macro reads or writes
+in that cycle. With both pins on the free-running clock a macro draws
+4 x 1.345 pJ x 900 MHz = 4.84 mW, so the 24 macros draw 116 mW of the
+block's 182.3 mW, 19.4 mW in each lane and 38.7 mW in the top. The bench's
+sustained workload reads each lane bank in 19.5% of cycles and writes it in
+11.6%, and accesses it in 26.2%. It accesses each load-queue SRAM in 13.4%
+of cycles and each store-queue SRAM in 0.9%. The sign-off's fixed macro
+power (1.5 mW a bank, 2 mW an SRAM) comes on top and is not changed.
+
+Of the lane's 30.6 mW, the macros take 25.9 mW (19.9 mW from their clock
+edges, 6.0 mW fixed), the clock tree's buffers 1.1 mW, the flops 1.2 mW,
+and the 1,478 hold buffers and 90 branch-balancing delay buffers 0.06 and
+0.16 mW. The hold buffers and delay chains cost area and hold margin more
+than power. The counts and power by class are given in run
+``power_b3a3407``.
+
+13.2  Fixes
+-----------
+
+The fixes are given in the following table, each with its cause and the
+gain expected from the measurements above.
+
+====  ===============================  ==========================================  ===========================================
+ID    Cause                            Fix                                         Expected gain
+====  ===============================  ==========================================  ===========================================
+P1    Macro clock pins see every       Each wrapper clocks both of the macro's     About 14.3 mW a lane (four banks
+      edge (section 13.1)              clock pins through one ``vpu_clock_gate``   accessed in 26.2% of cycles) and 36 mW
+                                       enabled by the read or the write enable.    in the top's SRAMs; the lane from 30.6
+                                       The macro holds its read data while the     to about 16.3 mW and the block from
+                                       clock is gated, as with the read enable     182.3 to about 89 mW
+                                       low, and a read and a write of one row
+                                       in one cycle still share one edge, so
+                                       the function is unchanged.
+P2    The gate of P1 adds its delay    Each macro's gate stands next to its        SRAM input hold and read setup about as
+      in front of the macro's clock    clock pins as ``ICGx3``. It is fed from a   in release 1.1
+      pins                             tree net early by the planned lead of the
+                                       macro's pins plus the gate's own delay
+                                       (50 ps at SS, measured again after
+                                       hanging), so that the pins are reached
+                                       80 ps before the mean register arrival
+                                       at SS in the top and no later than it in
+                                       the lane, whose banks' launching flops
+                                       stand next to them.
+P3    Every lane input gets its hold   Every lane input but ``scan_in`` and        About half of the lane's input-path hold
+      from buffers in the lane, since  ``scan_en`` has a minimum input delay of    buffers (837 of 1,478 in release 1.1 sit
+      its budget's minimum delay is 0  25 ps, the top's launching flop's           on input paths). Hold that the top's
+                                       clock-to-output at FF with the early        skew takes from it is repaired at the
+                                       derate. The top keeps hold beyond that      top and counted there.
+                                       through the lane's early view.
+P4    Hold repair takes one BUFx2 for  Hold repair may use the kit's hold          Fewer cells for the same delay; each
+      each 10 ps or so                 buffers (``HB1xp67`` to ``HB4xp67``,        endpoint takes one cell in most cases
+                                       RVT), whose delay is two to four times
+                                       a BUFx2's
+P5    The top reads the lanes          The top's flow reads each lane's early      Hold buffers at the top that cover the
+      through one table an arc, early  view with ``-min`` and its late view with   derate and not a real path
+      derated by 0.80 on every arc     ``-max`` at every stage, with the 5%
+                                       derate only. Sign-off takes one Liberty
+                                       a corner, so it reads the late view at
+                                       SS and TT and the early view at FF, and
+                                       flat timing of both netlists is the
+                                       record for hold at SS and setup at FF
+                                       across the lane boundary.
+P6    The lanes' clock pins hang on    Each lane's pin buffer is fed from a tree   Each lane's mean register arrival within
+      the nearest net that is early    net at least one delay step early, and      10 ps of the top's in flat timing at SS
+      enough (224.2, 176.4, 153.5 and  delay cells and the buffer's size bring     (release 1.1: +21.1, -26.7, -49.6 and
+      239.8 ps against 203.1 ps)       it to the mean register arrival less the    +36.7 ps)
+                                       lane's insertion, the sizes trimming the
+                                       last step. Flat timing measures the
+                                       result at SS and FF.
+P7    Lane chains end on functional    Each lane chain ends on the free flop       ``scan_out`` within the lane's 278 ps in
+      flops 79 to 119 um from          nearest the lane's ``scan_out`` pin,        all four lanes
+      ``scan_out``, and the lane SDC   within 10 um (section 7.4), and every
+      loads outputs with 10 fF         lane output is timed with 30 fF, the
+                                       top's heaviest load being 29.6 fF. The
+                                       targets script checks the top's load on
+                                       each lane output against 30 fF.
+P8    No spare cells                   About 1% of each level's cells as spares,   A small functional change can be made in
+                                       spread evenly (section 13.3)                metal alone
+====  ===============================  ==========================================  ===========================================
+
+13.3  Spare Cells
+-----------------
+
+Spare cells are created after global placement in clusters on a regular
+grid over each level's rows, leaving out macros with their halos, the
+sensor's halo and every placement blockage, the channels between the lanes
+included. A cluster holds inverters, a buffer, NAND2, NOR2, AOI and OAI
+gates, an XOR2, an AO22 (the kit has no 2:1 multiplexer) and two flops,
+with every input tied low and every output open. The gates are kept from
+repair, the flops' clock pins are tied low so that no tree reaches them,
+and no spare flop is on a scan chain. Spare cells are named ``spare_``,
+and the checks that list unclocked registers accept only theirs. The
+integration notes list them by region.
+
+13.4  Targets
+-------------
+
+The targets of release 2.0 against release 1.1 (lane: run
+release_580ccfd, top: run release_cb744c9) are given in the following
+table. Where sign-off has the figure it is a goal of that level's
+configuration, and the others are checked by ``scripts/check_targets.tcl``.
+
+=====================================  ================================  ==========================
+Target                                 Bound                             Release 1.1
+=====================================  ================================  ==========================
+Lane power (sign-off workload)         at most 27.5 mW                   30.60 mW
+Block power (``vpu_top`` sign-off)     at most 164.0 mW                  182.31 mW
+Hold buffers, each level               at most half of release 1.1's     counted by
+                                                                         ``scripts/power_classes``
+Lane mean register arrival, flat, SS   within 10 ps of the top's         +21.1, -26.7, -49.6,
+                                                                         +36.7 ps
+Lane outputs, flat, SS                 within 278 ps in every lane       ``scan_out`` up to
+                                                                         371.5 ps
+Setup and hold at sign-off and flat    at least release 1.1's            lane +3.0/+4.9 ps, top
+                                                                         +33.0/+2.7 ps, flat
+                                                                         +10.2/+2.5 ps
+Lane utilization                       53% within one point              53.5%
+=====================================  ================================  ==========================
