@@ -253,6 +253,7 @@ module vpu_lane #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     vpu_sram_64x64 u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (bank_read_enable[bank]),
       .read_addr    (bank_read_addr[bank]),
       .read_data    (bank_read_data[bank]),

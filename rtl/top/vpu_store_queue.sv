@@ -108,6 +108,7 @@ module vpu_store_queue (
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     vpu_sram_128x64 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (read_enable),
       .read_addr    (read_address_q),
       .read_data    (read_data[64*slice+63:64*slice]),
