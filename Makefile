@@ -25,16 +25,17 @@ SENSOR_VIEWS := $(sort $(wildcard views/sensor/*.lib views/sensor/*.lef))
 SYNTH_FLOW   := flow/lib/platform.tcl flow/lib/synth.tcl
 OPEN_FLOW    := flow/lib/platform.tcl flow/lib/open.tcl
 SCAN_FLOW    := $(OPEN_FLOW) flow/lib/scan.tcl
-PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl
+PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spares.tcl
 CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
 .PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
-.PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture top-gds-picture
+.PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture top-gds-picture lane-spares-picture top-spares-picture
 .PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
-.PHONY: flow ci-flow check-floorplan early early-lane early-top early-top-eco1 ci model bench signoff signoff-lane signoff-base
+.PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff signoff-lane signoff-base
 .PHONY: lane-handoff top-handoff sensor-handoff views
-.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-hold eco1-gds eco1-final eco1-picture eco1-views eco1-hold-views signoff-eco1
+.PHONY: hold-views
+.PHONY: lane-power top-power
 
 flow: lane-report lane-final top-report top-final
 
@@ -77,6 +78,32 @@ lane-report: lane-place
 	  $(OPENROAD) flow/lib/report.tcl
 	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(LANE)/report_func.log $(LANE)/report_shift.log
 
+# Workload power at TT of a stage from the clock tree on (POWER_DB, by
+# default the level's latest), by class. The activity is the bench's
+# sustained workload run on the RTL, renamed to each level's netlist.
+ACTIVITY        := $(BUILD)/power
+ACTIVITY_INPUTS := $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) tb/vpu_tb.sv tb/vpu_sensor_stim_pkg.sv \
+  $(sort $(wildcard views/sram/*.v tests/cases/workload.*)) views/sensor/droop_thermal_sensor_model.sv \
+  tests/models/icg_cell.v tests/power/activity.sh tests/power/flatten_saif tests/power/power_trace.sv
+ACTIVITY_STAGE  := BUILD=$(BUILD) $(STAGE) $(ACTIVITY) activity "$(ACTIVITY_INPUTS)" sh tests/power/activity.sh
+
+POWER_STAGES  := clock.odb:clock route.odb:route final.odb:detail eco.odb:eco
+power_stage    = $(patsubst $(1):%,%,$(filter $(1):%,$(POWER_STAGES)))
+LANE_POWER_DB := $(or $(POWER_DB),$(notdir $(lastword $(LANE)/clock.odb $(wildcard $(LANE)/route.odb $(LANE)/final.odb))))
+LANE_POWER    := $(LANE)/power_$(basename $(LANE_POWER_DB))
+
+lane-power: export BLOCK := vpu_lane
+lane-power: export BLOCK_DIR := $(LANE)
+lane-power: export POWER_DB := $(LANE_POWER_DB)
+lane-power: export POWER_SCOPE := vpu_tb/dut/u_lane0
+lane-power: export POWER_ACTIVITY := $(ACTIVITY)/lane.saif
+lane-power: lane-$(call power_stage,$(LANE_POWER_DB))
+	@$(ACTIVITY_STAGE)
+	@$(STAGE) $(LANE) $(notdir $(LANE_POWER)) "$(LANE)/$(call power_stage,$(LANE_POWER_DB)).stamp $(ACTIVITY)/activity.stamp $(OPEN_FLOW) flow/lib/power.tcl flow/vpu_lane/func.sdc" \
+	  $(OPENROAD) flow/lib/power.tcl
+	@grep -hE "^Parasitics|^Annotated|^Total" $(LANE_POWER).log
+	@scripts/power_classes $(LANE_POWER)/instances.tsv $(LANE_POWER)/netlist.v
+
 lane-clock: export BLOCK := vpu_lane
 lane-clock: export BLOCK_DIR := $(LANE)
 lane-clock: lane-place
@@ -104,9 +131,14 @@ lane-gds: lane-detail
 
 lane-views: export BLOCK := vpu_lane
 lane-views: export BLOCK_DIR := $(LANE)
+# The abstract, parasitics and insertion come first, then the early and
+# late Liberty that the top reads, one session a corner for each.
 lane-views: lane-detail
-	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
-	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
+	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/lib/bounds.tcl flow/lib/hold_views.tcl scripts/liberty_bounds.py flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
+	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl || exit 1; done; \
+	    for corner in SS TT FF; do CORNER=$$corner VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$$corner.spef \
+	      VIEW_SDC=flow/vpu_lane/func.sdc VIEW_DIR=$(LANE)/views WORK_DIR=$(LANE)/hold_views \
+	      $(OPENROAD) flow/lib/hold_views.tcl || exit 1; done'
 	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
 	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
 
@@ -124,6 +156,20 @@ lane-picture: export BLOCK_DIR := $(LANE)
 lane-picture: export QT_QPA_PLATFORM := offscreen
 lane-picture: lane-detail
 	PICTURE_DB=final.odb PICTURE_WIDTH=800 PICTURE_OUT=doc/images/vpu_lane_routed.png $(OPENROAD) flow/lib/picture.tcl
+
+# The placed lane's spare cells for the integration notes
+lane-spares-picture: export BLOCK := vpu_lane
+lane-spares-picture: export BLOCK_DIR := $(LANE)
+lane-spares-picture: export QT_QPA_PLATFORM := offscreen
+lane-spares-picture: lane-place
+	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_lane_spares.png openroad -gui -no_init -threads $(NUM_THREADS) -exit flow/lib/spares_picture.tcl
+
+# The placed top's spare cells for the integration notes
+top-spares-picture: export BLOCK := vpu_top
+top-spares-picture: export BLOCK_DIR := $(TOP)
+top-spares-picture: export QT_QPA_PLATFORM := offscreen
+top-spares-picture: top-place
+	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_top_spares.png openroad -gui -no_init -threads $(NUM_THREADS) -exit flow/lib/spares_picture.tcl
 
 # The routed top's picture for the documents
 top-picture: export BLOCK := vpu_top
@@ -186,6 +232,22 @@ top-report: top-place
 	@MODE=shift $(STAGE) $(TOP) report_shift "$(TOP)/place.stamp $(REPORT_FLOW) flow/vpu_top/shift.sdc" \
 	  $(OPENROAD) flow/lib/report.tcl
 	@grep -hE "^worst slack|^tns|^Cells|^Macros|^SLVT|^Cell area|^Utilization" $(TOP)/report_func.log $(TOP)/report_shift.log
+
+# Workload power of the top, with the lanes as their TT views
+TOP_POWER_DB := $(or $(POWER_DB),$(notdir $(lastword $(TOP)/clock.odb $(wildcard $(TOP)/route.odb $(TOP)/final.odb $(TOP)/eco.odb))))
+TOP_POWER    := $(TOP)/power_$(basename $(TOP_POWER_DB))
+
+top-power: export BLOCK := vpu_top
+top-power: export BLOCK_DIR := $(TOP)
+top-power: export POWER_DB := $(TOP_POWER_DB)
+top-power: export POWER_SCOPE := vpu_tb/dut
+top-power: export POWER_ACTIVITY := $(ACTIVITY)/top.saif
+top-power: top-$(call power_stage,$(TOP_POWER_DB))
+	@$(ACTIVITY_STAGE)
+	@$(STAGE) $(TOP) $(notdir $(TOP_POWER)) "$(TOP)/$(call power_stage,$(TOP_POWER_DB)).stamp $(LANE)/views.stamp $(ACTIVITY)/activity.stamp $(OPEN_FLOW) flow/lib/power.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
+	  $(OPENROAD) flow/lib/power.tcl
+	@grep -hE "^Parasitics|^Annotated|^Total" $(TOP_POWER).log
+	@scripts/power_classes $(TOP_POWER)/instances.tsv $(TOP_POWER)/netlist.v
 
 top-clock: export BLOCK := vpu_top
 top-clock: export BLOCK_DIR := $(TOP)
@@ -271,7 +333,8 @@ lane-handoff: lane-views lane-netlist lane-gds
 	cp $(LANE)/final.gds $(LANE_VIEWS)/vpu_lane.gds
 	cp $(LANE)/final.v $(LANE_VIEWS)/vpu_lane.v
 	cp $(LANE)/views/vpu_lane.lef $(LANE)/views/vpu_lane_SS.lib $(LANE)/views/vpu_lane_TT.lib \
-	  $(LANE)/views/vpu_lane_FF.lib $(LANE)/views/vpu_lane_func.sdc $(LANE)/views/vpu_lane_shift.sdc $(LANE_VIEWS)
+	  $(LANE)/views/vpu_lane_FF.lib $(LANE)/views/vpu_lane_*_early.lib $(LANE)/views/vpu_lane_*_late.lib \
+	  $(LANE)/views/vpu_lane_func.sdc $(LANE)/views/vpu_lane_shift.sdc $(LANE_VIEWS)
 	cp $(LANE)/views/vpu_lane_SS.spef $(LANE_VIEWS)/vpu_lane.spef
 
 # The top's LEF, Liberty, SPEF and SDC are written from its ECO's database,
@@ -304,164 +367,40 @@ views: lane-handoff top-handoff sensor-handoff
 	done; done; done; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# ECO 1: droop-stop hold time
-# ----------------------------------------------------------------------------
-
-# The frozen design's RTL, testbench and model stay as they are. ECO 1's
-# changes are the patches in eco/, applied to a copy, and its layout is
-# edited from the released top's final database.
-ECO1         := $(BUILD)/eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-VIEWS_ECO1   := $(BUILD)/views_eco1
-
-eco1-src:
-	@$(STAGE) $(ECO1) src "$(ECO1_PATCHES) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(sort $(wildcard tb/*)) design.json eco/design.py" \
-	  sh -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb model design.json $(ECO1_SRC)/ && \
-	    ln -s $(CURDIR)/flow $(CURDIR)/views $(CURDIR)/tests $(CURDIR)/scripts $(ECO1_SRC)/ && \
-	    for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
-	    python3 eco/design.py $(ECO1_SRC) > $(ECO1)/design.json'
-
-# The patched RTL is synthesized as the frozen RTL was, from inside the copy.
-# The stage depends on the RTL and its patch alone, so that a change of the
-# testbench patch leaves the layout stages standing.
-eco1-synth: eco1-src
-	@$(STAGE) $(ECO1) synth "$(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) eco/rtl.patch $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
-	  sh -c 'mkdir -p $(ECO1)/vpu_top && ln -sfn $(abspath $(LANE)) $(ECO1)/vpu_lane && \
-	    cd $(ECO1_SRC) && BLOCK=vpu_top BLOCK_DIR=$(abspath $(ECO1))/vpu_top $(YOSYS) flow/lib/synth.tcl'
-	@grep -E " cells$$|Chip area" $(ECO1)/vpu_top/synth_stat.rpt
-
-eco1-cones: eco1-synth top-synth
-	@$(STAGE) $(ECO1) cones "$(ECO1)/synth.stamp $(TOP)/synth.stamp scripts/eco_cones" \
-	  sh -c 'python3 scripts/eco_cones $(TOP)/synth.v $(ECO1)/vpu_top/synth.v --tcl $(ECO1)/cones.tcl \
-	    --liberty $(ECO1)/vpu_top/lib/*'
-	@grep -h "changed endpoints" $(ECO1)/cones.log
-
-eco1: export BLOCK := vpu_top
-eco1: export BLOCK_DIR := $(TOP)
-eco1: export ECO_DIR := $(ECO1)
-eco1: top-eco eco1-cones
-	@$(STAGE) $(ECO1) eco1 "$(TOP)/eco.stamp $(ECO1)/cones.stamp $(OPEN_FLOW) flow/lib/clock.tcl eco/eco1.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
-	  $(OPENROAD) eco/eco1.tcl
-	@grep -hE "ECO 1 figures|Number of violations|^worst slack" $(ECO1)/eco1.log | tail -n 6
-
-# A second round repairs hold on the routed and extracted layout, since the
-# first one works on estimated wires; its database is ECO 1's final one.
-eco1-hold: export BLOCK := vpu_top
-eco1-hold: export BLOCK_DIR := $(TOP)
-eco1-hold: export ECO_DIR := $(ECO1)
-eco1-hold: eco1
-	@$(STAGE) $(ECO1) hold "$(ECO1)/eco1.stamp $(OPEN_FLOW) flow/lib/clock.tcl eco/eco1_hold.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
-	  $(OPENROAD) eco/eco1_hold.tcl
-	@grep -hE "hold round|Number of violations|^worst slack" $(ECO1)/hold.log | tail -n 6
-
-eco1-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
-eco1-gds: export STREAM_GDS := $(LANE)/final.gds
-eco1-gds: export STREAM_EMPTY := droop_thermal_sensor
-eco1-gds: eco1-hold lane-gds
-	@$(STAGE) $(ECO1) gds "$(ECO1)/hold.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
-	  sh flow/lib/stream.sh $(ECO1) vpu_top eco1_final
-
-eco1-final: eco1-gds
-
-eco1-picture: export BLOCK := vpu_top
-eco1-picture: export BLOCK_DIR := $(TOP)
-eco1-picture: export ECO_DIR := $(ECO1)
-eco1-picture: export QT_QPA_PLATFORM := offscreen
-# The highlight of the new cells needs the GUI's session, drawn offscreen.
-eco1-picture: eco1-hold
-	openroad -gui -no_init -threads $(NUM_THREADS) -exit eco/picture.tcl
-
-# Release 1.1's hand-off views: the lane's as in release 1.0 and the
-# changed top's, each read back in a session for each mode and corner.
-eco1-views: export BLOCK := vpu_top
-eco1-views: export BLOCK_DIR := $(TOP)
-eco1-views: eco1-final lane-handoff sensor-handoff
-	@$(STAGE) $(ECO1) views "$(ECO1)/hold.stamp $(ECO1)/gds.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
-	  sh -c 'rm -rf $(VIEWS_ECO1) && mkdir -p $(VIEWS_ECO1) && \
-	    cp -r $(LANE_VIEWS) $(SENSOR_HANDOFF) $(VIEWS_ECO1)/ && \
-	    for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=../eco1/eco1_final.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl || exit 1; done; \
-	    CORNER=SS MODE=shift VIEW_DB=../eco1/eco1_final.odb VIEW_DIR=$(VIEWS_ECO1)/vpu_top $(OPENROAD) flow/lib/views.tcl && \
-	    cp $(ECO1)/eco1_final.gds $(VIEWS_ECO1)/vpu_top/vpu_top.gds && cp $(ECO1)/eco1_final.v $(VIEWS_ECO1)/vpu_top/vpu_top.v'
-	@status=0; \
-	for level in vpu_lane vpu_top; do for mode in func shift; do for corner in SS TT FF; do \
-	  LEVEL=$$level MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS_ECO1) $(OPENROAD) scripts/check_views.tcl || status=1; \
-	done; done; done; \
-	exit $$status
-
-# Early and late Liberty views of release 1.1, safe for hold without a
-# derate: each level's shortest and longest paths at each corner, one
-# session a corner, each then checked against its routed database. The
-# top's sessions read the lane's own early and late views.
+# Early and late Liberty views, safe for hold without a derate: each
+# level's shortest and longest paths at each corner, one session a corner,
+# each then checked against its routed database. The top's sessions read
+# the lane's own early and late views.
 HOLD_CORNERS := SS TT FF
-HOLD_CHECKS  := $(BUILD)/checks/liberty_bounds_eco1
+HOLD_CHECKS  := $(BUILD)/checks/liberty_bounds
 
-eco1-lane-hold-%: eco1-final lane-final
-	@mkdir -p $(ECO1)/hold_views
-	BLOCK=vpu_lane CORNER=$* VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$*.spef \
-	  VIEW_SDC=flow/vpu_lane/func.sdc VIEW_DIR=$(VIEWS_ECO1)/vpu_lane WORK_DIR=$(ECO1)/hold_views/vpu_lane \
-	  $(OPENROAD) flow/lib/hold_views.tcl > $(ECO1)/hold_views/vpu_lane_$*.log 2>&1
-	@tail -n 1 $(ECO1)/hold_views/vpu_lane_$*.log
+top-hold-%: top-handoff
+	@mkdir -p $(TOP)/hold_views
+	BLOCK=vpu_top CORNER=$* VIEW_DB=$(TOP)/eco.odb VIEW_SPEF=$(TOP)/eco.spef \
+	  VIEW_SDC=flow/vpu_top/func.sdc VIEW_DIR=$(TOP_VIEWS) WORK_DIR=$(TOP)/hold_views \
+	  VIEW_LIBS="$(LANE)/views/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
+	  VIEW_EARLY_LIBS="$(LANE)/views/vpu_lane_$*_early.lib" \
+	  $(OPENROAD) flow/lib/hold_views.tcl > $(TOP)/hold_views/vpu_top_$*.log 2>&1
+	@tail -n 1 $(TOP)/hold_views/vpu_top_$*.log
 
-eco1-top-hold-%: eco1-lane-hold-%
-	BLOCK=vpu_top CORNER=$* VIEW_DB=$(ECO1)/eco1_final.odb VIEW_SPEF=$(ECO1)/eco1_final.spef \
-	  VIEW_SDC=flow/vpu_top/func.sdc VIEW_DIR=$(VIEWS_ECO1)/vpu_top WORK_DIR=$(ECO1)/hold_views/vpu_top \
-	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
-	  VIEW_EARLY_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib" \
-	  $(OPENROAD) flow/lib/hold_views.tcl > $(ECO1)/hold_views/vpu_top_$*.log 2>&1
-	@tail -n 1 $(ECO1)/hold_views/vpu_top_$*.log
-
-eco1-hold-check-%: eco1-top-hold-%
+hold-check-%: top-hold-%
 	@mkdir -p $(HOLD_CHECKS)
 	@status=0; \
 	BLOCK=vpu_lane CORNER=$* CHECK_DB=$(LANE)/final.odb CHECK_SPEF=$(LANE)/views/vpu_lane_$*.spef \
-	  CHECK_SDC=flow/vpu_lane/func.sdc EARLY_LIB=$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib \
-	  LATE_LIB=$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_lane_$* \
+	  CHECK_SDC=flow/vpu_lane/func.sdc EARLY_LIB=$(LANE)/views/vpu_lane_$*_early.lib \
+	  LATE_LIB=$(LANE)/views/vpu_lane_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_lane_$* \
 	  $(OPENROAD) scripts/check_liberty_bounds.tcl > $(HOLD_CHECKS)/vpu_lane_$*.log 2>&1 || status=1; \
 	grep -E "^(early|late|FAIL|LIBERTY)" $(HOLD_CHECKS)/vpu_lane_$*.log | head -n 12; \
-	BLOCK=vpu_top CORNER=$* CHECK_DB=$(ECO1)/eco1_final.odb CHECK_SPEF=$(ECO1)/eco1_final.spef \
-	  CHECK_SDC=flow/vpu_top/func.sdc EARLY_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_early.lib \
-	  LATE_LIB=$(VIEWS_ECO1)/vpu_top/vpu_top_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_top_$* \
-	  VIEW_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
-	  VIEW_EARLY_LIBS="$(VIEWS_ECO1)/vpu_lane/vpu_lane_$*_early.lib" \
+	BLOCK=vpu_top CORNER=$* CHECK_DB=$(TOP)/eco.odb CHECK_SPEF=$(TOP)/eco.spef \
+	  CHECK_SDC=flow/vpu_top/func.sdc EARLY_LIB=$(TOP_VIEWS)/vpu_top_$*_early.lib \
+	  LATE_LIB=$(TOP_VIEWS)/vpu_top_$*_late.lib OUT=$(HOLD_CHECKS)/vpu_top_$* \
+	  VIEW_LIBS="$(LANE)/views/vpu_lane_$*_late.lib views/sensor/droop_thermal_sensor_$*.lib" \
+	  VIEW_EARLY_LIBS="$(LANE)/views/vpu_lane_$*_early.lib" \
 	  $(OPENROAD) scripts/check_liberty_bounds.tcl > $(HOLD_CHECKS)/vpu_top_$*.log 2>&1 || status=1; \
 	grep -E "^(early|late|FAIL|LIBERTY)" $(HOLD_CHECKS)/vpu_top_$*.log | head -n 12; \
 	exit $$status
 
-eco1-hold-views: $(addprefix eco1-hold-check-,$(HOLD_CORNERS))
-
-# ECO 1's sign-off and the project's own checks on the changed top. The
-# views, the scan shift and the four-state simulation run beside the
-# sign-off run, each with its log in the checks folder; flat timing and the
-# targets follow it, since they read its parasitics and IR drop, and flat
-# timing also reads the lane's sign-off parasitics.
-ECO1_CHECKS := $(BUILD)/checks/eco1
-
-signoff-eco1: signoff-lane eco1-final
-	@mkdir -p $(SIGNOFF_STATUS) $(ECO1_CHECKS)
-	@status=0; flat=""; \
-	( $(MAKE) --no-print-directory eco1-views && $(MAKE) --no-print-directory -j 3 eco1-hold-views ) \
-	  > $(ECO1_CHECKS)/views.log 2>&1 & views=$$!; \
-	scripts/scan_shift_sim $(ECO1)/eco1_final.v $(LANE)/final.v --out $(BUILD)/checks/scan_shift/vpu_top_eco1 \
-	  > $(ECO1_CHECKS)/scan_shift.log 2>&1 & scan=$$!; \
-	scripts/xprop_sim $(ECO1_SRC)/rtl $(BUILD)/checks/xprop_eco1 > $(ECO1_CHECKS)/xprop.log 2>&1 & xprop=$$!; \
-	$(RECORD_LOCK) signoff run signoff/vpu_top_eco1.toml --record -j $(NUM_THREADS) || status=1; \
-	for mode in func shift; do for corner in SS FF; do \
-	  CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO1)/eco1_final.v \
-	  TOP_SPEF=$(BUILD)/signoff/vpu_top_eco1/parasitics/$$corner.spef \
-	  OUT=$(BUILD)/checks/flat_timing_eco1/$$mode/$$corner \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(ECO1_CHECKS)/flat_$${mode}_$$corner.log 2>&1 & \
-	  flat="$$flat $$!"; \
-	done; done; \
-	TOP_DB=$(ECO1)/eco1_final.odb IR_DIR=$(BUILD)/signoff/vpu_top_eco1/ir $(OPENROAD) scripts/check_targets.tcl || status=1; \
-	for job in $$flat $$views $$scan $$xprop; do wait $$job || status=1; done; \
-	for log in $(ECO1_CHECKS)/views.log $(ECO1_CHECKS)/scan_shift.log $(ECO1_CHECKS)/xprop.log; do tail -n 15 $$log; done; \
-	for mode in func shift; do for corner in SS FF; do \
-	  tail -n 8 $(ECO1_CHECKS)/flat_$${mode}_$$corner.log; \
-	  grep -q "^FLAT TIMING PASS" $(ECO1_CHECKS)/flat_$${mode}_$$corner.log || status=1; \
-	done; done; \
-	echo $$status > $(SIGNOFF_STATUS)/eco1
+hold-views: $(addprefix hold-check-,$(HOLD_CORNERS))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -483,9 +422,6 @@ early-lane: lane-place
 early-top: top-synth
 	signoff run signoff/vpu_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top -j $(NUM_THREADS)
 
-early-top-eco1: eco1-synth
-	signoff run signoff/vpu_top_eco1.toml --early $(ECO1)/vpu_top/synth.v --out $(BUILD)/signoff/early_top_eco1 -j $(NUM_THREADS)
-
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
@@ -495,41 +431,40 @@ early-top-eco1: eco1-synth
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS, the lane's whole run before the top's, then the
-# project's own checks on the final netlists and parasitics, and the
-# hand-off views: release 1.0's, and beside them ECO 1 and its checks on
-# the changed top. Every step runs, each part leaves its status, and the
-# target fails if any step failed. Sign-off runs that record their figures
-# take turns on one lock, since each rewrites runs/signoff.csv.
+# hand-off views with their early and late Liberty, the top's sign-off and
+# the project's own checks on the final netlists and parasitics. Every
+# step runs, each part leaves its status, and the target fails if any step
+# failed.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-RECORD_LOCK    := flock $(BUILD)/signoff/record.lock
 
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*
-	-@$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco1
+	-@$(MAKE) --no-print-directory signoff-base
 	@status=0; \
-	for part in lane base eco1; do \
+	for part in lane base; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" != 0 ]; then echo "signoff: $$part failed"; status=1; fi; \
 	done; \
 	exit $$status
 
 # The lane is signed off once a sign-off run, since make signoff clears the
-# status folder first; signoff-base and signoff-eco1 made on their own
-# reuse a lane sign-off that has left its status.
+# status folder first; signoff-base made on its own reuses a lane sign-off
+# that has left its status.
 signoff-lane: lane-final
 	@mkdir -p $(SIGNOFF_STATUS)
 	@if [ -f $(SIGNOFF_STATUS)/lane ]; then \
 	  echo "lane sign-off of this run already made, status $$(cat $(SIGNOFF_STATUS)/lane)"; \
 	else \
 	  status=0; \
-	  $(RECORD_LOCK) signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
+	  signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
 	  echo $$status > $(SIGNOFF_STATUS)/lane; \
 	fi
 
 signoff-base: signoff-lane top-final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(RECORD_LOCK) signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -j 3 hold-views || status=1; \
+	signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
 	scripts/scan_shift_sim $(LANE)/final.v || status=1; \
 	scripts/scan_shift_sim $(TOP)/final.v $(LANE)/final.v || status=1; \
 	scripts/xprop_sim || status=1; \

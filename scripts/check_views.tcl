@@ -203,7 +203,26 @@ if {[catch {tee -quiet -variable sdc_log [list read_sdc $sdc_file]} message]} {
   finish
 }
 tee -quiet -variable setup_log [list check_setup -verbose]
-foreach line [split "$sdc_log\n$setup_log" \n] {
+
+# Spare flops have their clock pins tied, so they are the only unclocked
+# registers that may be listed.
+set lines [split "$sdc_log\n$setup_log" \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^Warning: There (are|is) \d+ unclocked register} $line]} {
+    set listed 0
+    while {[regexp {^\s+(\S+)} [lindex $lines [expr {$index + 1}]] -> pin]} {
+      incr index
+      incr listed
+      if {![string match spare_*/CLK $pin]} {
+        fail "$sdc_file: unclocked register pin $pin"
+      }
+    }
+    if {!$listed} {
+      fail "$sdc_file: $line"
+    }
+    continue
+  }
   if {[regexp {STA-\d+|^Warning} $line]} {
     fail "$sdc_file: $line"
   }

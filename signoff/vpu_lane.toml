@@ -27,22 +27,37 @@ sdc  = ["flow/vpu_lane/shift.sdc"]
 # Every lane port is registered next to its pin and talks to a flop in the
 # top's strip one cycle away. The top keeps 800 ps for its clock-to-output, the
 # route of up to 250 um and the skew between the trees; the lane keeps
-# 1111 - 800 - 33 = 278 ps for its pin register.
+# 1111 - 800 - 33 = 278 ps for its pin register. Every input but scan_in
+# is launched by a top flop, so its minimum delay is that flop's
+# clock-to-output at FF (25 ps); scan_in comes from the top's ports through
+# buffers alone. Outputs carry the top's heaviest load, 30 fF.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.8]
+input_ns  = [0.025, 0.8]
 output_ns = [0.0, 0.8]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 30
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.025, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 30
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -62,11 +62,15 @@ lef   = "views/sensor/droop_thermal_sensor.lef"
 lib   = { slow = "views/sensor/droop_thermal_sensor_SS.lib", typical = "views/sensor/droop_thermal_sensor_TT.lib", fast = "views/sensor/droop_thermal_sensor_FF.lib" }
 model = ["views/sensor/droop_thermal_sensor_model.sv"]
 
+# The lanes are read through their late view at the slow and typical
+# corners and their early view at the fast one, where hold binds: one
+# Liberty a corner is all that a macro takes here. Flat timing of both
+# levels times both bounds at SS and FF.
 [[macro]]
 name = "vpu_lane"
 lef  = "build/vpu_lane/views/vpu_lane.lef"
 gds  = "build/vpu_lane/final.gds"
-lib  = { slow = "build/vpu_lane/views/vpu_lane_SS.lib", typical = "build/vpu_lane/views/vpu_lane_TT.lib", fast = "build/vpu_lane/views/vpu_lane_FF.lib" }
+lib  = { slow = "build/vpu_lane/views/vpu_lane_SS_late.lib", typical = "build/vpu_lane/views/vpu_lane_TT_late.lib", fast = "build/vpu_lane/views/vpu_lane_FF_early.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

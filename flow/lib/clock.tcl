@@ -8,7 +8,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell  BUFx2_ASAP7_75t_L
 set clock_hang_buffer BUFx4_ASAP7_75t_L
+set macro_gate_cell   ICGx3_ASAP7_75t_L
+
+# Delay of a macro's clock gate at SS with both clock pins on it, in ps, so
+# that the planned early arrival holds at the macro's pins
+set macro_gate_allowance 50.0
 set hold_margin       10
+
+# The kit's hold buffers carry two to four times a BUFx2's delay in about
+# its area, so hold repair may use them in RVT. The kit bars every
+# fractional drive, these included, so the bar is lifted around repair.
+set hold_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # An early pin's buffer is fed from a tree net within this reach, in um,
 # and its own delay is taken as this allowance, in ps.
@@ -48,6 +58,65 @@ proc detach_clock_pins {master_name pins} {
   }
   utl::report "Detached [llength $detached] clock pins of $master_name"
   return $detached
+}
+
+# Each macro's clock pins are fed by the clock gate of its SRAM wrapper.
+# Returns {iterm net macro} for the clock pin of each such gate, and
+# disconnects it, so that the gates go on the tree as the macros did.
+proc detach_macro_gate_pins {master_name pins} {
+  set detached {}
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach pin $pins {
+      set gate ""
+      foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq ""} {
+        utl::error FLW 41 "[$inst getName]/$pin is not driven by a clock gate"
+      }
+      if {$gate in $gates} {
+        continue
+      }
+      lappend gates $gate
+      set iterm [$gate findITerm CLK]
+      lappend detached [list $iterm [$iterm getNet] [$inst getName]]
+      $iterm disconnect
+    }
+  }
+  utl::report "Detached [llength $detached] clock gate pins of $master_name"
+  return $detached
+}
+
+# The wrappers' gates go next to their macro's clock pin, just outside the
+# macro, and take a stronger master. Placed by their logic, ICGx1 gates
+# drove the macro pins' 25 fF over long wires and came 100 ps late.
+proc place_macro_gates {detached master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set offset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  foreach entry $detached {
+    set gate [[lindex $entry 0] getInst]
+    set macro [$block findInst [lindex $entry 2]]
+    set macro_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        set macro_pin $iterm
+      }
+    }
+    lassign [$macro_pin getAvgXY] found x y
+    set box [$macro getBBox]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    $gate swapMaster $master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  utl::report "Placed [llength $detached] macro clock gates as $master_name"
 }
 
 # Nets of the built tree, reached from the clock port through its buffers
@@ -115,6 +184,8 @@ proc hang_on_leaves {detached port} {
 # Latest arrival of a clock's rising edge at a pin, in ps. The worst path
 # can be the falling edge, which is counted back by half a period.
 proc pin_arrival {pin clock} {
+  # Brings the timer up to date after edits, which the path query does not
+  sta::worst_slack_cmd max
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
   if {$path eq "NULL"} {
     return ""
@@ -152,10 +223,12 @@ proc hang_early {detached clock corner early buffer} {
     }
   }
 
+  # Pins are grouped by their instance, or by the macro that a gate feeds
   set groups [dict create]
-  foreach pair $detached {
-    set iterm [lindex $pair 0]
-    dict lappend groups [[$iterm getInst] getName] $iterm
+  foreach entry $detached {
+    set iterm [lindex $entry 0]
+    set group [expr {[llength $entry] > 2 ? [lindex $entry 2] : [[$iterm getInst] getName]}]
+    dict lappend groups $group $iterm
   }
   set reach [expr {round($clock_hang_reach * [$block getDbUnitsPerMicron])}]
   dict for {name iterms} $groups {
@@ -194,6 +267,100 @@ proc hang_early {detached clock corner early buffer} {
     utl::report [format "%s on %s, driver arrival %.1f ps against %.1f ps" \
       $name [$best getName] $best_arrival $target]
   }
+}
+
+# The macros' clock gates are hung so that the macros' pins, behind the
+# gates, come early by the planned lead. The gate and the hang buffer's
+# wire took up to 150 ps at SS, so the pins are measured after each try
+# and the gates hung again on an earlier net by what they came late.
+proc hang_macro_gates {detached clock corner early buffer master_name} {
+  global macro_gate_allowance
+  set block [ord::get_db_block]
+  set lead [expr {$early + $macro_gate_allowance}]
+  set names [lsort -unique [lmap entry $detached {lindex $entry 2}]]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    hang_early $detached $clock $corner $lead $buffer
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival $clock $corner] - $early}]
+    set late -1e9
+    foreach name $names {
+      set macro [$block findInst $name]
+      foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {rclk wclk}} {
+          set late [expr {max($late, [pin_arrival [get_pins [$iterm getName]] $clock] - $target)}]
+        }
+      }
+    }
+    utl::report [format "%s clock pins at most %.1f ps after their target of %.1f ps" $master_name $late $target]
+    if {$late <= 10.0 || $pass == 3} {
+      return
+    }
+    foreach name $names {
+      set net [$block findNet clock_early_${name}_net]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy [$block findInst clock_early_$name]
+      odb::dbNet_destroy $net
+    }
+    set lead [expr {$lead + $late}]
+  }
+}
+
+# Hardened blocks' clock pins must all be reached at one planned arrival,
+# the mean register arrival less the blocks' own insertion, so that their
+# registers stand with the level's own. Each pin group gets a buffer at its
+# pins, fed from a tree net that the clock reaches at least one delay step
+# before that arrival, and then delay cells in front of that buffer until
+# the pins are within half a step of it. The last step is made by sizing
+# the pin buffer. Returns the largest distance left, in ps.
+proc hang_balanced {detached clock corner early buffers delay_cell step} {
+  set block [ord::get_db_block]
+  set target [expr {[mean_clock_arrival $clock $corner] - $early}]
+  hang_early $detached $clock $corner [expr {$early + $step}] [lindex $buffers 0]
+
+  set groups [dict create]
+  foreach entry $detached {
+    set iterm [lindex $entry 0]
+    dict set groups [[$iterm getInst] getName] $iterm
+  }
+  set largest 0.0
+  dict for {name iterm} $groups {
+    set hang [$block findInst clock_early_$name]
+    # A block's clock pin has no arrival of its own in the timer, so the
+    # pin buffer's output stands for it, a few um away.
+    set pin [get_pins clock_early_$name/Y]
+    for {set count 0} {$count < 40} {incr count} {
+      estimate_parasitics -placement
+      set gap [expr {$target - [pin_arrival $pin $clock]}]
+      if {$gap < $step / 2.0} {
+        break
+      }
+      set source [[$hang findITerm A] getNet]
+      set location [lmap value [$hang getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+      insert_buffer -buffer_cell $delay_cell -net [$source getName] -load_pins [list clock_early_$name/A] \
+        -location $location -buffer_name clock_balance_buffer -net_name clock_balance_net
+    }
+
+    # Pin buffer sized for the nearest arrival
+    set best [[$hang getMaster] getName]
+    set best_gap [expr {abs($target - [pin_arrival $pin $clock])}]
+    foreach master $buffers {
+      replace_cell clock_early_$name $master
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [pin_arrival $pin $clock])}]
+      if {$gap < $best_gap} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    replace_cell clock_early_$name $best
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin $clock]
+    set largest [expr {max($largest, abs($target - $arrival))}]
+    utl::report [format "%s: %d delay cells, %s, arrival %.1f ps against %.1f ps" $name $count $best $arrival $target]
+  }
+  return $largest
 }
 
 # ----------------------------------------------------------------------------
@@ -279,8 +446,30 @@ proc balance_clock_branches {clock buffer passes} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+proc repair_hold {margin max_utilization} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
+  set_dont_use $hold_delay_cells
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+proc report_macro_clock_pins {master_name pin clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend arrivals [pin_arrival [get_pins [[$inst findITerm $pin] getName]] $clock]
+    }
+  }
+  utl::report [format "Clock pins of %s: %.1f to %.1f ps" $master_name \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 proc report_clock_tree {clock corner} {
   utl::report [format "Mean register arrival of %s at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]

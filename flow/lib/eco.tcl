@@ -220,7 +220,7 @@ if {[info exists eco_port_window]} {
   delay_early_port_registers clk $eco_port_window $clock_delay_cell
 }
 repair_design {*}$repair_design_args
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_hold $eco_hold_margin $max_utilization
 
 # A resized cell keeps its origin and grows over its neighbours, so it is
 # legalized like the new cells.

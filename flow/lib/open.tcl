@@ -29,13 +29,21 @@ proc read_timing_views {corner {scene ""}} {
   foreach lib [concat $sram_libs [black_box_corner_libs $corner]] {
     read_liberty {*}$option $lib
   }
+  if {[info exists ::black_box_early_libs]} {
+    foreach lib [black_box_corner_libs $corner $::black_box_early_libs] {
+      read_liberty {*}$option -min $lib
+    }
+  }
 }
 
-proc black_box_corner_libs {corner} {
+proc black_box_corner_libs {corner {files ""}} {
   global black_box_libs
+  if {$files eq ""} {
+    set files $black_box_libs
+  }
   set libs {}
-  foreach lib $black_box_libs {
-    lappend libs [string map [list _SS. _${corner}.] $lib]
+  foreach lib $files {
+    lappend libs [string map [list _SS. _${corner}. _SS_ _${corner}_] $lib]
   }
   return $libs
 }

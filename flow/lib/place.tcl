@@ -5,6 +5,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/stitch.tcl
+source flow/lib/spares.tcl
 open_stage floorplan.odb
 
 read_mode_sdc func
@@ -27,6 +28,14 @@ if {[info exists place_routability] && $place_routability} {
 }
 global_placement {*}$place_args
 write_db $out_dir/global.odb
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+if {[info exists spare_share]} {
+  insert_spare_cells
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -73,6 +82,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+if {[info exists spare_share]} {
+  write_spare_report $out_dir/spares.txt
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

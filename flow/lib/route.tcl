@@ -98,7 +98,7 @@ foreach port $hold_root_ports {
   utl::report "Hold at the root of $port: $count buffers"
 }
 if {$route_repair_hold} {
-  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+  repair_hold $route_hold_margin $max_utilization
 }
 detailed_placement
 if {$route_incremental} {

@@ -190,12 +190,13 @@ proc stitch_scan_chains {chains {order height} {block_chain_flops 0}} {
       }
     }
 
-    # In the west order each chain ends on the free flop nearest to its
-    # scan_out pin, which must lie within scan_end_reach um of it, whatever
-    # the chain's column. The hop to it is long but has a whole cycle, and
-    # the functional-mode path from it to the port stays short.
+    # Where the level sets scan_end_reach, each chain ends on the free flop
+    # nearest to its scan_out pin, which must lie within that many um of
+    # it, whatever the chain's column. The hop to it is long but has a
+    # whole cycle, and the functional-mode path from it to the port stays
+    # short.
     set last_flops {}
-    if {$order eq "west"} {
+    if {[info exists ::scan_end_reach]} {
       set reach [expr {round($::scan_end_reach * [$db_block getDbUnitsPerMicron])}]
       set taken [dict create]
       foreach index [concat $own $continued] {

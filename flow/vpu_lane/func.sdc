@@ -35,7 +35,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_load 10 [all_outputs]
+# The top loads a lane output with up to 29.6 fF (integration notes,
+# section 9.1), so every output is timed with 30 fF.
+set_load 30 [all_outputs]
 
 # Left out while the lane's timing model is written, because the model would
 # carry the clock driver's delay in every arc.
@@ -60,6 +62,12 @@ set lane_in_min   0
 set lane_out_max  800
 set lane_out_min  0
 
+# Every input but scan_in is launched by a top flop, whose clock-to-output
+# at FF is at least 25 ps with the early derate. Hold on those inputs is
+# the top's to keep beyond that, through the lane's early view. scan_in
+# comes from the top's ports through buffers alone and keeps 0.
+set lane_flop_in_min 25
+
 set control_in  [get_ports {rst_n droop_stop}]
 set op_in       [get_ports op_*]
 set load_in     [get_ports {ld_valid ld_vd* ld_word* ld_width ld_mask* ld_data*}]
@@ -73,10 +81,12 @@ set slide_out   [get_ports {sl_rd_valid sl_rd_data* sl_wr_done}]
 set report_out  [get_ports cmp_*]
 set scan_out    [get_ports scan_out*]
 
-foreach ports [list $control_in $op_in $load_in $store_in $slide_in $scan_in] {
-  set_input_delay  {*}$outside -max $lane_in_max  $ports
-  set_input_delay  {*}$outside -min $lane_in_min  $ports
+foreach ports [list $control_in $op_in $load_in $store_in $slide_in] {
+  set_input_delay  {*}$outside -max $lane_in_max      $ports
+  set_input_delay  {*}$outside -min $lane_flop_in_min $ports
 }
+set_input_delay  {*}$outside -max $lane_in_max $scan_in
+set_input_delay  {*}$outside -min $lane_in_min $scan_in
 foreach ports [list $load_out $store_out $slide_out $report_out $scan_out] {
   set_output_delay {*}$outside -max $lane_out_max $ports
   set_output_delay {*}$outside -min $lane_out_min $ports

@@ -25,6 +25,9 @@ set black_box_libs     {}
 
 set scan_chains        {clk {0 1 2 3}}
 
+# Each chain ends on a flop within this distance of its scan_out pin, in um
+set scan_end_reach     10.0
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -46,6 +49,34 @@ set setup_margin       0
 set max_utilization    55
 set min_route_layer    M2
 set max_route_layer    M6
+
+# The banks' clock pins are reached this long before the mean register
+# arrival at SS, in ps, behind their clock gates. A lead of 70 ps hung the
+# gates on the clock port's net, which loaded the root and moved the mean
+# arrival 38 ps later, for more hold buffers than with none.
+set bank_clock_early   0
+
+# Spare cells for the next metal-only change, about 1% of the routed
+# cells. The share counts the cells at global placement, which repair and
+# the clock tree raise by about a fifth. The kit has no 2:1 multiplexer, so
+# an AO22 and an inverter stand in for one.
+set spare_share        0.012
+set spare_cluster {
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AOI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_rows         3
+set spare_regions      {4 2}
 
 # ----------------------------------------------------------------------------
 # Reports

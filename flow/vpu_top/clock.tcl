@@ -17,10 +17,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # Clock pins kept off the tree
 # ----------------------------------------------------------------------------
 
-# The data-queue SRAMs, the lanes and the sensor go on the tree after it is
-# built. The builder would give the SRAMs a tree of their own, and it
+# The data-queue SRAMs' clock gates, the lanes and the sensor go on the
+# tree after it is built. The builder would give the SRAMs a tree of their own, and it
 # ignores pin latencies, so it cannot reach the lanes and the sensor early.
-set sram_clock_pins   [detach_clock_pins fakeregfile_128x64 {rclk wclk}]
+set sram_clock_pins   [detach_macro_gate_pins fakeregfile_128x64 {rclk wclk}]
+place_macro_gates $sram_clock_pins $macro_gate_cell
 set lane_clock_pins   [detach_clock_pins vpu_lane clk]
 set sensor_clock_pins [detach_clock_pins droop_thermal_sensor clk]
 
@@ -45,9 +46,14 @@ balance_clock_branches clk $clock_delay_cell 2
 # moves the mean arrival that they are measured from. Behind the smaller
 # hang buffer the SRAMs' clock pins reached 80 ps of slew at TT, over the
 # limit of 60 ps.
-hang_early $sram_clock_pins   clk SS $sram_clock_early       $clock_root_buffer
-hang_early $lane_clock_pins   clk SS $lane_clock_insertion   $clock_root_buffer
+hang_macro_gates $sram_clock_pins clk SS $sram_clock_early $clock_root_buffer fakeregfile_128x64
 hang_early $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
+
+# The lanes' pins are reached at one arrival, the mean less the lanes'
+# insertion, so that all four lanes' registers stand with the top's.
+set lane_clock_gap [hang_balanced $lane_clock_pins clk SS $lane_clock_insertion \
+  [lreverse $clock_buffers] $clock_delay_cell 20.0]
+utl::report [format "Lane clock pins within %.1f ps of their arrival" $lane_clock_gap]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_leaf_wire_length
 detailed_placement
@@ -62,6 +68,10 @@ unset_case_analysis [get_ports scan_en]
 report_clock_spread
 report_clock_tree clk SS
 report_clock_tree reg_clk SS
+report_macro_clock_pins fakeregfile_128x64 rclk clk
+foreach pin [get_pins clock_early_u_lane*/Y] {
+  utl::report [format "Lane clock buffer %s at %.1f ps" [get_full_name $pin] [pin_arrival $pin clk]]
+}
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
@@ -71,7 +81,7 @@ report_clock_tree reg_clk SS
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold $hold_margin $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect

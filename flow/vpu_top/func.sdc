@@ -37,16 +37,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */droop_thermal_sensor]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */droop_thermal_sensor]
 
-# The lanes' Liberty has one table an arc, written from the lane's late
-# paths: its clock-to-output is 1.16 to 1.23 times the lane's early-derated
-# shortest path at every corner (SS, TT and FF, each output at 2 fF). The
-# lanes' arcs therefore take an early derate of 0.80 in place of 0.95, so
-# that hold out of a lane is not read optimistic. Flat timing reads the
-# lanes' netlists, where no such cell exists.
-if {[llength [get_lib_cells -quiet */vpu_lane]] > 0} {
-  set_timing_derate -early 0.80 -cell_delay [get_lib_cells */vpu_lane]
-}
-
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------

@@ -18,12 +18,15 @@ set synth_clock_period 1111
 # Views
 # ----------------------------------------------------------------------------
 
-# Lane abstract and timing models from the lane's routed database, and
-# the sensor's views. Liberty files are named for SS and found for the
+# Lane abstract and late timing models from the lane's routed database,
+# and the sensor's views. Liberty files are named for SS and found for the
 # other corners by name.
 set lane_dir           [file join [file dirname $out_dir] vpu_lane views]
 set black_box_lefs     [list $lane_dir/vpu_lane.lef views/sensor/droop_thermal_sensor.lef]
-set black_box_libs     [list $lane_dir/vpu_lane_SS.lib views/sensor/droop_thermal_sensor_SS.lib]
+set black_box_libs     [list $lane_dir/vpu_lane_SS_late.lib views/sensor/droop_thermal_sensor_SS.lib]
+
+# The lane's early view times its shortest paths, read with -min
+set black_box_early_libs [list $lane_dir/vpu_lane_SS_early.lib]
 
 # Mean register arrival inside the lane at SS, in ps
 if {[file exists $lane_dir/vpu_lane_insertion.txt]} {
@@ -138,6 +141,28 @@ set route_hold_margin  20
 set hold_root_ports    {scan_en}
 set hold_root_buffer   BUFx2_ASAP7_75t_R
 set hold_root_limit    24
+
+# Spare cells for the next metal-only change, about 1% of the routed
+# cells. The share counts the cells at global placement, which repair,
+# hold buffers and the clock tree raise by about half. The kit has no 2:1
+# multiplexer, so an AO22 and an inverter stand in for one.
+set spare_share        0.015
+set spare_cluster {
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AOI21x1_ASAP7_75t_L  1
+  AOI22x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_rows         3
+set spare_regions      {4 2}
 
 # ----------------------------------------------------------------------------
 # Detailed route and hold ECO
