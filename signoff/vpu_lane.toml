@@ -82,3 +82,12 @@ model = ["views/sensor/droop_thermal_sensor_model.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["views/sram/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Release 2.0 targets
+# ----------------------------------------------------------------------------
+# At least 10% under release 1.1's 30.60 mW on the same workload, period and
+# macro powers (specification, section 13.4)
+[[goal]]
+figure = "power_mw"
+max = 27.5

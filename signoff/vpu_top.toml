@@ -124,3 +124,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Release 2.0 targets
+# ----------------------------------------------------------------------------
+# The block, lanes included, at least 10% under release 1.1's 182.31 mW on
+# the same workload, period and macro powers (specification, section 13.4)
+[[goal]]
+figure = "power_mw"
+max = 164.0

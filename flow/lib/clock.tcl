@@ -309,29 +309,57 @@ proc hang_macro_gates {detached clock corner early buffer master_name} {
 
 # Hardened blocks' clock pins must all be reached at one planned arrival,
 # the mean register arrival less the blocks' own insertion, so that their
-# registers stand with the level's own. Each pin group gets a buffer at its
-# pins, fed from a tree net that the clock reaches at least one delay step
-# before that arrival, and then delay cells in front of that buffer until
-# the pins are within half a step of it. The last step is made by sizing
-# the pin buffer. Returns the largest distance left, in ps.
-proc hang_balanced {detached clock corner early buffers delay_cell step} {
+# registers stand with the level's own. The blocks get a trunk of their own
+# from the clock port: one buffer at the port and one at each block's pins,
+# which the clock reaches earlier than any tree net does. Fed from the
+# nearest tree net early enough, the far lane's pin came 64 ps late.
+proc hang_blocks {detached clock buffer} {
   set block [ord::get_db_block]
-  set target [expr {[mean_clock_arrival $clock $corner] - $early}]
-  hang_early $detached $clock $corner [expr {$early + $step}] [lindex $buffers 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
 
-  set groups [dict create]
+  set trunk [odb::dbInst_create $block $master clock_block_trunk]
+  $trunk setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + round(2.0 * $dbu)}]
+  $trunk setPlacementStatus PLACED
+  set trunk_net [odb::dbNet_create $block clock_block_trunk_net]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect [$port getNet]
+  [$trunk findITerm Y] connect $trunk_net
+
   foreach entry $detached {
     set iterm [lindex $entry 0]
-    dict set groups [[$iterm getInst] getName] $iterm
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    set inst [odb::dbInst_create $block $master clock_early_$name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_early_${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $trunk_net
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
   }
+  utl::report "Hung [llength $detached] block clock pins on their own trunk"
+}
+
+# Delay cells in front of each block's pin buffer bring its pins to the
+# planned arrival within half a step, and the buffer's size trims the rest.
+# A block whose buffer is already late is reported as it is. Returns the
+# largest distance left, in ps.
+proc trim_block_pins {names clock corner early buffers delay_cell step} {
+  set block [ord::get_db_block]
+  set target [expr {[mean_clock_arrival $clock $corner] - $early}]
   set largest 0.0
-  dict for {name iterm} $groups {
+  foreach name $names {
     set hang [$block findInst clock_early_$name]
     # A block's clock pin has no arrival of its own in the timer, so the
     # pin buffer's output stands for it, a few um away.
     set pin [get_pins clock_early_$name/Y]
-    for {set count 0} {$count < 40} {incr count} {
-      estimate_parasitics -placement
+    estimate_parasitics -placement
+    set count 0
+    while {$count < 40} {
       set gap [expr {$target - [pin_arrival $pin $clock]}]
       if {$gap < $step / 2.0} {
         break
@@ -340,6 +368,25 @@ proc hang_balanced {detached clock corner early buffers delay_cell step} {
       set location [lmap value [$hang getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
       insert_buffer -buffer_cell $delay_cell -net [$source getName] -load_pins [list clock_early_$name/A] \
         -location $location -buffer_name clock_balance_buffer -net_name clock_balance_net
+      estimate_parasitics -placement
+
+      # A cell that overshoots by more than the gap it closes is taken out
+      # again. Behind a long trunk wire one BUFx2 added 30 ps.
+      if {abs($target - [pin_arrival $pin $clock]) >= $gap} {
+        set net [[$hang findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set cell [$iterm getInst]
+          }
+        }
+        [$hang findITerm A] disconnect
+        [$hang findITerm A] connect $source
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+      }
+      incr count
     }
 
     # Pin buffer sized for the nearest arrival

@@ -50,13 +50,22 @@ hang_macro_gates $sram_clock_pins clk SS $sram_clock_early $clock_root_buffer fa
 hang_early $sensor_clock_pins clk SS $sensor_clock_insertion $clock_hang_buffer
 
 # The lanes' pins are reached at one arrival, the mean less the lanes'
-# insertion, so that all four lanes' registers stand with the top's.
-set lane_clock_gap [hang_balanced $lane_clock_pins clk SS $lane_clock_insertion \
-  [lreverse $clock_buffers] $clock_delay_cell 20.0]
-utl::report [format "Lane clock pins within %.1f ps of their arrival" $lane_clock_gap]
+# insertion, so that all four lanes' registers stand with the top's. They
+# get their own trunk once the tree's long nets are repaired, since that
+# repair rebuffered the trunk behind the root's delay buffers, and are
+# brought to that arrival, then trimmed again after the delay cells are
+# placed.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_leaf_wire_length
+hang_blocks $lane_clock_pins clk $clock_root_buffer
 detailed_placement
+set lane_names {u_lane0 u_lane1 u_lane2 u_lane3}
+foreach pass {1 2} {
+  set lane_clock_gap [trim_block_pins $lane_names clk SS $lane_clock_insertion \
+    [lreverse $clock_buffers] $clock_delay_cell 20.0]
+  detailed_placement
+}
+utl::report [format "Lane clock pins within %.1f ps of their arrival" $lane_clock_gap]
 
 # The pin latencies that stood for the tree are taken off first. Reading
 # the SDC again leaves them in place, and they would count on top of the
