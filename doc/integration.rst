@@ -9,9 +9,10 @@ Bakewell-VPU Integration
 Bakewell-VPU is handed to chip integration as one hard block, ``vpu_top``, with
 the four ``vpu_lane`` instances and the sensor inside it. Release 1.1 is
 release 1.0 with ECO 1, the droop stop's hold time, in the top (section
-12), and its views are written by ``make eco1-views eco1-hold-views`` into
-``build/views_eco1``. The views handed over are given in the following
-table.
+12), and its views are written by ``make eco1-views eco1-hold-views`` on
+its commit (b3a3407) into ``build/views_eco1``. From release 2.0, which is
+rebuilt with ECO 1 merged, ``make views hold-views`` writes them into
+``build/views``. The views handed over are given in the following table.
 
 =========================  =====================================================
 View                       Content
@@ -522,3 +523,54 @@ failed sign-off, are in run ``eco1_dev``, section 4.
 
 The routed region of the change is shown in
 ``doc/images/vpu_top_eco1_region.png`` (``make eco1-picture``).
+
+12.1  Spare Cells from Release 2.0
+----------------------------------
+
+From release 2.0 both levels carry spare cells, so that a small functional
+change can be made in the metal layers alone (Bakewell-VPU Specification,
+section 13.3). They are created after global placement in clusters of 15
+cells and a tie cell on a regular grid, each cluster holding two
+``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``,
+an ``AOI22x1``, an ``OAI21x1``, an ``OAI22x1``, an ``XOR2x1``, an
+``AO22x1`` (the kit has no 2:1 multiplexer, so an AO22 and an inverter
+stand for one) and two ``DFFHQNx1``, all LVT. Every input, the flops'
+clock and data pins included, is tied to the cluster's ``TIELOx1`` on the
+net ``spare_N_tie``, and every output is open. Each placed level lists
+its spares in ``spares.txt`` in its build folder with name, master,
+location and region.
+
+The clusters by region (the core split into four columns, west to east,
+and two rows, south to north) in the rebuild trials of runs
+``lane_recovery`` (lane3) and ``top_recovery`` (top2) are given in the
+following table.
+
+=======  ==============================  =======  =============================
+Level    Region                          Cells    Grid
+=======  ==============================  =======  =============================
+Lane     south row, each column          32       12 clusters on a 4 x 4 grid,
+                                                  19.2 x 21.3 um; the north
+                                                  points fall on the banks
+Lane     north row, each column          16       (banks in every column)
+Top      column 0 (load queue), S / N    23 / 55  23 clusters on a 14 x 2
+                                                  grid, 24.6 x 25.2 um
+Top      column 1, S / N                 57 / 57
+Top      column 2 (sensor), S / N        39 / 55  none in the sensor's halo
+Top      column 3 (store queue), S / N   25 / 57
+=======  ==============================  =======  =============================
+
+A metal-only change uses them as follows. The new RTL is synthesized as
+the released RTL was, and ``scripts/eco_cones`` finds the registers whose
+input cones changed and the gates that the patch needs. Each new gate is
+mapped onto a spare of the same function in the nearest cluster (an
+AO22 with an inverter for a multiplexer, a spare ``DFFHQNx1`` for a new
+register, whose clock pin then joins the nearest leaf net of its clock
+and which is left off the scan chains). The spare's inputs leave the tie
+net for the patch's nets, its output drives the patch's loads, and the
+old gates that drive nothing afterwards keep their place. Only the nets
+whose pins changed are rerouted (``global_route -start_incremental``,
+``odb::dbWire_destroy`` on each, ``global_route -end_incremental``,
+``detailed_route``), so every base layer and every cell's place stays as
+released. The spare gates carry ``dont_touch``, so that repair and the
+tree builder never take them, and it must be lifted on the spares that a
+change uses.

@@ -61,6 +61,11 @@ release_cb744c9 (1)    2026-12-23  e34047f           top ECO       +44.9     0  
 release_cb744c9 (2)    2026-12-23  e34047f + ECO 1   sign-off      +33.0     0         +2.7     0         0     4,567.4     .
 top_place_trials (P0)  2026-12-21  e34047f           global route  +1.1      0                  114       .     .           .
 top_place_trials (P5)  2026-12-21  e34047f           global route  +14.1     0                  60        .     .           .
+power_b3a3407          2026-12-24  b3a3407           sign-off      .         .         .        .         .     .           .
+lane_recovery lane1    2026-12-24  fe4cf9a-          global route  +0.6      0         +8.7     0         .     2,534.6     19,578
+lane_recovery cts2     2026-12-24  fe4cf9a-          global route  -0.3      -0.3      +9.0     0         .     2,467.6     18,466
+lane_recovery lane3    2026-12-24  fe4cf9a-          global route  +0.9      0         +10.0    0         .     2,499.6     18,817
+top_recovery top2      2026-12-24  fe4cf9a           global route  -6.7      .         +5.7     2         .     4,609.9     33,539
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -118,3 +123,11 @@ on it and its goal on rerouted nets failed (564 of 500; record
 clean clone, byte for byte equal, with slack from the top's ECO stage
 session; (2) ECO 1's third attempt, the layout of release 1.1, with
 sign-off's figures.
+
+The ``power_b3a3407`` row is release 1.1 rebuilt for its power by class
+(the lane signed off for power alone, 30.597 mW; the top stopped in its
+detailed route). The ``lane_recovery`` and ``top_recovery`` rows are the
+trials of release 2.0 at global route, in snapshots of the working tree
+before commit fe4cf9a and at it (``fe4cf9a-``: the tree that became that
+commit, without its later changes); the top's trial read release 1.1's
+lane.

@@ -1,0 +1,70 @@
+.. ============================================================================
+.. lane_recovery.rst
+.. Lane rebuild trials of release 2.0 to global route
+.. ============================================================================
+
+Lane Recovery Trials
+====================
+
+The lane was rebuilt from synthesis to global route with each fix of the
+Bakewell-VPU Specification, section 13, in turn, judged at the clock tree
+and the global route before any detailed route. Each trial ran in a
+snapshot of the working tree (``make lane-route NUM_THREADS=4``, or the
+clock stage alone on an earlier trial's placed database), on 2026-12-24.
+Release 1.1's lane, rebuilt from commit b3a3407 in run ``power_b3a3407``,
+is the reference.
+
+1 Trials
+--------
+
+The trials are given in the following table. Hold buffers are counted by
+name (``hold`` from ``repair_timing -hold``), at the clock stage and in all
+after global route. Setup and hold are the flow's own figures after the
+global route's repair, on its parasitics, with the flow's 10 ps hold
+margin.
+
+=============  ===========================================  =========  =========  ======  ========  =====  ============
+Trial          Change                                       Hold,      Hold,      Delay   Mean      Util.  Setup / hold
+                                                            clock      routed     bufs.   arrival   (%)    (ps)
+=============  ===========================================  =========  =========  ======  ========  =====  ============
+release 1.1    none                                         1,402      1,478      90      268.5     53.4   +0.9 / +10.0
+lane1          P3 (25 ps on inputs), P7 (chain ends,        959        1,116      128     286.0     53.4   +0.6 / +8.7
+               30 fF)
+lane2          and P1 with two gates a macro placed by      966        .          51      256.2     53.1   +0.1 / +9.8
+               their logic, P4 (hold cells)                                                                (clock)
+cts2           lane2's placement, gates at their macros     247        490        53      265.1     52.4   -0.3 / +9.0
+               as ICGx3
+lane3          one gate a macro (Y1), spares (P8)           274        516        48      253.4     52.5   +0.9 / +10.0
+cts3           lane3's placement, pins 70 ps early          347        .          48      291.0     52.2   -1.7 / +10.0
+                                                                                                           (clock)
+=============  ===========================================  =========  =========  ======  ========  =====  ============
+
+2 Findings
+----------
+
+- The 25 ps minimum on the lane's inputs took the input-path hold buffers
+  from 837 to 345 (lane1).
+- Gates placed by their logic drove the banks' clock pins 115 ps after the
+  mean register arrival (lane2: ``g_bank[3]`` at 368.5 ps, mean 256.2 ps),
+  so every bank input missed hold: 400 of the 584 endpoints under hold at
+  0 ps were bank pins. Placed at their macros as ``ICGx3`` they gave 247
+  hold buffers at the clock stage (cts2).
+- ``ICGx3`` takes 87 ps at SS from ``CLK`` to ``GCLK`` on the bank's two
+  clock pins (lane3: 157.0 to 244.6 ps at ``g_bank[0]``). Hanging the
+  gates so that the pins led the mean by 70 ps put them on the clock
+  port's net, which loaded the root and moved the mean arrival from 253.4
+  to 291.0 ps, for more hold buffers and a setup miss (cts3). The lane's
+  banks are therefore reached at the mean (248 to 250 ps against 253.4 ps
+  in lane3), and ``bank_clock_early`` is 0.
+- The kit's hold cells (``HB4xp67``) take one cell an endpoint in nearly
+  every case, so the count follows the number of endpoints under the
+  margin rather than the delay that they need.
+- With all fixes the routed hold buffers are 516 against release 1.1's
+  1,478 (35%), the delay chains 48 against 90, and the utilization 52.5%
+  with 192 spare cells, within a point of 53%.
+
+3 Not Checked
+-------------
+
+Nothing here is extracted. Power was not estimated on each trial; the
+fixes that change it are ranked by section 13.1's figures.

@@ -26,13 +26,17 @@ routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
 and the routed lane in `doc/images/vpu_lane_routed.png` (`make
 lane-picture`), both from the same run.
 
-## Status: release 2.0 in development
+## Status: release 2.0 in development, not signed off
 
-The head of the main branch is the base-layer rebuild for release 2.0:
-ECO 1 is merged into the RTL, the testbench and the design file, and the
-rebuild's recovery of power, hold buffers and lane clocking is in
-progress. Nothing at the head is signed off yet; the figures below are
-those of the releases.
+The head of the main branch (figures below from commit bac54e6 and its
+trial runs) is the base-layer rebuild for release 2.0: ECO 1 merged into
+the RTL, and both levels rebuilt to win back power and hold buffers, to
+balance the top's clock into the lanes and to add spare cells (Bakewell-VPU
+Specification, section 13, reviewed as Y1 to Y10). Nothing at the head has
+been routed in full or signed off yet: the recovery has been judged at
+the clock tree and the global route (runs `lane_recovery` and
+`top_recovery`), and the release run, one clean-checkout `make signoff`,
+is still to come.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -42,6 +46,46 @@ PASS vpu_top_eco1**. It is built by `make signoff` on that commit.
 **Release 1.0 stands on commit 580ccfd** (run `release_580ccfd`);
 `vpu_lane` and `vpu_top` give SIGNOFF PASS. It is built by `make signoff`
 on that commit.
+
+### Release 2.0 so far
+
+Release 1.1's power was measured by class before any change (run
+`power_b3a3407`). Each macro's Liberty charges 1.345 pJ at every edge of
+its read and write clocks, accessed or not, so the 24 macros' clock edges
+took 116 of the block's 182.3 mW; the lane's 1,478 hold buffers and 90
+delay buffers took 0.06 and 0.16 mW of its 30.6 mW. The changes at the
+head:
+
+- **Macro clock gating.** Each SRAM wrapper clocks its macro through one
+  clock gate enabled by the read or the write enable, so a lane bank is
+  clocked in 26.2% of the workload's cycles and a load-queue SRAM in 13.4%.
+- **Hold.** Lane inputs launched by top flops get a 25 ps minimum delay,
+  hold repair may use the kit's hold cells, and the top reads the lanes
+  through their early and late views with no 0.80 derate.
+- **Clocks.** The macros' gates stand at their macros as `ICGx3`, and the
+  lanes' clock pins get a trunk of their own from the clock port, trimmed
+  to the mean register arrival less the lanes' insertion.
+- **Scan and outputs.** Each lane chain ends within 10 um of its
+  `scan_out` pin, and the lane's outputs are timed with 30 fF.
+- **Spare cells.** About 1% of each level's cells in clusters (192 in the
+  lane, 368 in the top), listed by region in the integration notes,
+  section 12.1.
+- **Measurement.** `scripts/power_classes` counts power and cells by class
+  (hold buffers on both builds by one script), and `make lane-power
+  top-power` estimates the workload's power at any stage.
+
+The targets of release 2.0 against the trial figures are given below; all
+of them are estimates on placement or global-route parasitics.
+
+| Target | Bound | Release 1.1 | Release 2.0 trials |
+|---|---|---|---|
+| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | banks' power 19.9 to 5.9 mW (estimate), about 16.5 mW |
+| Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, run `top_recovery`) |
+| Lane hold buffers | at most 739 | 1,478 | 516 at global route (trial lane3) |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 4,922 at global route (trial top2): missed |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | pins within 9.8 ps of their planned arrival at the top's clock stage; flat not measured |
+| Lane utilization | 53% within a point | 53.5% | 52.5% at global route with spares |
+| Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), the outline following synthesis by one row pair |
 
 ### ECO 1 at the head
 
@@ -54,7 +98,11 @@ which is edited from release 1.0's database, so they stay on release
 design. The locked limits `signoff/vpu_top_eco1.limits.toml` stay in
 `signoff/` as a copy of the lock. `scripts/eco_cones`, which finds a
 functional patch between two netlists, stays for the next metal-only
-change.
+change. On release 1.1's commit the `[frozen]` comment of
+`signoff/vpu_top_eco1.toml` still says that the old cones' 46 dead gates
+are removed, above the note that 43 of them stay (they stay, integration
+notes section 12); that commit is not changed, and the file is not at the
+head.
 
 ## Targets and results
 
@@ -98,10 +146,42 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 
 ## Open
 
-Release 1.0 and release 1.1: nothing fails at sign-off or in the project's
-own checks, and `signoff/pending` holds no row.
+Release 2.0 is open. What it still needs:
 
-The following weaknesses stay open:
+- **The release run.** No clean-checkout `make signoff` of the head has
+  run, so neither level is signed off at the head, and neither has been
+  routed in full with the final flow. The lane's trial lane3 was in its
+  detailed route when this was written; the top's trials read release
+  1.1's lane.
+- **Top hold buffers.** Trial top2 left 4,922 at global route, 56% of
+  release 1.1's 8,825, against the target of half; 2,400 of them end on
+  scan inputs. One attempt so far; the next are a 10 ps hold margin at
+  the top's global route (20 ps now) with the flat-timing ECO after the
+  detailed route, and a scan order that keeps shift paths inside a clock
+  branch.
+- **Top setup at global route.** Trial top2 ends its repair 6.7 ps short
+  (`u_slide_engine.read_tail[92]_reg/D`); not worked on yet.
+- **Targets not yet in a script.** The hold-buffer counts, the lanes'
+  mean arrival in flat timing, the lane outputs' 278 ps and their 30 fF
+  load at the top, and the spare cells are not yet items of
+  `scripts/check_targets.tcl`; the power targets are goals in both
+  configurations.
+- **The lane's outline** follows its synthesized area and grew by one row
+  pair (77.76 x 86.40 um); the top's die follows it and has not been
+  rebuilt on it.
+- **Sign-off reads one Liberty a corner** for a hardened block, so the
+  top's sign-off reads the lanes' late view at SS and TT and their early
+  view at FF; hold at SS and setup at FF across the lane boundary rest on
+  flat timing of both netlists.
+- **Power estimates.** The project's own estimate reads logic and repair
+  buffers 4 to 5.5 times higher than sign-off on the same database, so
+  only its SRAM, clock and hold classes are quoted; every power figure of
+  release 2.0 above is an estimate.
+- `tb/pending` holds no row.
+
+Release 1.0 and release 1.1: nothing failed at sign-off or in the
+project's own checks. The following weaknesses of those releases stay
+open:
 
 - **The release run was not one `make signoff`.** Release 1.1's build ran as several invocations: release 1.0 rebuilt in a clean clone at commit 0b75a9d, and ECO 1 with its sign-off in the build folder of run `release_2b38838` at commits 1795326 and cb744c9; release 1.0's sign-off was not run again in this session (record `runs/release_cb744c9.rst`). A single clean-checkout `make signoff` of the release commit has not been run.
 - **ECO 1 leaves 43 dead gates.** The old cones' gates that drive nothing after the patch stay on the die with their inputs on live nets, so that the nets feeding them keep their wires (integration notes, section 12). They cost a little leakage and switching power, and they are not spare cells.
