@@ -559,6 +559,14 @@ Top      column 2 (sensor), S / N        39 / 55  none in the sensor's halo
 Top      column 3 (store queue), S / N   25 / 57
 =======  ==============================  =======  =============================
 
+The lane's placed clusters of trial lane3 (run ``lane_recovery``) are
+shown in ``doc/images/vpu_lane_spares.png`` (``make lane-spares-picture``),
+gates in green and flops in yellow, with the banks at the north edge; the
+top's picture is made by ``make top-spares-picture``.
+
+.. image:: images/vpu_lane_spares.png
+   :width: 50%
+
 A metal-only change uses them as follows. The new RTL is synthesized as
 the released RTL was, and ``scripts/eco_cones`` finds the registers whose
 input cones changed and the gates that the patch needs. Each new gate is

@@ -50,6 +50,14 @@ cross between clock branches, and the global route's hold margin is 20 ps
 endpoint. The setup miss of 6.7 ps after repair is on
 ``u_slide_engine.read_tail[92]_reg/D`` and was not worked on.
 
+A second attempt (``top2c``) ran top2's global route again from its clock
+database with a hold margin of 10 ps in place of 20 ps. It left 1,953 hold
+buffers (532 inserted at the global route), under half of release 1.1's,
+but hold read -7.0 ps and setup -11.7 ps once the repaired design was
+routed again in full, against +5.7 and -6.7 ps with 20 ps. The top's flow
+keeps 20 ps until a detailed route and the flat-timing ECO show how much
+of that the ECO must repair.
+
 2 Lanes' Clock Pins
 -------------------
 

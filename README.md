@@ -155,10 +155,12 @@ Release 2.0 is open. What it still needs:
   1.1's lane.
 - **Top hold buffers.** Trial top2 left 4,922 at global route, 56% of
   release 1.1's 8,825, against the target of half; 2,400 of them end on
-  scan inputs. One attempt so far; the next are a 10 ps hold margin at
-  the top's global route (20 ps now) with the flat-timing ECO after the
-  detailed route, and a scan order that keeps shift paths inside a clock
-  branch.
+  scan inputs. A second attempt with a 10 ps hold margin at the top's
+  global route (20 ps now) left 1,953, under half, but hold at -7.0 ps
+  and setup at -11.7 ps after the global route for the flat-timing ECO
+  to repair; it is not taken into the flow until a detailed route shows
+  what the ECO must add. A third candidate is a scan order that keeps
+  shift paths inside a clock branch.
 - **Top setup at global route.** Trial top2 ends its repair 6.7 ps short
   (`u_slide_engine.read_tail[92]_reg/D`); not worked on yet.
 - **Targets not yet in a script.** The hold-buffer counts, the lanes'
