@@ -54,9 +54,12 @@ A second attempt (``top2c``) ran top2's global route again from its clock
 database with a hold margin of 10 ps in place of 20 ps. It left 1,953 hold
 buffers (532 inserted at the global route), under half of release 1.1's,
 but hold read -7.0 ps and setup -11.7 ps once the repaired design was
-routed again in full, against +5.7 and -6.7 ps with 20 ps. The top's flow
-keeps 20 ps until a detailed route and the flat-timing ECO show how much
-of that the ECO must repair.
+routed again in full, against +5.7 and -6.7 ps with 20 ps. A third
+attempt (``top2d``) with 15 ps left 2,767 hold buffers (31% of release
+1.1's, 1,334 inserted at the global route), and setup +0.3 ps and hold
++1.6 ps after the full reroute, utilization 71.2%. The top's flow takes
+15 ps; the hold that the detailed route then takes away is repaired by
+the flat-timing ECO stage, as before.
 
 2 Lanes' Clock Pins
 -------------------

@@ -82,7 +82,7 @@ of them are estimates on placement or global-route parasitics.
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | banks' power 19.9 to 5.9 mW (estimate), about 16.5 mW |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, run `top_recovery`) |
 | Lane hold buffers | at most 739 | 1,478 | 516 at global route (trial lane3) |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 4,922 at global route (trial top2): missed |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,767 at global route with a 15 ps margin (trial top2d); 4,922 with 20 ps (top2) |
 | Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | pins within 9.8 ps of their planned arrival at the top's clock stage; flat not measured |
 | Lane utilization | 53% within a point | 53.5% | 52.5% at global route with spares |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), the outline following synthesis by one row pair |
@@ -155,14 +155,14 @@ Release 2.0 is open. What it still needs:
   1.1's lane.
 - **Top hold buffers.** Trial top2 left 4,922 at global route, 56% of
   release 1.1's 8,825, against the target of half; 2,400 of them end on
-  scan inputs. A second attempt with a 10 ps hold margin at the top's
-  global route (20 ps now) left 1,953, under half, but hold at -7.0 ps
-  and setup at -11.7 ps after the global route for the flat-timing ECO
-  to repair; it is not taken into the flow until a detailed route shows
-  what the ECO must add. A third candidate is a scan order that keeps
-  shift paths inside a clock branch.
-- **Top setup at global route.** Trial top2 ends its repair 6.7 ps short
-  (`u_slide_engine.read_tail[92]_reg/D`); not worked on yet.
+  scan inputs. With the top's hold margin at global route cut from 20 to
+  10 ps the count fell to 1,953 but hold read -7.0 ps after the full
+  reroute; at 15 ps (trial top2d) it is 2,767 (31%) with +1.6 ps, and the
+  flow now takes 15 ps. Whether the flat-timing ECO keeps it under half
+  after the detailed route is not yet known.
+- **Top setup at global route.** Trial top2 ended its repair 6.7 ps short
+  (`u_slide_engine.read_tail[92]_reg/D`); top2d ended at +0.3 ps. Not
+  worked on further.
 - **Targets not yet in a script.** The hold-buffer counts, the lanes'
   mean arrival in flat timing, the lane outputs' 278 ps and their 30 fF
   load at the top, and the spare cells are not yet items of
