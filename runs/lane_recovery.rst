@@ -63,8 +63,32 @@ cts3           lane3's placement, pins 70 ps early          347        .        
   1,478 (35%), the delay chains 48 against 90, and the utilization 52.5%
   with 192 spare cells, within a point of 53%.
 
-3 Not Checked
+3 Lane3 Routed and Signed Off
+-----------------------------
+
+Trial lane3 ran on to GDS and views (``make lane-final NUM_THREADS=4``,
+detailed route 0 violations), and ``signoff run signoff/vpu_lane.toml
+-j 6`` ran on it in its snapshot. The routed lane keeps the 516 hold
+buffers and 192 spare cells of its global route, and its insertion in the
+lane's Liberty is 228.5 ps against release 1.1's 245.0 ps. The sign-off's
+results at the time of this record:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1474 s
+   FAIL  electrical   11 of 13 items passed, 1473 s
+           fail slew/func/SS: 2 pins over; worst _13808_/A1 0.3202 ns (at most 0.32), _13805_/A1 0.32 ns (at most 0.32)
+
+Equivalence, structure, crossings, LVS, routing, placement, the grid,
+parasitics and corners passed as well. The two slew misses are 0.2 ps
+over Liberty's limit on one net, after the lane's design repair ran with
+no slew margin; the lane's repair then needs a margin as the top's has
+(``-slew_margin 20``), which has not been tried yet.
+
+4 Not Checked
 -------------
 
-Nothing here is extracted. Power was not estimated on each trial; the
-fixes that change it are ranked by section 13.1's figures.
+The global-route figures are not extracted. Power was not estimated on
+each trial; the fixes that change it are ranked by section 13.1's figures,
+and on lane3's global route the project's estimate put the banks at
+5.9 mW against 19.9 mW in release 1.1.

@@ -68,6 +68,7 @@ lane_recovery lane3    2026-12-24  fe4cf9a-          global route  +0.9      0  
 top_recovery top2      2026-12-24  fe4cf9a           global route  -6.7      .         +5.7     2         .     4,609.9     33,539
 top_recovery top2c     2026-12-24  fe4cf9a + margin  global route  -11.7     .         -7.0     .         .     .           30,573
 top_recovery top2d     2026-12-24  fe4cf9a + margin  global route  +0.3      .         +1.6     .         .     4,390.4     31,388
+top_recovery top3      2026-12-24  f2bc81d           global route  +8.0      .         +7.3     .         .     4,385.8     31,219
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run

@@ -90,8 +90,32 @@ arrival by 9.3 ps between the trims). The
 lanes' mean register arrival in flat timing, which the target of 10 ps
 is on, needs the routed top and was not measured.
 
-3 Not Checked
+3 With the Rebuilt Lane
+-----------------------
+
+Trial ``top3`` ran the top to global route at commit f2bc81d's flow (the
+lanes' own trunk and the 15 ps margin) on the lane of trial lane3, routed
+in full (run ``lane_recovery``), whose insertion is 228.5 ps against
+release 1.1's 245.0 ps. Its figures are given in the following table.
+
+==============================  ==============================
+Figure                          top3
+==============================  ==============================
+Die                             345.06 x 139.59 um (48,166.9 um2),
+                                one lane row pair taller
+Mean register arrival (SS)      441.2 ps
+Lanes' pin buffers (SS)         214.8, 214.8, 216.5, 215.6 ps
+                                against 212.7 ps (within 3.9 ps)
+SRAMs' clock pins (SS)          332.7 to 355.0 ps (target 361.2)
+Clock delay buffers             487
+Hold buffers (all, routed)      2,647 (30% of release 1.1's)
+Setup / hold after repair       +8.0 / +7.3 ps
+Utilization                     71.2%
+==============================  ==============================
+
+4 Not Checked
 -------------
 
-Nothing here is extracted or signed off, and the trial read release 1.1's
-lane rather than the rebuilt one.
+Nothing here is extracted or signed off. Trials top2 to top2d read release
+1.1's lane; top3 reads the rebuilt one. The lanes' mean register arrival
+in flat timing needs the top routed in detail and was not measured.

@@ -82,10 +82,12 @@ of them are estimates on placement or global-route parasitics.
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | banks' power 19.9 to 5.9 mW (estimate), about 16.5 mW |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, run `top_recovery`) |
 | Lane hold buffers | at most 739 | 1,478 | 516 at global route (trial lane3) |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 2,767 at global route with a 15 ps margin (trial top2d); 4,922 with 20 ps (top2) |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | pins within 9.8 ps of their planned arrival at the top's clock stage; flat not measured |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,647 at global route on the rebuilt lane (trial top3); 4,922 with the former 20 ps margin (top2) |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | pin buffers within 3.9 ps of their planned arrival at the top's clock stage (trial top3); flat not measured |
 | Lane utilization | 53% within a point | 53.5% | 52.5% at global route with spares |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), the outline following synthesis by one row pair |
+| Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane (trial top3) |
+| Setup / hold at global route | at least release 1.1's at sign-off | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +0.9 / +10.0 (lane3), top +8.0 / +7.3 ps (top3), flow estimates |
 
 ### ECO 1 at the head
 
@@ -169,8 +171,8 @@ Release 2.0 is open. What it still needs:
   `scripts/check_targets.tcl`; the power targets are goals in both
   configurations.
 - **The lane's outline** follows its synthesized area and grew by one row
-  pair (77.76 x 86.40 um); the top's die follows it and has not been
-  rebuilt on it.
+  pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um
+  in trial top3).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
   top's sign-off reads the lanes' late view at SS and TT and their early
   view at FF; hold at SS and setup at FF across the lane boundary rest on
@@ -179,7 +181,12 @@ Release 2.0 is open. What it still needs:
   buffers 4 to 5.5 times higher than sign-off on the same database, so
   only its SRAM, clock and hold classes are quoted; every power figure of
   release 2.0 above is an estimate.
-- `tb/pending` holds no row.
+- **Lane slew.** The sign-off of trial lane3 failed `electrical` on two
+  pins 0.2 ps over the 320 ps slew limit (`_13808_/A1`); the lane's
+  design repair needs a slew margin, not yet tried. Its slack passed in
+  all 36 items.
+- `tb/pending` holds no row, since nothing at the head has been signed
+  off.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
