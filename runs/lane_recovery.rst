@@ -79,8 +79,18 @@ results at the time of this record:
    FAIL  electrical   11 of 13 items passed, 1473 s
            fail slew/func/SS: 2 pins over; worst _13808_/A1 0.3202 ns (at most 0.32), _13805_/A1 0.32 ns (at most 0.32)
 
+A second check failed later in the run:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 3034 s
+           fail slew/func/TT: 80.993 ps (at most 60), load_entries[98]_reg/CLK; 9 of 2263 pins over
+
 Equivalence, structure, crossings, LVS, routing, placement, the grid,
-parasitics and corners passed as well. The two slew misses are 0.2 ps
+parasitics, corners, the SDC, exceptions and constraints passed as well.
+The clock-slew miss was not diagnosed in this session; the lane's clock
+stage repairs its clock nets with the default wire length, where the top
+limits them to 40 um. The two slew misses are 0.2 ps
 over Liberty's limit on one net, after the lane's design repair ran with
 no slew margin; the lane's repair then needs a margin as the top's has
 (``-slew_margin 20``), which has not been tried yet.

@@ -183,8 +183,10 @@ Release 2.0 is open. What it still needs:
   release 2.0 above is an estimate.
 - **Lane slew.** The sign-off of trial lane3 failed `electrical` on two
   pins 0.2 ps over the 320 ps slew limit (`_13808_/A1`); the lane's
-  design repair needs a slew margin, not yet tried. Its slack passed in
-  all 36 items.
+  design repair needs a slew margin, not yet tried. It also failed
+  `clocks`: 9 of 2,263 clock pins over the 60 ps slew limit at TT (worst
+  81.0 ps at `load_entries[98]_reg/CLK`), not yet diagnosed. Its slack
+  passed in all 36 items.
 - `tb/pending` holds no row, since nothing at the head has been signed
   off.
 
