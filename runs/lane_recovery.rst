@@ -90,7 +90,15 @@ Equivalence, structure, crossings, LVS, routing, placement, the grid,
 parasitics, corners, the SDC, exceptions and constraints passed as well.
 The clock-slew miss was not diagnosed in this session; the lane's clock
 stage repairs its clock nets with the default wire length, where the top
-limits them to 40 um. The two slew misses are 0.2 ps
+limits them to 40 um.
+
+The power check passed (``PASS  power  3 of 3 items passed, 4345 s``).
+Its instance table sums to 10.37 mW, of which the four banks take 5.91 mW
+(19.95 mW in release 1.1), their four gates 0.08 mW and the hold buffers
+0.01 mW; with the fixed 4 x 1.5 mW of bank power the lane's power is
+16.37 mW against release 1.1's 30.60 mW and the goal of 27.5 mW. The sum
+was taken from the table, since the run had not written its report when
+this was recorded. The two slew misses are 0.2 ps
 over Liberty's limit on one net, after the lane's design repair ran with
 no slew margin; the lane's repair then needs a margin as the top's has
 (``-slew_margin 20``), which has not been tried yet.

@@ -79,7 +79,7 @@ of them are estimates on placement or global-route parasitics.
 
 | Target | Bound | Release 1.1 | Release 2.0 trials |
 |---|---|---|---|
-| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | banks' power 19.9 to 5.9 mW (estimate), about 16.5 mW |
+| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.37 mW from sign-off's power table of trial lane3 (10.37 mW of cells, banks 5.91 mW, plus the fixed 6.0 mW) |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, run `top_recovery`) |
 | Lane hold buffers | at most 739 | 1,478 | 516 at global route (trial lane3) |
 | Top hold buffers | at most 4,412 | 8,825 at global route | 2,647 at global route on the rebuilt lane (trial top3); 4,922 with the former 20 ps margin (top2) |
@@ -179,8 +179,9 @@ Release 2.0 is open. What it still needs:
   flat timing of both netlists.
 - **Power estimates.** The project's own estimate reads logic and repair
   buffers 4 to 5.5 times higher than sign-off on the same database, so
-  only its SRAM, clock and hold classes are quoted; every power figure of
-  release 2.0 above is an estimate.
+  only its SRAM, clock and hold classes are quoted. The lane's 16.37 mW
+  comes from sign-off's power check on trial lane3 (passed); the block's
+  figure is an estimate.
 - **Lane slew.** The sign-off of trial lane3 failed `electrical` on two
   pins 0.2 ps over the 320 ps slew limit (`_13808_/A1`); the lane's
   design repair needs a slew margin, not yet tried. It also failed
