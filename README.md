@@ -28,8 +28,8 @@ lane-picture`), both from the same run.
 
 ## Status: release 2.0 in development, not signed off
 
-The head of the main branch (figures below from commit bac54e6 and its
-trial runs) is the base-layer rebuild for release 2.0: ECO 1 merged into
+The head of the main branch (figures below from the trial runs at commits
+fe4cf9a and f2bc81d) is the base-layer rebuild for release 2.0: ECO 1 merged into
 the RTL, and both levels rebuilt to win back power and hold buffers, to
 balance the top's clock into the lanes and to add spare cells (Bakewell-VPU
 Specification, section 13, reviewed as Y1 to Y10). Nothing at the head has
