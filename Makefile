@@ -434,13 +434,16 @@ early-top: top-synth
 # hand-off views with their early and late Liberty, the top's sign-off and
 # the project's own checks on the final netlists and parasitics. Every
 # step runs, each part leaves its status, and the target fails if any step
-# failed.
+# failed. The lane's sign-off runs beside the top's build, with
+# SIGNOFF_JOBS jobs beside the build's NUM_THREADS threads; each stage's
+# own thread count stays pinned, so the results do not depend on it.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_JOBS   ?= 6
 
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*
-	-@$(MAKE) --no-print-directory signoff-base
+	-@$(MAKE) --no-print-directory -j 2 signoff-base
 	@status=0; \
 	for part in lane base; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null)" != 0 ]; then echo "signoff: $$part failed"; status=1; fi; \
@@ -456,7 +459,7 @@ signoff-lane: lane-final
 	  echo "lane sign-off of this run already made, status $$(cat $(SIGNOFF_STATUS)/lane)"; \
 	else \
 	  status=0; \
-	  signoff run signoff/vpu_lane.toml --record -j $(NUM_THREADS) || status=1; \
+	  signoff run signoff/vpu_lane.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	  echo $$status > $(SIGNOFF_STATUS)/lane; \
 	fi
 

@@ -438,6 +438,87 @@ if {$supply eq ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Release 2.0 takes each level's hold buffers to at most half of release
+# 1.1's, counted by name as scripts/power_classes counts them: hold from
+# repair_timing -hold, scan_en_hold_ from the top's route-stage buffers at
+# that port. Release 1.1 had 1,478 in the lane at sign-off and 8,825 in the
+# top at global route (Bakewell-VPU Specification, Power and Hold Recovery).
+set hold_pattern {^(hold|scan_en_hold_)\d+$}
+set hold_limits [dict create lane [setting HOLD_MAX_LANE 739] top [setting HOLD_MAX_TOP 4412]]
+
+foreach {level block path} [list lane $lane $lane_db_path top $top $top_db_path] {
+  set limit "at most [dict get $hold_limits $level]"
+  if {$block eq ""} {
+    result FAIL "hold buffers, $level" "no database $path" $limit
+    continue
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $hold_pattern [$inst getName]]} {
+      incr count
+    }
+  }
+  check [expr {$count <= [dict get $hold_limits $level]}] "hold buffers, $level" "$count" $limit
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# About 1% of each level's cells are spares (spare_*), spread over the area
+# of its logic: each quadrant of the box that its logic cells span holds at
+# least a tenth of them.
+set spare_low  0.7
+set spare_high 2.0
+set spare_quadrant_share 0.10
+
+foreach {level block path} [list lane $lane $lane_db_path top $top $top_db_path] {
+  set limit [format "%.1f to %.1f %% of cells, a tenth in each quadrant" $spare_low $spare_high]
+  if {$block eq ""} {
+    result FAIL "spare cells, $level" "no database $path" $limit
+    continue
+  }
+  # Quadrants of the box that the level's logic cells span, since the top's
+  # logic fills only the strip beside its lanes
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    result FAIL "spare cells, $level" "no logic cells" $limit
+    continue
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set quadrants {0 0 0 0}
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr spares
+    set box [$inst getBBox]
+    set quadrant [expr {([$box xMin] >= $middle_x) + 2 * ([$box yMin] >= $middle_y)}]
+    lset quadrants $quadrant [expr {[lindex $quadrants $quadrant] + 1}]
+  }
+  set cells [lindex [vt_counts $block] 0]
+  set share [expr {100.0 * $spares / max($cells, 1)}]
+  set fewest [tcl::mathfunc::min {*}$quadrants]
+  check [expr {$share >= $spare_low && $share <= $spare_high && $fewest >= $spare_quadrant_share * $spares}] \
+    "spare cells, $level" [format "%d, %.2f %% of %d; by quadrant %s" $spares $share $cells [join $quadrants /]] $limit
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

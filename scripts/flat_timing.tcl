@@ -247,6 +247,7 @@ if {[file exists $insertion_file]} {
   close $channel
 }
 set insertion_tolerance 10.0
+set lane_mean_tolerance 10.0
 
 set boundary_report [open $out/lane_boundary.rpt w]
 set registers [::clock_arrival::latencies]
@@ -299,6 +300,15 @@ foreach lane $lanes {
       }
     }
   }
+  # Release 2.0 balances the top's tree into the lanes: at SS each lane's
+  # mean register arrival lies within 10 ps of the top's own (Bakewell-VPU
+  # Specification, Power and Hold Recovery, targets).
+  set lane_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  append line [format ", register mean %.1f ps, %+.1f ps from the top's" $lane_mean [expr {$lane_mean - $top_mean}]]
+  if {$corner eq "SS" && abs($lane_mean - $top_mean) > $lane_mean_tolerance} {
+    fail [format "%s mean register arrival %.1f ps is %+.1f ps from the top's %.1f ps (at most %.0f ps)" \
+      $lane $lane_mean [expr {$lane_mean - $top_mean}] $top_mean $lane_mean_tolerance]
+  }
   puts $line
   puts $boundary_report $line
 
@@ -350,6 +360,12 @@ foreach lane $lanes {
     set side [expr {$label eq "input" ? "top's side" : "lane's side"}]
     puts $boundary_report [format "%s $group %s pins: latest arrival %.1f ps at %s, %.1f ps after the mean register arrival, %s budget %.0f ps, margin %.1f ps" \
       $lane $label $worst $worst_pin $used $side $budget [expr {$budget - $used}]]
+    # Finding F2 of the design review: at SS every lane pin, the chain's
+    # scan_out included, keeps within its side of the budget.
+    if {$corner eq "SS" && $used > $budget} {
+      fail [format "%s %s %s pin %s arrives %.1f ps after the mean register arrival, over the %s budget of %.0f ps" \
+        $lane $group $label $worst_pin $used $side $budget]
+    }
   }
   foreach {label pins} [list into $inputs "out of" $outputs] {
     foreach {check type} {setup max hold min} {

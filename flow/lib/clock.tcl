@@ -157,6 +157,57 @@ proc leaf_nets {port} {
   return $leaves
 }
 
+# The tree builder places each leaf buffer on its H-tree branch point, which
+# for a small gated group can lie 20 to 30 um from the registers that it
+# drives. Routed on the lower metals, such a leaf reached 81 ps of slew at
+# TT against the clock-slew limit of 60 ps (lane trial lane3, nine pins of
+# one leaf 21.9 um from its driver). A buffer that drives only clock pins
+# of core cells and lies farther than the reach, in um, from their centroid
+# is moved onto it; detailed placement legalizes it later.
+proc center_clock_leaves {reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst isCore]} {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        lappend xs [expr {$x + [$master getWidth] / 2}]
+        lappend ys [expr {$y + [$master getHeight] / 2}]
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || ![llength $xs] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set master [$driver getMaster]
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($units)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $reach} {
+      $driver setLocation $cx $cy
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::report [format "Clock leaves: %d buffers moved onto their registers (farthest %.1f um)" $moved $worst]
+}
+
 # Each detached pin joins the leaf net whose buffer lies nearest to it.
 proc hang_on_leaves {detached port} {
   set leaves [leaf_nets $port]

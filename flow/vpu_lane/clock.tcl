@@ -34,9 +34,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+center_clock_leaves $clock_leaf_reach
 repair_clock_nets
 estimate_parasitics -placement
 balance_clock_branches clk $clock_delay_cell 2
+center_clock_leaves $clock_leaf_reach
+estimate_parasitics -placement
 
 # The bank gates are hung once the branches are balanced, so that the
 # banks' clock pins come early enough for their 50 ps of input hold to be

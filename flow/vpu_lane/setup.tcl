@@ -50,6 +50,15 @@ set max_utilization    55
 set min_route_layer    M2
 set max_route_layer    M6
 
+# Design repair keeps a margin on the Liberty slew and load limits, since
+# the routed parasitics exceed the placement's estimate: without one, two
+# pins of lane trial lane3 reached 0.3202 ns against 0.32 ns at sign-off.
+set repair_design_args {-slew_margin 20 -cap_margin 20}
+
+# Clock leaf buffers lie within this reach, in um, of their registers'
+# centroid (center_clock_leaves).
+set clock_leaf_reach   10.0
+
 # The banks' clock pins are reached this long before the mean register
 # arrival at SS, in ps, behind their clock gates. A lead of 70 ps hung the
 # gates on the clock port's net, which loaded the root and moved the mean

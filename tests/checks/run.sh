@@ -91,6 +91,20 @@ if ! grep -q "FAIL  IR drop at sensor pins" "$out/check_targets.log"; then
 fi
 
 # ----------------------------------------------------------------------------
+# Lane with too many hold buffers and no spare cells
+# ----------------------------------------------------------------------------
+
+LANE_DB="$lane_db" HOLD_COUNT=800 OUT="$out/vpu_lane_hold.odb" \
+  openroad -no_init -no_splash -threads 1 -exit tests/checks/hold_and_spares.tcl > "$out/hold_and_spares.log" 2>&1
+expect_failure check_targets_hold "FAIL  hold buffers, lane" \
+  env LANE_DB="$out/vpu_lane_hold.odb" LANE_CLOCK_DB="$lane_db" LANE_LEF="$lane_lef" TOP_DB="$top_db" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_targets.tcl
+if ! grep -q "FAIL  spare cells, lane" "$out/check_targets_hold.log"; then
+  echo "check_targets: a lane without spare cells went unreported"
+  status=1
+fi
+
+# ----------------------------------------------------------------------------
 # Bank pins off the tracks
 # ----------------------------------------------------------------------------
 
