@@ -475,6 +475,7 @@ signoff-base: signoff-lane top-final
 	  CORNER=$$corner MODE=$$mode sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	$(OPENROAD) scripts/check_targets.tcl || status=1; \
+	$(OPENROAD) scripts/check_lane_loads.tcl || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/base
 
 # The test command of every landing

@@ -105,6 +105,15 @@ if ! grep -q "FAIL  spare cells, lane" "$out/check_targets_hold.log"; then
 fi
 
 # ----------------------------------------------------------------------------
+# Lane SDC with an output load below the top's
+# ----------------------------------------------------------------------------
+
+sed 's/^set_load 30 \[all_outputs\]/set_load 1 [all_outputs]/' flow/vpu_lane/func.sdc > "$out/vpu_lane_light.sdc"
+expect_failure check_lane_loads "LANE LOADS FAIL" \
+  env TOP_DB="$top_db" TOP_SPEF="$top_spef" LANE_SDC="$out/vpu_lane_light.sdc" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_lane_loads.tcl
+
+# ----------------------------------------------------------------------------
 # Bank pins off the tracks
 # ----------------------------------------------------------------------------
 
