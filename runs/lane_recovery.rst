@@ -103,7 +103,34 @@ over Liberty's limit on one net, after the lane's design repair ran with
 no slew margin; the lane's repair then needs a margin as the top's has
 (``-slew_margin 20``), which has not been tried yet.
 
-4 Not Checked
+4 Lane3's Two Misses
+--------------------
+
+Both misses of lane3's sign-off were read on its routed database with
+sign-off's TT parasitics (2026-12-24, session 12):
+
+- The nine clock pins over 60 ps are the nine loads of one leaf net,
+  ``clknet_3_3__leaf_u_load_buffer.g_entry[0].clk_entry``, behind the
+  clock gate of load-buffer entry 0. Its ``BUFx12f`` stands at
+  (30, 69) um and its flops at x = 10 to 11 um, 21.9 um from their
+  centroid; with 14.3 fF of wire on the lower metals the leaf reaches
+  74.7 ps at ``load_entries[98]_reg/CLK``. The tree builder places a
+  leaf buffer on its H-tree branch point, and on lane3's clock database
+  15 leaves lay more than 10 um from their registers (farthest
+  27.8 um). ``center_clock_leaves`` (flow/lib/clock.tcl) now moves such a
+  buffer onto its registers' centroid after the tree and again after
+  branch balancing. On lane3's placement (trial lane4, clock stage only,
+  4 threads) it moved 15 buffers, after balancing none lay farther than
+  9.9 um, the mean register arrival was 253.9 ps (253.4 ps in lane3),
+  the bank pins 247.9 to 250.3 ps, 301 hold buffers at the clock stage
+  (274), and setup -0.6 ps before the global route's repair.
+- The lane's design repair now keeps a margin of 20% on slew and load
+  (``-slew_margin 20 -cap_margin 20``), as the top's does.
+
+Neither change was routed in a trial; the release run is their first
+full build.
+
+5 Not Checked
 -------------
 
 The global-route figures are not extracted. Power was not estimated on
