@@ -68,11 +68,13 @@ puts [format "%-5s %-28s %-44s %s" "" "Target" "Figure" "Limit"]
 # Lane utilization
 # ----------------------------------------------------------------------------
 
-# Placed cells, taps and macros over the core, fill and decap left out. The
-# tolerance of 2 points each way is the headroom between the target and the
-# 55% up to which the flow lets repair fill the lane.
+# Placed cells, taps and macros over the core, fill and decap left out.
+# Release 2.0 keeps the lane within one point of the 53% (Bakewell-VPU
+# Specification, Power and Hold Recovery, targets); releases 1.0 and 1.1
+# were held to two, the headroom up to the 55% to which the flow lets
+# repair fill the lane.
 set utilization_target    53.0
-set utilization_tolerance 2.0
+set utilization_tolerance 1.0
 set utilization_limit     [format "%.0f %% +- %.0f points" $utilization_target $utilization_tolerance]
 
 if {$lane eq ""} {
