@@ -45,7 +45,11 @@ set m6_strap_pitch     5.4
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
-set setup_margin       0
+# Repair aims 10 ps past zero: the release run of commit 2919f7f ended its
+# global route's repair at +0.1 ps and signed off at -1.8 ps (eight
+# endpoints, one output 0.3 ps short), and release 2.0 is to keep release
+# 1.1's +3.0 ps.
+set setup_margin       10
 set max_utilization    55
 set min_route_layer    M2
 set max_route_layer    M6
