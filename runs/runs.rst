@@ -69,6 +69,8 @@ top_recovery top2      2026-12-24  fe4cf9a           global route  -6.7      .  
 top_recovery top2c     2026-12-24  fe4cf9a + margin  global route  -11.7     .         -7.0     .         .     .           30,573
 top_recovery top2d     2026-12-24  fe4cf9a + margin  global route  +0.3      .         +1.6     .         .     4,390.4     31,388
 top_recovery top3      2026-12-24  f2bc81d           global route  +8.0      .         +7.3     .         .     4,385.8     31,219
+release_2919f7f lane    2026-12-24  2919f7f           sign-off      -1.8      -7.2      +5.6     0         0     2,459.1     17,444
+release_2919f7f top     2026-12-24  2919f7f           global route  -2.3      -5.9      -2.1     0         .     4,366.7     31,023
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -133,4 +135,7 @@ detailed route). The ``lane_recovery`` and ``top_recovery`` rows are the
 trials of release 2.0 at global route, in snapshots of the working tree
 before commit fe4cf9a and at it (``fe4cf9a-``: the tree that became that
 commit, without its later changes); the top's trial read release 1.1's
-lane.
+lane. The ``release_2919f7f`` rows are the first release run of release
+2.0 (record ``release_2919f7f.rst``): the lane with sign-off's figures
+(TNS over both setup misses), the top at global route; the run had not
+ended at the session's end.

@@ -28,15 +28,22 @@ lane-picture`), both from the same run.
 
 ## Status: release 2.0 in development, not signed off
 
-The head of the main branch (figures below from the trial runs at commits
-fe4cf9a and f2bc81d) is the base-layer rebuild for release 2.0: ECO 1 merged into
-the RTL, and both levels rebuilt to win back power and hold buffers, to
-balance the top's clock into the lanes and to add spare cells (Bakewell-VPU
-Specification, section 13, reviewed as Y1 to Y10). Nothing at the head has
-been routed in full or signed off yet: the recovery has been judged at
-the clock tree and the global route (runs `lane_recovery` and
-`top_recovery`), and the release run, one clean-checkout `make signoff`,
-is still to come.
+The head of the main branch is the base-layer rebuild for release 2.0:
+ECO 1 merged into the RTL, and both levels rebuilt to win back power and
+hold buffers, to balance the top's clock into the lanes and to add spare
+cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
+**Nothing at the head is signed off.** The first release run, one
+clean-checkout `make signoff` of commit 2919f7f (run `release_2919f7f`,
+started 12 minutes into its session), built and signed off the lane:
+SIGNOFF FAIL on `slack` alone, setup -1.8 ps at SS on eight endpoints
+and 0.3 ps on the output `cmp_result`, with every other check passing,
+power 16.36 mW (goal 27.5 mW) and 509 hold buffers (1,478 in release
+1.1). The lane's detailed route took 2 h 8 min, and the run's top was
+still in its detailed route at the session's end, so the top was not
+signed off. The lane's repair now aims at +10 ps (commit 1114564, trial
+lane6 at global route), and the release run is to be made again. The
+figures below name their runs; those of `release_2919f7f` are from
+commit 2919f7f.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -74,20 +81,23 @@ head:
   (hold buffers on both builds by one script), and `make lane-power
   top-power` estimates the workload's power at any stage.
 
-The targets of release 2.0 against the trial figures are given below; all
-of them are estimates on placement or global-route parasitics.
+The targets of release 2.0 against the figures so far are given below.
+Lane figures are from sign-off in run `release_2919f7f`; top figures are
+at global route, on estimated parasitics.
 
-| Target | Bound | Release 1.1 | Release 2.0 trials |
+| Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
-| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.37 mW from sign-off's power table of trial lane3 (10.37 mW of cells, banks 5.91 mW, plus the fixed 6.0 mW) |
-| Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, run `top_recovery`) |
-| Lane hold buffers | at most 739 | 1,478 | 516 at global route (trial lane3) |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 2,647 at global route on the rebuilt lane (trial top3); 4,922 with the former 20 ps margin (top2) |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | pin buffers within 3.9 ps of their planned arrival at the top's clock stage (trial top3); flat not measured |
-| Lane utilization | 53% within a point | 53.5% | 52.5% at global route with spares |
-| Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), the outline following synthesis by one row pair |
-| Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane (trial top3) |
-| Setup / hold at global route | at least release 1.1's at sign-off | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +0.9 / +10.0 (lane3), top +8.0 / +7.3 ps (top3), flow estimates |
+| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.36 mW at sign-off (`release_2919f7f`; banks 5.91 mW against 19.95 mW) |
+| Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, trial top3, run `top_recovery`); not signed off |
+| Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed) |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 1,611 at global route (`release_2919f7f`); the flat-timing ECO after the detailed route not reached |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | lanes' pins 202.7 to 209.4 ps against a planned 205.2 ps at the top's clock stage (`release_2919f7f`); flat not measured |
+| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | not measured flat; heaviest top load 25.75 fF on trial top3's global route (estimate) |
+| Lane utilization | 53% within a point | 53.5% | 52.5% (`release_2919f7f`) |
+| Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
+| Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane -1.8 / +5.6 ps at sign-off; top -2.3 / -2.1 ps at global route (`release_2919f7f`) |
+| Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%, trial top3) |
 
 ### ECO 1 at the head
 
@@ -150,46 +160,43 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 
 Release 2.0 is open. What it still needs:
 
-- **The release run.** No clean-checkout `make signoff` of the head has
-  run, so neither level is signed off at the head, and neither has been
-  routed in full with the final flow. The lane's trial lane3 was in its
-  detailed route when this was written; the top's trials read release
-  1.1's lane.
-- **Top hold buffers.** Trial top2 left 4,922 at global route, 56% of
-  release 1.1's 8,825, against the target of half; 2,400 of them end on
-  scan inputs. With the top's hold margin at global route cut from 20 to
-  10 ps the count fell to 1,953 but hold read -7.0 ps after the full
-  reroute; at 15 ps (trial top2d) it is 2,767 (31%) with +1.6 ps, and the
-  flow now takes 15 ps. Whether the flat-timing ECO keeps it under half
-  after the detailed route is not yet known.
-- **Top setup at global route.** Trial top2 ended its repair 6.7 ps short
-  (`u_slide_engine.read_tail[92]_reg/D`); top2d ended at +0.3 ps. Not
-  worked on further.
-- **Targets not yet in a script.** The hold-buffer counts, the lanes'
-  mean arrival in flat timing, the lane outputs' 278 ps and their 30 fF
-  load at the top, and the spare cells are not yet items of
-  `scripts/check_targets.tcl`; the power targets are goals in both
-  configurations.
+- **The release run.** The first one (`release_2919f7f`) failed the
+  lane's `slack` by 1.8 ps and did not reach the top's sign-off within
+  its session: the lane's detailed route alone took 2 h 8 min (31 of its
+  39 iterations on the last 1 to 11 violations), and the lane's views
+  22 min. A release run takes more than a session's six hours at 8
+  threads; the next one must start at the session's start, and the
+  lane's detailed route needs a cure for its slow last iterations.
+- **Lane setup.** -1.8 ps at SS in run `release_2919f7f` (row in
+  `tb/pending`). The lane's repair now aims at +10 ps (commit 1114564):
+  trial lane6 ends its global route at +10.8 ps setup and +4.8 ps hold;
+  it has not been routed in detail or signed off.
+- **Top setup and hold at global route.** -2.3 ps on the enables of four
+  SRAM clock gates, whose clock is hung 80 ps early, and -2.1 ps hold
+  after the full reroute (`release_2919f7f`); trial top3 had +8.0 and
+  +7.3 ps on trial lane3's views. No stage repairs setup after the
+  detailed route.
+- **Flat timing, targets and loads not measured.** The lanes' mean
+  arrival against the top's, the lane outputs' 278 ps (now failing items
+  of `scripts/flat_timing.tcl` at SS), the top's load on lane outputs
+  (`scripts/check_lane_loads.tcl`) and the top's hold-buffer and spare
+  items of `scripts/check_targets.tcl` need the top routed in detail.
+  The bad-input runs of `tests/checks/run.sh` for the new hold-buffer,
+  spare and load items ran on trial databases (lane3, top3 at global
+  route), not on a release build; the new flat-timing items have no
+  bad-input run yet.
 - **The lane's outline** follows its synthesized area and grew by one row
-  pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um
-  in trial top3).
+  pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
   top's sign-off reads the lanes' late view at SS and TT and their early
   view at FF; hold at SS and setup at FF across the lane boundary rest on
   flat timing of both netlists.
 - **Power estimates.** The project's own estimate reads logic and repair
   buffers 4 to 5.5 times higher than sign-off on the same database, so
-  only its SRAM, clock and hold classes are quoted. The lane's 16.37 mW
-  comes from sign-off's power check on trial lane3 (passed); the block's
-  figure is an estimate.
-- **Lane slew.** The sign-off of trial lane3 failed `electrical` on two
-  pins 0.2 ps over the 320 ps slew limit (`_13808_/A1`); the lane's
-  design repair needs a slew margin, not yet tried. It also failed
-  `clocks`: 9 of 2,263 clock pins over the 60 ps slew limit at TT (worst
-  81.0 ps at `load_entries[98]_reg/CLK`), not yet diagnosed. Its slack
-  passed in all 36 items.
-- `tb/pending` holds no row, since nothing at the head has been signed
-  off.
+  only its SRAM, clock and hold classes are quoted; the block's figure is
+  an estimate until the top is signed off.
+- **Pictures.** The routed lane and top and the assembled GDS pictures are
+  still release 1.0's.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
