@@ -155,3 +155,89 @@ top's sign-off, flat timing, the scan-shift and four-state simulations of
 the final netlists, the targets and the load check did not run before the
 session's end. ``signoff run --release`` was not run: the lane failed
 sign-off. The routed and assembled pictures are not renewed.
+
+6 After the Session's End
+-------------------------
+
+The run went on after the session's record was written and was stopped
+at the session's end, in the top's sign-off. Its build was kept on the
+machine and read in the next session; the stage times below are from its
+stamps and logs.
+
+=========================  ===========  ===================================================
+Stage                      Time (UTC)   Result
+=========================  ===========  ===================================================
+Top detailed route         10:01-13:09  3 h 8 min at 8 threads beside the lane's sign-off
+                                        and trial lane6: 14,626, 2,653, 2,198, 213, 78,
+                                        48, 18, 17, 17, then 0 violations (the last
+                                        iteration 40 min)
+Top ECO                    13:09-14:03  54 min: before repair, setup -25.0 ps at SS and
+                                        hold +2.6 ps at FF in the stage's own session
+Top sign-off               14:25-       stopped at the session's end, after ``lvs``
+=========================  ===========  ===================================================
+
+The top's sign-off had passed lock, size, structure, design, placement,
+parasitics, electrical, corners, grid, crossings, equiv and lvs, and
+failed ``slack`` on setup alone:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 153 s
+     fail setup/func/SS: -0.020826 ns (at least 0), stop_top_reg/QN to
+          u_store_engine.u_head_gate.u_icg/ENA; 9 of 12539 endpoints miss, by 0.1327 ns in all
+
+The worst path ends on a clock gate's enable, driven by an AO32x1 over
+19 fF of routed wire at a 249 ps slew (library setup time 58.7 ps); the
+gate is clocked at 318.7 ps, 178 ps before ``stop_top_reg``, behind five
+of the tree's balancing buffers. Global route had read these enables
+2.3 ps short; no stage after it repairs setup.
+
+Flat timing at SS, in the ECO stage's own run on the detailed route
+(``flat_detail/func_SS``), put each lane's registers before the top's
+(mean register arrival 437.4 ps):
+
+.. code-block:: text
+
+   u_lane0 clock insertion 228.5 ps (pin 180.1 ps), register mean 408.7 ps, -28.7 ps from the top's
+   u_lane1 clock insertion 227.5 ps (pin 168.9 ps), register mean 396.4 ps, -41.0 ps from the top's
+   u_lane2 clock insertion 227.3 ps (pin 187.1 ps), register mean 414.4 ps, -23.0 ps from the top's
+   u_lane3 clock insertion 227.3 ps (pin 190.7 ps), register mean 418.1 ps, -19.3 ps from the top's
+
+Release 2.0's target is 10 ps at most, so all four lanes miss it. The
+clock stage had read the pins at 202.7 to 209.4 ps on estimated wires;
+on the extraction they come 15 to 40 ps earlier. Flat timing on
+sign-off's own extraction of the ECO's layout (lanes 0, 2 and 3; lane 1
+was the bad input of the check in section 7) gave -29.0, -23.4 and
+-19.7 ps.
+
+7 Fixes From These Results
+--------------------------
+
+Both fixes are in the top's ECO stage (``flow/lib/eco.tcl``), and were
+tried in the stage's own session on this run's routed top (snapshot
+``ecoprobe`` of the working tree, 3 threads, stopped before the route):
+
+- Setup repair on the extraction, to a 5 ps margin, after the slew repair
+  and before the hold repair: -25.0 ps to +15.3 ps with two cells
+  resized; hold after the hold round +10.1 ps with 30 hold buffers.
+- The lanes' clock pins moved by the amount that the stage's flat timing
+  gives, with delay cells between each pin's buffer and the pin (the
+  trunk keeps its extracted wire). This session reads the pins' drivers
+  12 to 15 ps later than flat timing reads the pins on the same
+  extraction, so the move is taken from flat timing. One delay cell for
+  each lane, sized from a list, brought all four within 2.0 ps of their
+  aim (lane 0: 194.5 to 222.9 ps against 223.2 ps). Setup stayed +15.3 ps
+  after it.
+
+A bad input for flat timing's lane items: the routed top's netlist with
+``u_lane1/clk`` moved to the net at ``stop_top_reg/CLK``
+(``tests/checks/move_lane_clock.py``). Flat timing failed as it should:
+
+.. code-block:: text
+
+   FAIL u_lane1 mean register arrival 695.8 ps is +258.0 ps from the top's 437.8 ps (at most 10 ps)
+   FAIL u_lane1 functional output pin u_lane1/st_data[50] arrives 509.2 ps after the mean register
+        arrival, over the lane's side budget of 278 ps
+   FAIL u_lane1 scan output pin u_lane1/scan_out[3] arrives 515.8 ps after the mean register
+        arrival, over the lane's side budget of 278 ps
+   FLAT TIMING FAIL

@@ -93,6 +93,108 @@ proc delay_early_port_registers {clock window buffer} {
 }
 
 # ----------------------------------------------------------------------------
+# Block clock pins on the routed tree
+# ----------------------------------------------------------------------------
+
+# The clock stage brings each block's clock pin to the mean register
+# arrival less the block's insertion on estimated wires. On the routed top
+# of release run 2919f7f, flat timing at SS put the lanes' registers 19.3
+# to 41.0 ps before the top's (against 10 ps at most), with the pins 20 to
+# 40 ps earlier than at the clock stage. This session reads the pins' drivers
+# 12 to 15 ps later than flat timing reads the pins on the same extraction,
+# so the amount that each pin is moved is taken from the stage's flat timing
+# (flat_detail/func_SS/lane_boundary.rpt), and only the result is read here.
+# Delay cells go between each pin's buffer and the pin, so that only that
+# short net is estimated again and the trunk keeps its extracted wire. A
+# cell that leaves the pin further from its arrival is taken out again, and
+# the last one is sized for the nearest arrival. A late pin is reported as
+# it is.
+proc flat_block_offsets {report} {
+  if {![file exists $report]} {
+    utl::error FLW 86 "no flat timing lane report $report"
+  }
+  set offsets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+) clock insertion .* register mean [-0-9.]+ ps, ([-+0-9.]+) ps from the top's} $line -> name offset]} {
+      dict set offsets $name $offset
+    }
+  }
+  close $channel
+  return $offsets
+}
+
+proc block_pin_driver {name pin} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  utl::error FLW 84 "no driver on $name/$pin"
+}
+
+proc block_pin_arrival {name pin clock} {
+  return [pin_arrival [get_pins [[block_pin_driver $name $pin] getName]] $clock]
+}
+
+proc trim_block_pins_routed {names pin clock offsets delay_cells step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set largest 0.0
+  foreach name $names {
+    if {![dict exists $offsets $name]} {
+      utl::error FLW 87 "flat timing gives no register arrival for $name"
+    }
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set before [block_pin_arrival $name $pin $clock]
+    set target [expr {$before - [dict get $offsets $name]}]
+    set count 0
+    while {$count < 6} {
+      set gap [expr {$target - [block_pin_arrival $name $pin $clock]}]
+      if {$gap < $step / 2.0} {
+        break
+      }
+      set source [$iterm getNet]
+      insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$source getName] -load_pins [list $name/$pin] \
+        -location $location -buffer_name block_pin_delay -net_name block_pin_delay_net
+      if {abs($target - [block_pin_arrival $name $pin $clock]) >= $gap} {
+        set net [$iterm getNet]
+        set cell [[block_pin_driver $name $pin] getInst]
+        $iterm disconnect
+        $iterm connect $source
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        break
+      }
+      incr count
+    }
+    if {$count} {
+      set cell [[[block_pin_driver $name $pin] getInst] getName]
+      set best [[[$block findInst $cell] getMaster] getName]
+      set best_gap [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
+      foreach master $delay_cells {
+        replace_cell $cell $master
+        set gap [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
+        if {$gap < $best_gap} {
+          set best $master
+          set best_gap $gap
+        }
+      }
+      replace_cell $cell $best
+    }
+    set arrival [block_pin_arrival $name $pin $clock]
+    set largest [expr {max($largest, abs($target - $arrival))}]
+    utl::report [format "%s/%s: %d delay cells, driver at %.1f ps (%.1f before), aim %.1f ps (flat offset %+.1f ps)" \
+      $name $pin $count $arrival $before $target [dict get $offsets $name]]
+  }
+  return $largest
+}
+
+# ----------------------------------------------------------------------------
 # Hold as flat timing reads it
 # ----------------------------------------------------------------------------
 
@@ -219,7 +321,22 @@ global_route -start_incremental
 if {[info exists eco_port_window]} {
   delay_early_port_registers clk $eco_port_window $clock_delay_cell
 }
+if {[info exists eco_block_pins]} {
+  set offsets [flat_block_offsets $out_dir/flat_detail/func_SS/lane_boundary.rpt]
+  set gap [trim_block_pins_routed $eco_block_pins clk clk $offsets $eco_block_delay_cells 20.0]
+  utl::report [format "Block clock pins within %.1f ps of their arrival" $gap]
+}
 repair_design {*}$repair_design_args
+
+# Setup on the extracted route. Release run 2919f7f's top lost 23 ps between
+# its global route (-2.3 ps) and sign-off (-20.8 ps at SS): a clock gate's
+# enable (u_store_engine.u_head_gate) driven by an AO32x1 over 19 fF of
+# routed wire, at a 249 ps slew. Sizing and buffering here see that wire;
+# hold is repaired after, so that setup repair cannot undo it.
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization
+  report_worst_slack -max -digits 1
+}
 repair_hold $eco_hold_margin $max_utilization
 
 # A resized cell keeps its origin and grows over its neighbours, so it is

@@ -175,6 +175,19 @@ set spare_regions      {4 2}
 # repaired again on the extracted layout (make top-eco).
 set eco_hold_margin    10
 
+# Setup is repaired on the extracted route too, to this margin in ps: no
+# stage after the global route repaired setup, and the detailed route
+# cost release run 2919f7f 23 ps on one clock gate's enable.
+set eco_setup_margin   5
+
+# The lanes' clock pins are moved on the extracted route by the amount that
+# the stage's flat timing puts each lane's registers before the top's, with
+# these delay cells (the first one chained, the last one sized from the
+# list).
+set eco_block_pins        {u_lane0 u_lane1 u_lane2 u_lane3}
+set eco_block_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # Port registers are delayed toward the mean clock arrival when they are
 # clocked more than this before it, in ps. Sign-off allows 55.6 ps.
 set eco_port_window    35

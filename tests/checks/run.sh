@@ -67,10 +67,24 @@ if ! grep -q "differs from the model" "$out/flat_timing.log"; then
 fi
 
 # ----------------------------------------------------------------------------
-# Boundary parasitics with an unreadable line
+# Lane clocked late: mean register arrival and pin budgets
 # ----------------------------------------------------------------------------
 
 top_spef=${TOP_SPEF:-build/signoff/vpu_top/parasitics/SS.spef}
+python3 tests/checks/move_lane_clock.py "$top_netlist" "$out/vpu_top_late_lane.v" u_lane1 stop_top_reg
+expect_failure flat_timing_lane_clock "u_lane1 mean register arrival" \
+  env CORNER=SS MODE=func LANE_NETLIST="$lane_netlist" TOP_NETLIST="$out/vpu_top_late_lane.v" LANE_SPEF="$lane_spef" \
+  TOP_SPEF="$top_spef" OUT="$out/flat_timing_lane_clock" \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+if ! grep -q "u_lane1 functional output pin .* over the lane's side budget" "$out/flat_timing_lane_clock.log"; then
+  echo "flat_timing: u_lane1's outputs, clocked late, went unreported over their budget"
+  status=1
+fi
+
+# ----------------------------------------------------------------------------
+# Boundary parasitics with an unreadable line
+# ----------------------------------------------------------------------------
+
 sed '0,/^\*CAP$/s//*CAP\nthis line is damaged/' "$top_spef" > "$out/top_damaged.spef"
 expect_failure merge_boundary_spef "cannot read 'this line is damaged'" \
   scripts/merge_boundary_spef "$out/top_damaged.spef" "$lane_spef" "$out/boundary.spef" u_lane0 u_lane1 u_lane2 u_lane3
