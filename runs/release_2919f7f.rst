@@ -210,6 +210,13 @@ sign-off's own extraction of the ECO's layout (lanes 0, 2 and 3; lane 1
 was the bad input of the check in section 7) gave -29.0, -23.4 and
 -19.7 ps.
 
+Sign-off's power check alone was run on this run's top in the next
+session (``signoff run signoff/vpu_top.toml --only power --out`` a folder
+of its own, one job, 27 min, in this run's clone): PASS, ``power_mw`` =
+89.17 mW against the goal of 164.0 mW (release 1.1: 182.31 mW), each lane
+counted with the 16.36 mW of its own run. It is an estimate of the block
+that was never signed off: the layout missed setup.
+
 7 Fixes From These Results
 --------------------------
 
@@ -229,6 +236,14 @@ tried in the stage's own session on this run's routed top (snapshot
   aim (lane 0: 194.5 to 222.9 ps against 223.2 ps). Setup stayed +15.3 ps
   after it.
 
+- Lane outputs over the lane SDC's load: ``scripts/check_lane_loads.tcl``
+  on this run's top (sign-off's SS extraction) failed on two of the 576
+  lane outputs, ``u_lane1/scan_out[2]`` at 30.74 fF and
+  ``u_lane1/scan_out[3]`` at 32.16 fF against 30 fF. The ECO now buffers
+  at its pin each lane output that carries more than 27 fF on the flow's
+  extraction; on this run's top it buffered those two (30.15 and 31.99 fF
+  there) and no other.
+
 A bad input for flat timing's lane items: the routed top's netlist with
 ``u_lane1/clk`` moved to the net at ``stop_top_reg/CLK``
 (``tests/checks/move_lane_clock.py``). Flat timing failed as it should:
@@ -241,3 +256,8 @@ A bad input for flat timing's lane items: the routed top's netlist with
    FAIL u_lane1 scan output pin u_lane1/scan_out[3] arrives 515.8 ps after the mean register
         arrival, over the lane's side budget of 278 ps
    FLAT TIMING FAIL
+
+``tests/checks/run.sh`` of the working tree after commit 0e74f93 ran on
+this run's build (the top's ECO database, the routed lane and sign-off's
+extractions): every one of its eleven bad inputs failed as it should,
+the new lane-clock input included.

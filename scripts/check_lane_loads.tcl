@@ -74,6 +74,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr outputs
     if {$load > $limit} {
       incr over
+      puts [format "over: %s %.2f fF" [get_full_name $pin] $load]
     }
     if {$load > $worst} {
       set worst $load

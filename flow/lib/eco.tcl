@@ -195,6 +195,58 @@ proc trim_block_pins_routed {names pin clock offsets delay_cells step} {
 }
 
 # ----------------------------------------------------------------------------
+# Block outputs over their load
+# ----------------------------------------------------------------------------
+
+# A block is timed with its SDC's output load, and the top's wire and pins
+# on each block output must stay under it. On the routed top of release
+# run 2919f7f, u_lane1/scan_out[3] drove 32.16 fF against the lane SDC's
+# 30 fF. Each block output whose net carries more than the given load on
+# the extraction gets a buffer at its pin, so that the block drives only
+# that buffer; the net behind it is routed again.
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 3 [get_full_name $net]
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+    utl::error FLW 88 "no capacitance in report_net of [get_full_name $net]"
+  }
+  if {$high eq ""} {
+    return $low
+  }
+  return $high
+}
+
+proc buffer_block_outputs {master_name limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set heavy {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set load [net_load [get_nets -of_objects [get_pins [$iterm getName]]]]
+      if {$load > $limit} {
+        lappend heavy [list $iterm $load]
+      }
+    }
+  }
+  foreach entry $heavy {
+    lassign $entry iterm load
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -net [[$iterm getNet] getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name block_output_buffer -net_name block_output_net
+    utl::report [format "%s: %.2f fF, buffered at the pin" [$iterm getName] $load]
+  }
+  utl::report [format "Block outputs over %.1f fF: %d" $limit [llength $heavy]]
+}
+
+# ----------------------------------------------------------------------------
 # Hold as flat timing reads it
 # ----------------------------------------------------------------------------
 
@@ -320,6 +372,9 @@ foreach net [$block_db getNets] {
 global_route -start_incremental
 if {[info exists eco_port_window]} {
   delay_early_port_registers clk $eco_port_window $clock_delay_cell
+}
+if {[info exists eco_block_output_load]} {
+  buffer_block_outputs vpu_lane $eco_block_output_load $eco_block_output_buffer
 }
 if {[info exists eco_block_pins]} {
   set offsets [flat_block_offsets $out_dir/flat_detail/func_SS/lane_boundary.rpt]

@@ -188,6 +188,12 @@ set eco_block_pins        {u_lane0 u_lane1 u_lane2 u_lane3}
 set eco_block_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# A lane output whose net carries more than this on the extraction, in fF,
+# is buffered at its pin: the lane SDC times the outputs with 30 fF, and
+# the routed top of release run 2919f7f put 32.16 fF on u_lane1/scan_out[3].
+set eco_block_output_load   27.0
+set eco_block_output_buffer BUFx4f_ASAP7_75t_L
+
 # Port registers are delayed toward the mean clock arrival when they are
 # clocked more than this before it, in ps. Sign-off allows 55.6 ps.
 set eco_port_window    35
