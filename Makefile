@@ -132,13 +132,19 @@ lane-gds: lane-detail
 lane-views: export BLOCK := vpu_lane
 lane-views: export BLOCK_DIR := $(LANE)
 # The abstract, parasitics and insertion come first, then the early and
-# late Liberty that the top reads, one session a corner for each.
+# late Liberty that the top reads, one session a corner for each. The
+# three corners run side by side, each in its own log: only SS writes the
+# abstract, the netlist and the insertion, and every other file is named
+# by its corner.
 lane-views: lane-detail
 	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/lib/bounds.tcl flow/lib/hold_views.tcl scripts/liberty_bounds.py flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
-	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl || exit 1; done; \
-	    for corner in SS TT FF; do CORNER=$$corner VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$$corner.spef \
-	      VIEW_SDC=flow/vpu_lane/func.sdc VIEW_DIR=$(LANE)/views WORK_DIR=$(LANE)/hold_views \
-	      $(OPENROAD) flow/lib/hold_views.tcl || exit 1; done'
+	  sh -c 'pids=""; for corner in SS TT FF; do \
+	      ( CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl && \
+	        CORNER=$$corner VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$$corner.spef \
+	        VIEW_SDC=flow/vpu_lane/func.sdc VIEW_DIR=$(LANE)/views WORK_DIR=$(LANE)/hold_views \
+	        $(OPENROAD) flow/lib/hold_views.tcl ) > $(LANE)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    cat $(LANE)/views_SS.log $(LANE)/views_TT.log $(LANE)/views_FF.log; exit $$status'
 	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
 	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
 
