@@ -69,8 +69,10 @@ top_recovery top2      2026-12-24  fe4cf9a           global route  -6.7      .  
 top_recovery top2c     2026-12-24  fe4cf9a + margin  global route  -11.7     .         -7.0     .         .     .           30,573
 top_recovery top2d     2026-12-24  fe4cf9a + margin  global route  +0.3      .         +1.6     .         .     4,390.4     31,388
 top_recovery top3      2026-12-24  f2bc81d           global route  +8.0      .         +7.3     .         .     4,385.8     31,219
-release_2919f7f lane    2026-12-24  2919f7f           sign-off      -1.8      -7.2      +5.6     0         0     2,459.1     17,444
-release_2919f7f top     2026-12-24  2919f7f           global route  -2.3      -5.9      -2.1     0         .     4,366.7     31,023
+release_2919f7f lane   2026-12-24  2919f7f           sign-off      -1.8      -7.2      +5.6     0         0     2,459.1     17,444
+release_2919f7f top    2026-12-24  2919f7f           global route  -2.3      -5.9      -2.1     0         .     4,366.7     31,023
+release_2919f7f top2   2026-12-24  2919f7f           sign-off (1)  -20.8     -132.7    +3.2     .         .     .           .
+top_eco_probe          2026-12-24  0e74f93 on run    ECO (2)       +15.3     .         +10.1    .         .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -139,3 +141,11 @@ lane. The ``release_2919f7f`` rows are the first release run of release
 2.0 (record ``release_2919f7f.rst``): the lane with sign-off's figures
 (TNS over both setup misses), the top at global route; the run had not
 ended at the session's end.
+
+The ``release_2919f7f top2`` row is that run's top after the session's
+end: (1) sign-off stopped after ``lvs`` at the next session's start, with
+``slack`` failing on setup and hold at FF from its report (record
+``release_2919f7f.rst``, section 6). The ``top_eco_probe`` row is the
+top's ECO session of commit 0e74f93 on that run's routed top, (2) stopped
+before its route, with the session's own slack on the flow's extraction
+(section 7 of the same record).
