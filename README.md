@@ -32,18 +32,33 @@ The head of the main branch is the base-layer rebuild for release 2.0:
 ECO 1 merged into the RTL, and both levels rebuilt to win back power and
 hold buffers, to balance the top's clock into the lanes and to add spare
 cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
-**Nothing at the head is signed off.** The first release run, one
-clean-checkout `make signoff` of commit 2919f7f (run `release_2919f7f`,
-started 12 minutes into its session), built and signed off the lane:
-SIGNOFF FAIL on `slack` alone, setup -1.8 ps at SS on eight endpoints
-and 0.3 ps on the output `cmp_result`, with every other check passing,
-power 16.36 mW (goal 27.5 mW) and 509 hold buffers (1,478 in release
-1.1). The lane's detailed route took 2 h 8 min, and the run's top was
-still in its detailed route at the session's end, so the top was not
-signed off. The lane's repair now aims at +10 ps (commit 1114564, trial
-lane6 at global route), and the release run is to be made again. The
-figures below name their runs; those of `release_2919f7f` are from
-commit 2919f7f.
+**Nothing at the head is signed off.**
+
+The first release run, one clean-checkout `make signoff` of commit
+2919f7f (run `release_2919f7f`), signed the lane off with SIGNOFF FAIL
+on `slack` alone (setup -1.8 ps at SS; every other check passing, power
+16.36 mW, 509 hold buffers). Its top was routed in detail (3 h 8 min)
+and through its ECO after that session's record, and its sign-off was
+stopped after `lvs` at the session's end: `slack` failed on setup, -20.8
+ps at SS on a clock gate's enable, with every check before it passing.
+Sign-off's power check alone gave 89.17 mW for the block (goal 164.0 mW;
+an estimate, since the layout missed setup). Flat timing put the four
+lanes' registers 19.3 to 41.0 ps before the top's (target: within 10
+ps), and two lane outputs carried 30.74 and 32.16 fF against the lane
+SDC's 30 fF. The fixes since that run, each tried in the top's ECO
+session on that run's routed top (record `runs/release_2919f7f.rst`,
+section 7):
+
+- the lane's repair aims at +10 ps setup (commit 1114564);
+- the top's ECO repairs setup on the extraction (-25.0 to +15.3 ps there),
+  moves the lanes' clock pins by the offsets that the stage's flat timing
+  measures (all four within 2 ps of their aim in the session), and buffers
+  each lane output over 27 fF at its pin;
+- the lane's three view corners run side by side.
+
+A second release run of the head is in progress in a clean clone (run
+`release_d37ea08`): see its record in `runs/` for how far it got. The
+figures below name their runs.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -81,23 +96,24 @@ head:
   (hold buffers on both builds by one script), and `make lane-power
   top-power` estimates the workload's power at any stage.
 
-The targets of release 2.0 against the figures so far are given below.
-Lane figures are from sign-off in run `release_2919f7f`; top figures are
-at global route, on estimated parasitics.
+The targets of release 2.0 against the figures so far are given below,
+from run `release_2919f7f` (commit 2919f7f): lane figures from its
+sign-off, top figures from its routed and ECO'd top, whose sign-off
+stopped after `lvs`.
 
 | Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.36 mW at sign-off (`release_2919f7f`; banks 5.91 mW against 19.95 mW) |
-| Block power | at most 164.0 mW | 182.31 mW (sign-off) | about 90 mW (estimate, trial top3, run `top_recovery`); not signed off |
+| Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.17 mW from sign-off's power check alone on the routed top that missed setup (`release_2919f7f`); not signed off |
 | Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed) |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 1,611 at global route (`release_2919f7f`); the flat-timing ECO after the detailed route not reached |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | lanes' pins 202.7 to 209.4 ps against a planned 205.2 ps at the top's clock stage (`release_2919f7f`); flat not measured |
-| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | not measured flat; heaviest top load 25.75 fF on trial top3's global route (estimate) |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,503 after the ECO (`release_2919f7f`, `scripts/check_targets.tcl`) |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -28.7, -41.0, -23.0, -19.3 ps after the detailed route (`release_2919f7f`): missed; the ECO now moves the pins by these offsets |
+| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
 | Lane utilization | 53% within a point | 53.5% | 52.5% (`release_2919f7f`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
-| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane -1.8 / +5.6 ps at sign-off; top -2.3 / -2.1 ps at global route (`release_2919f7f`) |
-| Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%, trial top3) |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane -1.8 / +5.6 ps, top -20.8 / +3.2 ps at sign-off (`release_2919f7f`) |
+| Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%), each quadrant a tenth or more (`release_2919f7f`) |
 
 ### ECO 1 at the head
 
@@ -160,31 +176,29 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 
 Release 2.0 is open. What it still needs:
 
-- **The release run.** The first one (`release_2919f7f`) failed the
-  lane's `slack` by 1.8 ps and did not reach the top's sign-off within
-  its session: the lane's detailed route alone took 2 h 8 min (31 of its
-  39 iterations on the last 1 to 11 violations), and the lane's views
-  22 min. A release run takes more than a session's six hours at 8
-  threads; the next one must start at the session's start, and the
-  lane's detailed route needs a cure for its slow last iterations.
+- **A release run that ends.** One `make signoff` takes longer than a
+  session's six hours: in run `release_2919f7f` the lane's detailed route
+  took 2 h 8 min (31 of its 39 iterations on the last 1 to 11
+  violations), its views 22 min (now run side by side), the top's
+  detailed route 3 h 8 min from 14,626 violations after its first
+  iteration, and the top's ECO 54 min. The build of a run is kept between
+  sessions, and make redoes only the stages whose inputs' content
+  changed, so a run can be continued; the lane's slow last iterations
+  and the top's first ones have no cure yet.
 - **Lane setup.** -1.8 ps at SS in run `release_2919f7f` (row in
-  `tb/pending`). The lane's repair now aims at +10 ps (commit 1114564):
-  trial lane6 ends its global route at +10.8 ps setup and +4.8 ps hold;
-  it has not been routed in detail or signed off.
-- **Top setup and hold at global route.** -2.3 ps on the enables of four
-  SRAM clock gates, whose clock is hung 80 ps early, and -2.1 ps hold
-  after the full reroute (`release_2919f7f`); trial top3 had +8.0 and
-  +7.3 ps on trial lane3's views. No stage repairs setup after the
-  detailed route.
-- **Flat timing, targets and loads not measured.** The lanes' mean
-  arrival against the top's, the lane outputs' 278 ps (now failing items
-  of `scripts/flat_timing.tcl` at SS), the top's load on lane outputs
-  (`scripts/check_lane_loads.tcl`) and the top's hold-buffer and spare
-  items of `scripts/check_targets.tcl` need the top routed in detail.
-  The bad-input runs of `tests/checks/run.sh` for the new hold-buffer,
-  spare and load items ran on trial databases (lane3, top3 at global
-  route), not on a release build; the new flat-timing items have no
-  bad-input run yet.
+  `tb/pending`); the lane's repair now aims at +10 ps (commit 1114564),
+  not yet signed off.
+- **Top setup, lane clock pins and lane output loads.** Missed in run
+  `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
+  outputs over 30 fF). The ECO's fixes were tried in its own session on
+  that run's routed top, before the route; they have not been through a
+  detailed route, flat timing and sign-off.
+- **Flat timing after the ECO** has not run on a release-2.0 top, so its
+  setup and hold, the lanes' mean arrival after the move and the lane
+  outputs' 278 ps are not measured on a final layout. `tests/checks/run.sh`
+  ran on run `release_2919f7f`'s build, and every bad input failed as it
+  should, the new flat-timing one (a lane clocked from a leaf net)
+  included.
 - **The lane's outline** follows its synthesized area and grew by one row
   pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
@@ -193,8 +207,8 @@ Release 2.0 is open. What it still needs:
   flat timing of both netlists.
 - **Power estimates.** The project's own estimate reads logic and repair
   buffers 4 to 5.5 times higher than sign-off on the same database, so
-  only its SRAM, clock and hold classes are quoted; the block's figure is
-  an estimate until the top is signed off.
+  only its SRAM, clock and hold classes are quoted. The block's 89.17 mW
+  is sign-off's figure on a layout that missed setup.
 - **Pictures.** The routed lane and top and the assembled GDS pictures are
   still release 1.0's.
 
