@@ -1275,7 +1275,9 @@ than power. The counts and power by class are given in run
 -----------
 
 The fixes are given in the following table, each with its cause and the
-gain expected from the measurements above.
+gain expected from the measurements above. P9 to P11 come from the first
+release run of release 2.0 (record ``runs/release_2919f7f.rst``), after
+the plan's review.
 
 ====  ===============================  ==========================================  ===========================================
 ID    Cause                            Fix                                         Expected gain
@@ -1333,6 +1335,16 @@ P7    Lane chains end on functional    Each lane chain ends on the free flop    
                                        each lane output against 30 fF.
 P8    No spare cells                   About 1% of each level's cells as spares,   A small functional change can be made in
                                        spread evenly (section 13.3)                metal alone
+P9    No stage repairs setup after     The top's ECO repairs setup on its          The top's setup at sign-off at least 0
+      the detailed route; the first    extraction to a 5 ps margin, before its     (first release run: -20.8 ps at a clock
+      release run lost 23 ps there     hold round                                  gate's enable, driven over 19 fF)
+P10   The clock stage places the       The top's ECO moves each lane's pin by the  Each lane within 10 ps of the top in flat
+      lanes' pins on estimated         offset that flat timing of the detailed     timing at SS (first release run: -28.7,
+      wires; once routed they came     route gives, with delay cells between the   -41.0, -23.0 and -19.3 ps)
+      15 to 40 ps early                pin's buffer and the pin
+P11   Routed top loads on two lane     The top's ECO buffers at its pin each lane  Every lane output within the lane SDC's
+      outputs above the lane SDC's     output that carries more than 27 fF on its  30 fF (first release run: 30.74 and
+      30 fF                            extraction                                  32.16 fF on ``u_lane1/scan_out[2:3]``)
 ====  ===============================  ==========================================  ===========================================
 
 13.3  Spare Cells
