@@ -1276,7 +1276,8 @@ than power. The counts and power by class are given in run
 
 The fixes are given in the following table, each with its cause and the
 gain expected from the measurements above. P9 to P11 come from the first
-release run of release 2.0 (record ``runs/release_2919f7f.rst``), after
+release run of release 2.0 (the record of run ``release_2919f7f``,
+sections 6 and 7), after
 the plan's review.
 
 ====  ===============================  ==========================================  ===========================================
