@@ -1277,8 +1277,7 @@ than power. The counts and power by class are given in run
 The fixes are given in the following table, each with its cause and the
 gain expected from the measurements above. P9 to P11 come from the first
 release run of release 2.0 (the record of run ``release_2919f7f``,
-sections 6 and 7), after
-the plan's review.
+sections 6 and 7), after the plan's review.
 
 ====  ===============================  ==========================================  ===========================================
 ID    Cause                            Fix                                         Expected gain
