@@ -29,9 +29,9 @@ PLACE_FLOW   := $(OPEN_FLOW) flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/spa
 CLOCK_FLOW   := $(OPEN_FLOW) flow/lib/clock.tcl
 REPORT_FLOW  := $(OPEN_FLOW) flow/lib/report.tcl
 
-.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-gds lane-views lane-final
+.PHONY: lane-synth lane-scan lane-floorplan lane-place lane-report lane-clock lane-route lane-detail lane-fix lane-gds lane-views lane-final
 .PHONY: lane-abstract lane-checks lane-netlist top-netlist lane-picture top-picture top-gds-picture lane-spares-picture top-spares-picture
-.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-eco top-gds top-final top-checks
+.PHONY: top-synth top-scan top-floorplan top-place top-report top-clock top-route top-detail top-fix top-eco top-gds top-final top-checks
 .PHONY: flow ci-flow check-floorplan early early-lane early-top ci model bench signoff signoff-lane signoff-base
 .PHONY: lane-handoff top-handoff sensor-handoff views
 .PHONY: hold-views
@@ -125,8 +125,17 @@ lane-detail: lane-route
 	  $(OPENROAD) flow/lib/detail.tcl
 	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(LANE)/detail.log | tail -n 3
 
-lane-gds: lane-detail
-	@$(STAGE) $(LANE) gds "$(LANE)/detail.stamp flow/lib/stream.sh" \
+# The nets of any violation that the detailed route leaves are routed
+# again (flow/lib/route_fix.tcl); with none, the stage changes nothing.
+lane-fix: export BLOCK := vpu_lane
+lane-fix: export BLOCK_DIR := $(LANE)
+lane-fix: lane-detail
+	@$(STAGE) $(LANE) fix "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/vpu_lane/setup.tcl" \
+	  $(OPENROAD) flow/lib/route_fix.tcl
+	@grep -hE "Route fix" $(LANE)/fix.log | tail -n 3
+
+lane-gds: lane-fix
+	@$(STAGE) $(LANE) gds "$(LANE)/fix.stamp flow/lib/stream.sh" \
 	  sh flow/lib/stream.sh $(LANE) vpu_lane
 
 lane-views: export BLOCK := vpu_lane
@@ -136,8 +145,8 @@ lane-views: export BLOCK_DIR := $(LANE)
 # three corners run side by side, each in its own log: only SS writes the
 # abstract, the netlist and the insertion, and every other file is named
 # by its corner.
-lane-views: lane-detail
-	@$(STAGE) $(LANE) views "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/lib/bounds.tcl flow/lib/hold_views.tcl scripts/liberty_bounds.py flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
+lane-views: lane-fix
+	@$(STAGE) $(LANE) views "$(LANE)/fix.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/lib/bounds.tcl flow/lib/hold_views.tcl scripts/liberty_bounds.py flow/vpu_lane/func.sdc flow/vpu_lane/shift.sdc" \
 	  sh -c 'pids=""; for corner in SS TT FF; do \
 	      ( CORNER=$$corner VIEW_DB=final.odb VIEW_DIR=$(LANE)/views $(OPENROAD) flow/lib/abstract.tcl && \
 	        CORNER=$$corner VIEW_DB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/views/vpu_lane_$$corner.spef \
@@ -150,8 +159,8 @@ lane-views: lane-detail
 
 lane-netlist: export BLOCK := vpu_lane
 lane-netlist: export BLOCK_DIR := $(LANE)
-lane-netlist: lane-detail
-	@$(STAGE) $(LANE) netlist "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
+lane-netlist: lane-fix
+	@$(STAGE) $(LANE) netlist "$(LANE)/fix.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
 	  $(OPENROAD) flow/lib/netlist.tcl
 
 lane-final: lane-gds lane-views lane-netlist
@@ -160,7 +169,7 @@ lane-final: lane-gds lane-views lane-netlist
 lane-picture: export BLOCK := vpu_lane
 lane-picture: export BLOCK_DIR := $(LANE)
 lane-picture: export QT_QPA_PLATFORM := offscreen
-lane-picture: lane-detail
+lane-picture: lane-fix
 	PICTURE_DB=final.odb PICTURE_WIDTH=800 PICTURE_OUT=doc/images/vpu_lane_routed.png $(OPENROAD) flow/lib/picture.tcl
 
 # The placed lane's spare cells for the integration notes
@@ -276,14 +285,21 @@ top-detail: top-route
 	  $(OPENROAD) flow/lib/detail.tcl
 	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(TOP)/detail.log | tail -n 3
 
+top-fix: export BLOCK := vpu_top
+top-fix: export BLOCK_DIR := $(TOP)
+top-fix: top-detail
+	@$(STAGE) $(TOP) fix "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/vpu_top/setup.tcl" \
+	  $(OPENROAD) flow/lib/route_fix.tcl
+	@grep -hE "Route fix" $(TOP)/fix.log | tail -n 3
+
 # The ECO first extracts the detailed route and times it flat with the
 # lanes' netlists in each mode at SS and FF; eco.tcl repairs hold to those
 # figures. Flat timing fails on the detailed route by design, so only its
 # hold lists are required.
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
-top-eco: top-detail lane-netlist lane-views
-	@$(STAGE) $(TOP) eco "$(TOP)/detail.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
+top-eco: top-fix lane-netlist lane-views
+	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
 	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
 	    NETLIST_DB=final.odb NETLIST_OUT=$(TOP)/detail.v $(OPENROAD) flow/lib/netlist.tcl && \
 	    rm -rf $(TOP)/flat_detail && mkdir -p $(TOP)/flat_detail && \
