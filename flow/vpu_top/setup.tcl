@@ -177,8 +177,13 @@ set eco_hold_margin    10
 
 # Setup is repaired on the extracted route too, to this margin in ps: no
 # stage after the global route repaired setup, and the detailed route
-# cost release run 2919f7f 23 ps on one clock gate's enable.
-set eco_setup_margin   5
+# cost release run 2919f7f 23 ps on one clock gate's enable. The ECO's own
+# route costs more again: on that run's top, a 5 ps margin gave +15.3 ps
+# in the session and -12.6 ps on the new extraction (slide engine index
+# registers from stop_top_reg, and the same enable at -4.3 ps), 28 ps lost
+# on nets that the session estimates from placement. With 30 ps the
+# session inserts 4 buffers and resizes 6 cells, to +33.1 ps.
+set eco_setup_margin   30
 
 # The lanes' clock pins are moved on the extracted route by the amount that
 # the stage's flat timing puts each lane's registers before the top's, with
