@@ -244,6 +244,28 @@ tried in the stage's own session on this run's routed top (snapshot
   extraction; on this run's top it buffered those two (30.15 and 31.99 fF
   there) and no other.
 
+The ECO of commit 0e74f93 was then run in full on this run's routed top
+(its own route and extraction, 3 threads, 16:28 to 19:29), and flat
+timing of its layout was run at SS and FF in the func mode, on the
+flow's extraction and this run's lane netlist and parasitics:
+
+.. code-block:: text
+
+   ECO session, before its route:  setup +15.3 ps (SS), hold +10.1 ps (FF), 30 hold buffers,
+                                   41 slew buffers in 77 nets, 33 cells resized, 150 wires removed
+   after its route, extracted:     setup -12.6 ps (u_slide_engine.source_index[5]_reg/D from
+                                   stop_top_reg; the clock gate's enable at -4.3 ps), hold +3.4 ps
+   flat timing, func SS:           u_lane0 -6.2 ps, u_lane1 -0.2 ps, u_lane2 -3.3 ps,
+                                   u_lane3 -3.8 ps from the top's mean register arrival;
+                                   setup -12.6 ps, hold +13.0 ps
+   flat timing, func FF:           setup +214.1 ps, hold +3.4 ps
+
+The lanes' move meets the target of 10 ps in all four lanes. The ECO's own
+route lost 28 ps of setup on nets that the session estimates from
+placement, so the ECO's setup margin is now 30 ps (commit d9e785e): in the
+session, before the route, that inserts 4 buffers and resizes 6 cells, to
++33.1 ps. Its result after a route has not been measured.
+
 A bad input for flat timing's lane items: the routed top's netlist with
 ``u_lane1/clk`` moved to the net at ``stop_top_reg/CLK``
 (``tests/checks/move_lane_clock.py``). Flat timing failed as it should:
