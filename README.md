@@ -50,10 +50,16 @@ session on that run's routed top (record `runs/release_2919f7f.rst`,
 section 7):
 
 - the lane's repair aims at +10 ps setup (commit 1114564);
-- the top's ECO repairs setup on the extraction (-25.0 to +15.3 ps there),
-  moves the lanes' clock pins by the offsets that the stage's flat timing
-  measures (all four within 2 ps of their aim in the session), and buffers
-  each lane output over 27 fF at its pin;
+- the top's ECO repairs setup on the extraction, moves the lanes' clock
+  pins by the offsets that the stage's flat timing measures, and buffers
+  each lane output over 27 fF at its pin. Run in full on that run's top
+  (`top_eco_trial`), it brought the four lanes to -6.2, -0.2, -3.3 and
+  -3.8 ps from the top in flat timing at SS, with hold +3.4 ps at FF, but
+  its own route cost 28 ps of setup (-12.6 ps after it, +15.3 ps in the
+  session), so its setup margin is now 30 ps (not yet through a route);
+- a route-fix stage after each detailed route reroutes the nets of any
+  violations left, for the lane's detailed route that circles for an hour
+  or more on two or three M6 shorts;
 - the lane's three view corners run side by side.
 
 A second release run of the head is in progress in a clean clone (run
@@ -107,7 +113,7 @@ stopped after `lvs`.
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.17 mW from sign-off's power check alone on the routed top that missed setup (`release_2919f7f`); not signed off |
 | Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed) |
 | Top hold buffers | at most 4,412 | 8,825 at global route | 2,503 after the ECO (`release_2919f7f`, `scripts/check_targets.tcl`) |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -28.7, -41.0, -23.0, -19.3 ps after the detailed route (`release_2919f7f`): missed; the ECO now moves the pins by these offsets |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -28.7, -41.0, -23.0, -19.3 ps after the detailed route (`release_2919f7f`): missed; -6.2, -0.2, -3.3, -3.8 ps after the ECO's move in trial `top_eco_trial`, whose setup missed |
 | Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
 | Lane utilization | 53% within a point | 53.5% | 52.5% (`release_2919f7f`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
@@ -179,20 +185,24 @@ Release 2.0 is open. What it still needs:
 - **A release run that ends.** One `make signoff` takes longer than a
   session's six hours: in run `release_2919f7f` the lane's detailed route
   took 2 h 8 min (31 of its 39 iterations on the last 1 to 11
-  violations), its views 22 min (now run side by side), the top's
+  violations; a second lane route circled on two or three from about
+  17:50 to past 19:50), its views 22 min (now run side by side), the top's
   detailed route 3 h 8 min from 14,626 violations after its first
   iteration, and the top's ECO 54 min. The build of a run is kept between
   sessions, and make redoes only the stages whose inputs' content
-  changed, so a run can be continued; the lane's slow last iterations
-  and the top's first ones have no cure yet.
+  changed, so a run can be continued. The route-fix stage for the slow
+  last iterations was tried once, on a lane with one net's wire removed
+  by hand (its record says how it ended); it has not served a release
+  run. The top's slow first iterations have no cure yet.
 - **Lane setup.** -1.8 ps at SS in run `release_2919f7f` (row in
   `tb/pending`); the lane's repair now aims at +10 ps (commit 1114564),
   not yet signed off.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
-  outputs over 30 fF). The ECO's fixes were tried in its own session on
-  that run's routed top, before the route; they have not been through a
-  detailed route, flat timing and sign-off.
+  outputs over 30 fF). The ECO's full trial on that run's top met the
+  lanes' target in flat timing but ended at -12.6 ps setup after its own
+  route; the 30 ps setup margin that answers it has not been through a
+  route, and none of the fixes has been through sign-off.
 - **Flat timing after the ECO** has not run on a release-2.0 top, so its
   setup and hold, the lanes' mean arrival after the move and the lane
   outputs' 278 ps are not measured on a final layout. `tests/checks/run.sh`
