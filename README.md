@@ -63,7 +63,7 @@ section 7):
 - the lane's three view corners run side by side.
 
 A second release run of the head is in progress in a clean clone (run
-`release_d37ea08`): see its record in `runs/` for how far it got. The
+`release_d9e785e`): see its record in `runs/` for how far it got. The
 figures below name their runs.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
