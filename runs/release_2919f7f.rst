@@ -283,3 +283,9 @@ A bad input for flat timing's lane items: the routed top's netlist with
 this run's build (the top's ECO database, the routed lane and sign-off's
 extractions): every one of its eleven bad inputs failed as it should,
 the new lane-clock input included.
+
+The routed top after its ECO, as ``make top-picture`` draws it (the
+picture script run on this run's ECO database in the next session), is
+``runs/images/release_2919f7f_top.png``: the four lanes along the north
+edge, the strip along the south with the sensor near its middle. It is
+the layout that missed setup at sign-off, not a release.
