@@ -50,3 +50,36 @@ Lane detailed route        16:08-       6,123 violations after the first iterati
                                         about 19:25, still 2 in the 53rd iteration at
                                         20:01 (that stubborn-tile pass alone over 18 min)
 =========================  ===========  ===================================================
+
+2 Route-Fix Trial
+-----------------
+
+The route-fix stage (commit 0ee2842) was tried on release run 2919f7f's
+routed lane (snapshot ``routefix``, 2 threads) with a route report that
+named one net, ``_01679_``, in one short. With the report empty, the
+stage ended at once and changed nothing. With the named net, it removed
+that net's wire and routed again: the router's pin access took 9.5 min,
+its first iteration 38.5 min and ended with 139 metal-spacing violations
+on M1 and M2 (none on M6), and its second iteration, 43 min, left them at
+139. The third iteration was running at the time of this record. A
+detailed route of a routed database has found such violations before
+(release 1.1's ECO, and this run's top ECO, whose route went from 2,064
+violations after its first iteration to none), so the stage may cost
+several iterations of the whole block; it is not shown to end clean.
+
+3 State at the Session's End
+----------------------------
+
+At 21:05, the time of this record, the lane's detailed route was in its
+60th iteration, a stubborn-tile pass that had run for over 40 minutes,
+with 2 violations (M6 shorts, as in run ``release_2919f7f``), and the
+router stops at its 64th iteration. No top stage had started. The
+session's end stops the run, and the detailed route, which writes nothing
+until it ends, is lost; the lane's stages up to its global route keep
+their stamps in the run's build. **Nothing of this run is signed off.**
+
+The violations that the lane's route circles on are not located: the
+router writes its report only when it ends. The next step is a lane route
+that ends early (``detail_end_iteration``), so that its report names the
+nets and places of the M6 shorts, and a cure for their cause; the
+route-fix stage stands behind that, and is not shown to end clean.

@@ -62,9 +62,12 @@ section 7):
   or more on two or three M6 shorts;
 - the lane's three view corners run side by side.
 
-A second release run of the head is in progress in a clean clone (run
-`release_d9e785e`): see its record in `runs/` for how far it got. The
-figures below name their runs.
+A second release run (`release_d9e785e`, a clean clone started at the
+session's start) did not get past the lane's detailed route: from about
+17:50 it circled on two or three M6 shorts, and at 21:05 it was still in
+its 60th iteration with 2 left, so the session's end stopped it with no
+top stage run. Nothing of it is signed off. The figures below name their
+runs.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -190,10 +193,16 @@ Release 2.0 is open. What it still needs:
   detailed route 3 h 8 min from 14,626 violations after its first
   iteration, and the top's ECO 54 min. The build of a run is kept between
   sessions, and make redoes only the stages whose inputs' content
-  changed, so a run can be continued. The route-fix stage for the slow
-  last iterations was tried once, on a lane with one net's wire removed
-  by hand (its record says how it ended); it has not served a release
-  run. The top's slow first iterations have no cure yet.
+  changed, so a run can be continued, but a detailed route writes nothing
+  until it ends. The lane's route in run `release_d9e785e` circled from
+  about 17:50 to past 21:05 on two or three M6 shorts whose nets and
+  places are not known, since the router reports them only at its end:
+  the next step is a route that ends early, to locate them and cure their
+  cause. The route-fix stage was tried once, on a lane with one net's
+  wire removed by hand: its route found 139 M1 and M2 spacing violations
+  in its first iteration and still 139 after its second (2 threads, 81
+  min), so it is not shown to end clean. The top's slow first iterations
+  have no cure yet.
 - **Lane setup.** -1.8 ps at SS in run `release_2919f7f` (row in
   `tb/pending`); the lane's repair now aims at +10 ps (commit 1114564),
   not yet signed off.
