@@ -74,6 +74,7 @@ release_2919f7f top    2026-12-24  2919f7f           global route  -2.3      -5.
 release_2919f7f top2   2026-12-24  2919f7f           sign-off (1)  -20.8     -132.7    +3.2     .         .     .           .
 top_eco_probe          2026-12-24  0e74f93 on run    ECO (2)       +15.3     .         +10.1    .         .     .           .
 top_eco_trial          2026-12-24  0e74f93 on run    ECO (3)       -12.6     .         +3.4     .         0     .           .
+release_d9e785e lane   2026-12-24  d9e785e           global route  +10.8     0         +4.8     0         .     .           17,573
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -151,4 +152,7 @@ top's ECO session of commit 0e74f93 on that run's routed top, (2) stopped
 before its route, with the session's own slack on the flow's extraction
 (section 7 of the same record). The ``top_eco_trial`` row is the same ECO run in
 full, with its route: (3) slack on the flow's extraction of its layout,
-hold from flat timing at FF.
+hold from flat timing at FF. The ``release_d9e785e lane`` row is
+the second release run's lane at global route (record
+``release_d9e785e.rst``); its detailed route had not ended at the
+session's end.
