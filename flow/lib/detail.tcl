@@ -11,9 +11,12 @@ open_stage route.odb
 # ----------------------------------------------------------------------------
 
 # The router follows the guides of the repaired global route, and the M6
-# band obstructions keep it out of the reserved tracks.
+# band obstructions keep it out of the reserved tracks. The violations are
+# written after every iteration as well as at the end, so that a route that
+# circles on a few of them can be read while it runs.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -verbose 1]
+set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/maze.log -verbose 1 \
+  -drc_report_iter_step 1]
 if {[info exists detail_end_iteration]} {
   lappend route_args -droute_end_iter $detail_end_iteration
 }
