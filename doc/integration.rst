@@ -51,11 +51,12 @@ Port           Requirement
 =============  ===========================================================
 
 The block synchronizes both edges of each reset inside, so either reset may
-change at any time. Both clocks must run while either reset is asserted. Each
-reset may be applied alone. Its minimum pulse and the ports that stay quiet
-during it are specified in the Bakewell-VPU Interface Specification, section
-4. The block's clock insertion is carried in its Liberty, and its target is in
-the Bakewell-VPU Specification, section 9.5.
+change at any time. Both clocks must run while either reset is asserted.
+Outside a reset either clock may stop and restart, and the block resumes where
+it stopped. Each reset may be applied alone. Its minimum pulse and the ports
+that stay quiet during it are specified in the Bakewell-VPU Interface
+Specification, section 4. The block's clock insertion is carried in its
+Liberty, and its target is in the Bakewell-VPU Specification, section 9.5.
 
 ============
 3  Pin Sides

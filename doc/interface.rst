@@ -83,9 +83,11 @@ reset discards it.
 -------------
 
 Each transfer carries one operation and its scalar into a dispatch queue of
-four entries. ``disp_ready`` is low while the queue holds four entries.
-Operations issue and complete in dispatch order. Illegal operations are
-accepted like any other and answered with an error completion.
+four entries. ``disp_ready`` is low while the queue holds four entries. The
+queue feeds a head register that holds the operation at issue, so up to five
+operations wait ahead of issue. Operations issue and complete in dispatch
+order. Illegal operations are accepted like any other and answered with an
+error completion.
 
 2.3  Load Data
 --------------
@@ -103,10 +105,11 @@ core reset.
 ---------------
 
 Each store sends ceil(vl*W/256) beats on ``st_data``, stores in dispatch order
-and beats in order within a store. The store queue holds 128 beats. While
-``st_ready`` is low and the queue is full, a store stalls part way through its
-register, and any later operation that writes a word the store has still to
-read waits for it (section 7).
+and beats in order within a store. The store queue holds 128 beats, and two
+more wait at its output, so up to 130 beats are accepted while ``st_ready`` is
+low. While ``st_ready`` is low and the queue is full, a store stalls part way
+through its register, and any later operation that writes a word the store has
+still to read waits for it (section 7).
 
 2.5  Completion
 ---------------
@@ -116,17 +119,17 @@ must take each pulse. ``cmp_tag``, ``cmp_flags`` and ``cmp_data`` are valid
 only in that cycle. At most one completion is given per cycle, in dispatch
 order. Each class completes at the point given in the following table.
 
-================  ================================================  ==============================
-Class             Completes when                                    Flags, data
-================  ================================================  ==============================
-FMA, widening     the last result word is written in the lanes      OR of NV, OF, UF, NX, data 0
-Load              the last word is written in the lanes             0, data 0
-Store             the last beat has entered the store queue         0, data 0
-Slide             the last word is written in the lanes             0, data 0
-Move              element 0 has been read                           0, element 0 zero-extended
-vl = 0            at issue                                          0, data 0
-Illegal           at issue                                          10000 (binary), data 0
-================  ================================================  ==============================
+==========================  ================================================  ==============================
+Class                       Completes when                                    Flags, data
+==========================  ================================================  ==============================
+FMA, widening               the last result word is written in the lanes      OR of NV, OF, UF, NX, data 0
+Load                        the last word is written in the lanes             0, data 0
+Store                       the last beat has entered the store queue         0, data 0
+Slide                       the last word is written in the lanes             0, data 0
+Move                        element 0 has been read                           0, element 0 zero-extended
+vl = 0, other than a move   at issue                                          0, data 0
+Illegal                     at issue                                          10000 (binary), data 0
+==========================  ================================================  ==============================
 
 A store can therefore complete before its beats leave on ``st_data``.
 
@@ -238,7 +241,8 @@ Core ports and operations       Unaffected.
 
 Each reset is synchronized on both edges into each clock domain that uses it.
 The minimum pulse widths are given in the following table. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. Outside a reset either clock may stop and
+restart, and the block resumes where it stopped.
 
 =============  ==============  ============================================================
 Reset          Minimum pulse   Reason

@@ -269,6 +269,9 @@ Register port       request/acknowledge port on ``reg_clk``, control and status 
 Sensor interface    capture flops, alarm flop, stop broadcast
 ==================  ====================================================================
 
+The dispatch queue feeds a head register that holds the operation at issue,
+so up to five operations wait ahead of issue.
+
 The engines are one load engine, one store engine and one slide engine, which
 also performs repacks and moves. Each takes one operation at a time. Issue is
 in order. An operation issues when its unit can take it and the completion
@@ -435,8 +438,11 @@ Port                                Dir  Width  Meaning
 
 The top keeps the lane within its buffers. At most two load words, two store
 reads, two slide reads and two slide writes are outstanding at a time, and at
-most two FMA operations in a lane have not launched all their groups. A request
-waits in the lane on another class only through bank arbitration.
+most two FMA operations in a lane have not launched all their groups, and a
+new FMA operation reaches the lane's pins no earlier than two cycles after the
+``cmp_group`` of the last group of the previous operation with the same
+``op_seq``. A request waits in the lane on another class only through bank
+arbitration.
 
 6.3  Bank Arbitration
 ---------------------
@@ -604,9 +610,10 @@ Every register of 8 bits or more that has a load enable is clocked through
 ``vpu_clock_gate``, whose enable is the load enable and whose test enable is
 ``scan_en``. Smaller enabled registers may use a plain enable. SRAMs and
 synchronizers are placed only through their wrappers in ``rtl/common``.
-Each SRAM wrapper clocks the macro's read clock through a gate enabled by
-the read enable and its write clock through a gate enabled by the write
-enable (section 13), so the macro sees only the edges of its own accesses.
+Each SRAM wrapper clocks both of the macro's clock pins through one gate
+enabled by the read or the write enable, so a read and a write of one row in
+one cycle share one edge, and the macro sees only the edges of its own
+accesses (section 13).
 
 7.4  Scan
 ---------
@@ -964,7 +971,7 @@ Sensor clock pin            330 ps
 
 After the top's tree on the lane's final views (commit 8089152) the top's
 flops arrive at 480.1 ps on average at SS, and the lanes' clock pins are fed
-for 191 ps. Each SRAM's pair of clock gates and the sensor get a clock
+for 191 ps. Each SRAM's clock gate and the sensor get a clock
 buffer of their own at their clock pins, fed from a tree net near them that
 the clock reaches early enough (SRAM gates 80 ps before the mean flop
 arrival). Each lane's clock pin gets a buffer fed from a tree net at least
