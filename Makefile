@@ -428,8 +428,12 @@ hold-views: $(addprefix hold-check-,$(HOLD_CORNERS))
 # Checks
 # ----------------------------------------------------------------------------
 
+# CI builds no top, so the top's targets are checked where a top exists;
+# sign-off sets TOP_REQUIRED, and a missing top database then fails.
+TOP_REQUIRED ?= 0
+
 check-floorplan:
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+	BUILD=$(BUILD) TOP_REQUIRED=$(TOP_REQUIRED) $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: lane-checks
 	@$(MAKE) --no-print-directory check-floorplan
@@ -462,6 +466,9 @@ early-top: top-synth
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 SIGNOFF_JOBS   ?= 6
 
+# A level passes only with the verdict PASS: OPEN exits 0 with pending rows.
+VERDICT_PASS := python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print(sys.argv[1], verdict); sys.exit(verdict != "PASS")'
+
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/*
@@ -482,6 +489,7 @@ signoff-lane: lane-final
 	else \
 	  status=0; \
 	  signoff run signoff/vpu_lane.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	  $(VERDICT_PASS) $(BUILD)/signoff/vpu_lane/report.json || status=1; \
 	  echo $$status > $(SIGNOFF_STATUS)/lane; \
 	fi
 
@@ -490,6 +498,8 @@ signoff-base: signoff-lane top-final
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -j 3 hold-views || status=1; \
 	signoff run signoff/vpu_top.toml --record -j $(NUM_THREADS) || status=1; \
+	$(VERDICT_PASS) $(BUILD)/signoff/vpu_top/report.json || status=1; \
+	$(MAKE) --no-print-directory check-floorplan TOP_REQUIRED=1 || status=1; \
 	scripts/scan_shift_sim $(LANE)/final.v || status=1; \
 	scripts/scan_shift_sim $(TOP)/final.v $(LANE)/final.v || status=1; \
 	scripts/xprop_sim || status=1; \

@@ -556,6 +556,8 @@ if {$top_path ne ""} {
     set top_chain_lengths [check_chains $top top [$top_setup eval set scan_chains] $lane_chain_lengths]
     check_balance top $top_chain_lengths clk 2
   }
+} elseif {[info exists ::env(TOP_REQUIRED)] && $::env(TOP_REQUIRED)} {
+  fail "no top floorplan under $build/vpu_top"
 } else {
   puts "note no top floorplan under $build/vpu_top, top targets not checked"
 }

@@ -1,6 +1,6 @@
 # ============================================================================
 # move_macro.tcl
-# Placed database copy with one macro moved off track
+# Placed database copy with one macro moved
 # ============================================================================
 
 read_db $::env(DB)
@@ -10,9 +10,12 @@ if {$inst eq "NULL"} {
   exit 1
 }
 
-# 16 nm is a third of the M4 and M5 pitch, as the banks once stood.
+# By default 16 nm down, a third of the M4 and M5 pitch, as the banks once
+# stood.
+set dx [expr {[info exists ::env(DX)] ? $::env(DX) : 0}]
+set dy [expr {[info exists ::env(DY)] ? $::env(DY) : -16}]
 lassign [$inst getLocation] x y
 $inst setPlacementStatus PLACED
-$inst setLocation $x [expr {$y - 16}]
+$inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
 $inst setPlacementStatus FIRM
 write_db $::env(OUT)

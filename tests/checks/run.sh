@@ -139,6 +139,23 @@ expect_failure flow_macro_gate "signal pins off the tracks" \
   openroad -no_init -no_splash -threads 1 -exit flow/lib/checks.tcl
 
 # ----------------------------------------------------------------------------
+# Top floorplan missing, sensor out of the middle third
+# ----------------------------------------------------------------------------
+
+lane_dir=$(realpath "${LANE_DIR:-build/vpu_lane}")
+rm -rf "$out/no_top" "$out/sensor_moved"
+mkdir -p "$out/no_top" "$out/sensor_moved/vpu_top"
+ln -s "$lane_dir" "$out/no_top/vpu_lane"
+ln -s "$lane_dir" "$out/sensor_moved/vpu_lane"
+expect_failure check_floorplan_no_top "FAIL no top floorplan" \
+  make --no-print-directory check-floorplan BUILD="$out/no_top" TOP_REQUIRED=1 NUM_THREADS=1
+
+DB="${TOP_PLACED_DB:-build/vpu_top/placed.odb}" MACRO=u_sensor DX=-120000 DY=0 OUT="$out/sensor_moved/vpu_top/placed.odb" \
+  openroad -no_init -no_splash -threads 1 -exit tests/checks/move_macro.tcl > "$out/move_sensor.log" 2>&1
+expect_failure check_floorplan_sensor "FAIL sensor is outside the middle third" \
+  make --no-print-directory check-floorplan BUILD="$out/sensor_moved" TOP_REQUIRED=1 NUM_THREADS=1
+
+# ----------------------------------------------------------------------------
 # Early Liberty view with one table 30% late
 # ----------------------------------------------------------------------------
 

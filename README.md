@@ -203,9 +203,15 @@ Release 2.0 is open. What it still needs:
   in its first iteration and still 139 after its second (2 threads, 81
   min), so it is not shown to end clean. The top's slow first iterations
   have no cure yet.
-- **Lane setup.** -1.8 ps at SS in run `release_2919f7f` (row in
-  `tb/pending`); the lane's repair now aims at +10 ps (commit 1114564),
-  not yet signed off.
+- **Lane setup.** -1.8 ps at SS in run `release_2919f7f`, and the output
+  `cmp_result` 0.3 ps short (rows `setup/func/SS` and
+  `output_setup/func/SS` of the slack check in `tb/pending`); the lane's
+  repair now aims at +10 ps (commit 1114564), not yet signed off.
+- **The top's floorplan targets** have been checked on placed tops during
+  development (aspect, pin sides, channels, sensor place and halo, SRAM
+  sides, layers, chains), but on no release build: `make signoff` runs the
+  check on the top it builds from commit 0000000 on, and no release run
+  has reached it yet.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
   outputs over 30 fF). The ECO's full trial on that run's top met the
@@ -264,7 +270,10 @@ It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS, the hand-off views with their
 early and late Liberty (`make views hold-views`), the sign-off of
-`vpu_lane` and `vpu_top`, and the project's own checks. Releases 1.0 and
+`vpu_lane` and `vpu_top`, and the project's own checks, the floorplan check
+of the top that it built among them (there a missing top database fails).
+A level counts as passed only with the verdict SIGNOFF PASS: SIGNOFF OPEN,
+which exits 0 with rows in `tb/pending`, fails the run. Releases 1.0 and
 1.1 are each built by `make signoff` on their own commits (580ccfd and
 b3a3407).
 
