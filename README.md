@@ -210,7 +210,7 @@ Release 2.0 is open. What it still needs:
 - **The top's floorplan targets** have been checked on placed tops during
   development (aspect, pin sides, channels, sensor place and halo, SRAM
   sides, layers, chains), but on no release build: `make signoff` runs the
-  check on the top it builds from commit 0000000 on, and no release run
+  check on the top it builds from commit 3f283bf on, and no release run
   has reached it yet.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
