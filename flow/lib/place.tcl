@@ -27,6 +27,76 @@ if {[info exists place_routability] && $place_routability} {
   lappend place_args -routability_driven
 }
 global_placement {*}$place_args
+
+# ----------------------------------------------------------------------------
+# Macro port logic
+# ----------------------------------------------------------------------------
+
+# A cell on a macro's signal net that global placement put behind the macro
+# is moved beside the pin that it serves, on the pin side, and legalized
+# with the rest. Nets to more than a few cells, and cells on two macros'
+# nets, are left where they are.
+if {[info exists pin_side_macros]} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set offset [expr {round($pin_side_offset * $dbu)}]
+  set owner  [dict create]
+  set target [dict create]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $pin_side_macros} {
+      continue
+    }
+    set box [$macro getBBox]
+    set pin_x 0.0
+    set pins 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set pin_x [expr {$pin_x + [[$iterm getBBox] xMin]}]
+        incr pins
+      }
+    }
+    set east [expr {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2.0}]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set cells {}
+      foreach other [$net getITerms] {
+        if {![[[$other getInst] getMaster] isBlock]} {
+          lappend cells [$other getInst]
+        }
+      }
+      if {[llength $cells] > $pin_side_net_cells} {
+        continue
+      }
+      set pin_y [[$iterm getBBox] yMin]
+      foreach cell $cells {
+        set name [$cell getName]
+        if {[dict exists $owner $name] && [dict get $owner $name] ne [$macro getName]} {
+          dict set owner $name ""
+          continue
+        }
+        dict set owner $name [$macro getName]
+        set cell_box [$cell getBBox]
+        set center [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        if {$east && $center < [$box xMax]} {
+          dict set target $name [list [expr {[$box xMax] + $offset}] $pin_y]
+        } elseif {!$east && $center > [$box xMin]} {
+          dict set target $name [list [expr {[$box xMin] - $offset - [$cell_box getDX]}] $pin_y]
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {name location} $target {
+    if {[dict get $owner $name] ne ""} {
+      [$block findInst $name] setLocation {*}$location
+      incr moved
+    }
+  }
+  utl::report "Macro port logic: $moved cells moved to their macro's pin side"
+}
 write_db $out_dir/global.odb
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,12 @@ set m6_strap_pitch     5.4
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+
+# Cells that global placement leaves behind a bank are moved to its pin
+# side, this far from its edge in um (place.tcl).
+set pin_side_macros    {fakeregfile_64x64}
+set pin_side_net_cells 4
+set pin_side_offset    1.5
 # Repair aims 10 ps past zero: the release run of commit 2919f7f ended its
 # global route's repair at +0.1 ps and signed off at -1.8 ps (eight
 # endpoints, one output 0.3 ps short), and release 2.0 is to keep release
