@@ -1,0 +1,128 @@
+.. ============================================================================
+.. release_d59ddad.rst
+.. Lane route that circled, its cause, and the third release run
+.. ============================================================================
+
+Lane Route Cause and Release Run at Commit d59ddad
+==================================================
+
+The lane's detailed route in runs ``release_2919f7f`` and
+``release_d9e785e`` spent hours on its last two to eleven violations. This
+record locates them, gives the trials that followed and their cause, and
+covers the third release run of release 2.0, a clean clone of commit
+d59ddad on this machine (its own build folder, ``make signoff
+NUM_THREADS=12 SIGNOFF_JOBS=3``). The build folder of run
+``release_d9e785e`` was not on this machine, so every stage was built anew.
+
+1 Where the Route Circled
+-------------------------
+
+The detailed route now writes its violations after every iteration
+(commit 34c27ec). A clean clone of commit 74476d1, whose lane stages equal
+those of run ``release_d9e785e``, gave the same global route (setup
++10.8 ps, hold +4.8 ps, 17,573 cells) and, at 8 threads, the same
+violation counts as that run's 12 threads, so the router's result does not
+depend on the thread count:
+
+.. code-block:: text
+
+   iteration   0     1     2    3   4   5   6   7   8   9
+   violations  6123  1105  923  58  23  22  22  7   7   6
+
+Twenty of the 23 violations of the fourth iteration, and every one from
+the seventh on, lie within half a micron of bank 1's pin edge (x 27.4 to
+27.9 um, y 61 to 69 um), on bank 1's write-data nets
+(``bank_write_data[128]`` to ``[157]``). Two kinds remain:
+
+.. code-block:: text
+
+   Metal Spacing M4 inst:g_bank\[1\].u_bank.u_macro net:bank_write_data\[157\] 27.7160, 68.7200 27.7810, 68.7440
+   Short M6 net:bank_write_data\[135\] net:net3270 27.6370, 65.3440 27.9230, 65.3760
+
+An M4 wire ends 11 nm past the west edge of its 24 nm pin and breaks the
+spacing to the macro's M4 obstruction, and M6 jogs over the macro's edge
+short each other. The same route stopped after its 12th iteration (6
+threads) ended with six violations, all of this kind.
+
+2 Trials
+--------
+
+Each trial started from the same global route unless stated. None was
+committed.
+
+=============================  =================================================  ===========================
+Trial                          Change                                             Violations, iterations 0 on
+=============================  =================================================  ===========================
+Bank strap moved               the M5 strap pair beside banks 1 and 2 moved from  5892, 1107, 954, 64, 14,
+                               the halo's edge to the middle of the gap, so that  12, 11, 11, 4, 4, 4, 3, 3
+                               its M2 to M5 via stacks no longer stand 1.1 um     (stopped after 12), all at
+                               from the pins (placement and route redone)         bank 1's pins
+Via in pin on M4               ``-via_in_pin_bottom_layer M4                      equal to the plain route
+                               -via_in_pin_top_layer M4``                         through iteration 7
+Blockage beside the pins       1 um placement blockage on each bank's pin side    placement failed twice
+                                                                                  (blockage over the end
+                                                                                  caps); stopped in
+                                                                                  iteration 1 at the third
+Route fix                      wires of the three nets left by the strap trial    145, 135, 134, 5, 4, 4, then
+                               removed on its detailed database, routed again     2 for 13 iterations
+                               (3 threads)                                        (stopped)
+=============================  =================================================  ===========================
+
+The route-fix stage's way (commit 0ee2842) therefore costs a pass over the
+whole block, with over a hundred M1 and M2 spacing violations after its
+first iteration, and did not clear the two that its nets met again at the
+same pins.
+
+3 Cause and Fix
+---------------
+
+Bank 1's write-data net ``bank_write_data[139]`` runs from its driver at
+x = 13.4 um, in the channel between banks 0 and 1, under bank 1's south
+edge, up M5 at x = 27.66 um over the macro's edge and into its pin from
+the west. Of the 78 nets that join a bank's pin to at most four cells,
+the following numbers had a cell behind the bank, away from its pins, in
+the global route of commit 74476d1 (read from its DEF):
+
+=========  ===========  ==============  ==============
+Bank       Pins facing  Commit 74476d1  Commit d59ddad
+=========  ===========  ==============  ==============
+0          east         0               0
+1          east         25              0
+2          west         6               0
+3          west         0               0
+=========  ===========  ==============  ==============
+
+Bank 1's back faces bank 0's pins and bank 0's logic, from which the same
+write data come, so global placement put 25 of bank 1's write-data
+drivers there. Their nets all reached bank 1's pins around its south
+corner and along its pin edge, where the router circled. Commit d59ddad
+moves each such cell, after global placement, to the bank's pin side,
+1.5 um from the bank's edge at its pin's height, and legalizes it with
+the rest (31 cells in this run).
+
+4 Stage Times
+-------------
+
+The stage times are given in the following table, from the time each
+stage's stamp was written.
+
+=========================  ===========  ===================================================
+Stage                      Time (UTC)   Result
+=========================  ===========  ===================================================
+Lane synthesis to floor-   08:39-08:40  14,470 cells at synthesis
+plan
+Lane placement             08:40-08:41  31 cells moved to their bank's pin side; setup
+                                        +14.3 ps
+Lane clock tree            08:41-08:42  mean register arrival 253.9 ps; 296 hold buffers
+Lane global route          08:42-08:43  overflow 0; setup +11.4 ps, hold +10.1 ps,
+                                        17,446 cells
+Lane detailed route        08:43-09:07  24 min: 6101, 1111, 960, 110, 25, 7, 5, 5, then 0
+                                        in the 9th iteration; no antenna violation
+Lane route fix, GDS,       09:07        the route fix had nothing to do
+netlist
+Lane views                 09:07-09:10  SS, TT and FF side by side, each in its own session
+Top synthesis              08:39        beside the lane
+Top scan to placement      09:10-09:13
+Top clock tree             09:13-09:18  mean register arrival 463.7 ps at SS
+Top global route           09:18-
+=========================  ===========  ===================================================
