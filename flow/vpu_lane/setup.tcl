@@ -65,6 +65,12 @@ set max_route_layer    M6
 # pins of lane trial lane3 reached 0.3202 ns against 0.32 ns at sign-off.
 set repair_design_args {-slew_margin 20 -cap_margin 20}
 
+# Design repair runs again on the global route's parasitics. A scan link
+# that wraps round a bank is longer routed than its placement estimate:
+# in the release run of commit d59ddad two SI pins reached 0.3268 and
+# 0.3231 ns at sign-off against 0.32 ns.
+set route_repair_design 1
+
 # Clock leaf buffers lie within this reach, in um, of their registers'
 # centroid (center_clock_leaves).
 set clock_leaf_reach   10.0
