@@ -123,6 +123,57 @@ netlist
 Lane views                 09:07-09:10  SS, TT and FF side by side, each in its own session
 Top synthesis              08:39        beside the lane
 Top scan to placement      09:10-09:13
+Lane sign-off              09:10-10:31  SIGNOFF FAIL (slack, electrical), beside the top
 Top clock tree             09:13-09:18  mean register arrival 463.7 ps at SS
-Top global route           09:18-
+Top global route           09:18-09:24  overflow 3 after the full reroute; setup +3.0 ps,
+                                        hold -3.4 ps; 516 hold buffers; 28,518 cells
+Top detailed route         09:24-10:35  71 min at 12 threads: 13957, 3010, 2401, 334, 115,
+                                        31, 6, 6, then 0 in the 9th iteration
+Top ECO                    10:35-       with the 30 ps setup margin
+=========================  ===========  ===================================================
+
+The top's violations after its second iteration lay mostly in the middle
+of the strip (x 130 to 180 um, y 0 to 50 um), where 12,000 of the strip's
+cells stand between x = 120 and 200 um; the lane's move of cells to the
+bank pins does not touch the top.
+
+5 Lane Sign-Off
+---------------
+
+.. code-block:: text
+
+   signoff run signoff/vpu_lane.toml --record -j 3
+   FAIL  electrical   11 of 13 items passed, 2822 s
+     fail slew/func/SS: 2 pins over; worst load_entries[94]_reg/SI 0.3268 ns (at most 0.32),
+          slide_write_entries[30]_reg/SI 0.3231 ns (at most 0.32)
+     fail slew/shift/SS: 2 pins over; (the same two pins)
+   FAIL  slack        36 of 38 items passed, 2824 s
+     fail pending/setup/func/SS: nothing fails under the pending row vpu_lane:slack:setup/func/SS: remove the row
+     fail pending/output_setup/func/SS: nothing fails under the pending row vpu_lane:slack:output_setup/func/SS: remove the row
+   SIGNOFF FAIL vpu_lane (not signed off): 26 passed; failed: slack, electrical
+
+Every timing item passed: setup +15.3 ps at SS, hold +6.8 ps (shift, FF),
+power 16.38 mW, utilization 52.5%, IR drop 0.19%, 17,446 placed cells.
+``slack`` failed only because its two pending rows had nothing under them,
+and they were removed (commit f093784). The two slew misses are scan
+links: ``load_entries[94]_reg/SI`` is driven by ``load_entries[100]_reg``
+at x = 9.5 um, behind bank 1, which also drives four write-data gates
+beside it, and the link reaches the pin at x = 30.0 um round the bank.
+Repair ran on placement estimates only, with a 20% margin, and the routed
+wire exceeded it. Commit f093784 runs design repair again on the lane's
+global route, as the top's flow does; on that commit's global route it
+found six slew violations and inserted 12 buffers.
+
+6 Lane at Commit f093784
+------------------------
+
+The lane was built again at commit f093784 in a clean clone (6 threads,
+``make lane-final``), beside this run's top.
+
+=========================  ===========  ===================================================
+Stage                      Time (UTC)   Result
+=========================  ===========  ===================================================
+Lane synthesis to global   10:06-10:12  6 slew repairs (12 buffers) on the global route;
+route                                   setup +11.4 ps, hold +10.1 ps, 17,458 cells
+Lane detailed route        10:12-       6270, 1098, ...
 =========================  ===========  ===================================================

@@ -75,6 +75,11 @@ release_2919f7f top2   2026-12-24  2919f7f           sign-off (1)  -20.8     -13
 top_eco_probe          2026-12-24  0e74f93 on run    ECO (2)       +15.3     .         +10.1    .         .     .           .
 top_eco_trial          2026-12-24  0e74f93 on run    ECO (3)       -12.6     .         +3.4     .         0     .           .
 release_d9e785e lane   2026-12-24  d9e785e           global route  +10.8     0         +4.8     0         .     .           17,573
+lane_route_base        2026-12-25  74476d1           detail route  +10.8     0         +4.8     0         6     .           17,573
+lane_route_strap       2026-12-25  74476d1 + strap   detail route  +10.3     0         +5.2     0         3     .           17,517
+release_d59ddad lane   2026-12-25  d59ddad           sign-off      +15.3     0         +6.8     0         0     2,460.5     17,446
+release_d59ddad top    2026-12-25  d59ddad           detail route  +3.0      0         -3.4     3         0     .           28,518
+release_f093784 lane   2026-12-25  f093784           global route  +11.4     0         +10.1    0         .     .           17,458
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -156,3 +161,14 @@ hold from flat timing at FF. The ``release_d9e785e lane`` row is
 the second release run's lane at global route (record
 ``release_d9e785e.rst``); its detailed route had not ended at the
 session's end.
+
+The ``lane_route_base`` and ``lane_route_strap`` rows are detailed routes
+stopped after their 12th iteration, with the violations left then (record
+``release_d59ddad.rst``, sections 1 and 2): the lane as in run
+``release_d9e785e``, and with the M5 strap pair beside banks 1 and 2
+moved away from the pins. The ``release_d59ddad`` rows are the third
+release run: the lane with sign-off's figures (it failed only on two scan
+links' slew and on two pending rows with nothing under them), the top with
+its global route's timing and its detailed route's violations. The
+``release_f093784 lane`` row is the lane built again with design repair
+on its global route.
