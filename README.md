@@ -34,20 +34,32 @@ hold buffers, to balance the top's clock into the lanes and to add spare
 cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
 **Nothing at the head is signed off.**
 
-The first release run, one clean-checkout `make signoff` of commit
-2919f7f (run `release_2919f7f`), signed the lane off with SIGNOFF FAIL
-on `slack` alone (setup -1.8 ps at SS; every other check passing, power
-16.36 mW, 509 hold buffers). Its top was routed in detail (3 h 8 min)
-and through its ECO after that session's record, and its sign-off was
-stopped after `lvs` at the session's end: `slack` failed on setup, -20.8
-ps at SS on a clock gate's enable, with every check before it passing.
-Sign-off's power check alone gave 89.17 mW for the block (goal 164.0 mW;
-an estimate, since the layout missed setup). Flat timing put the four
-lanes' registers 19.3 to 41.0 ps before the top's (target: within 10
-ps), and two lane outputs carried 30.74 and 32.16 fF against the lane
-SDC's 30 fF. The fixes since that run, each tried in the top's ECO
-session on that run's routed top (record `runs/release_2919f7f.rst`,
-section 7):
+The third release run, a clean clone of commit d59ddad (run
+`release_d59ddad`, record `runs/release_d59ddad.rst`), is the newest. Its
+lane's detailed route ended clean in 24 minutes: the runs before it had
+circled for hours on a few violations at bank 1's pins, because global
+placement had put 25 of bank 1's write-data drivers behind the bank, and
+the lane's placement now moves such cells to the bank's pin side. The
+lane's sign-off gave setup +15.3 ps and hold +6.8 ps, power 16.38 mW and
+utilization 52.5%, and failed on two scan links' slew (0.3268 and 0.3231
+ns against 0.32 ns) and on two pending rows with nothing left under them.
+Commit f093784 removes the rows and repairs the lane's design again on its
+global route (12 buffers on six nets); that lane was being routed again at
+the time of this text, and is not signed off. The run's top, built on the
+d59ddad lane, routed clean in 71 minutes (from 13,957 violations after the
+first iteration) and was in its ECO; it will be built again on the new
+lane's views, and nothing of it is signed off.
+
+The first release run (commit 2919f7f, run `release_2919f7f`) signed its
+lane off with SIGNOFF FAIL on `slack` alone (setup -1.8 ps) and its top
+with `slack` failing on setup (-20.8 ps at SS on a clock gate's enable),
+every check before it passing. Sign-off's power check alone gave 89.17 mW
+for the block (goal 164.0 mW; an estimate, since the layout missed setup).
+Flat timing put the four lanes' registers 19.3 to 41.0 ps before the top's
+(target: within 10 ps), and two lane outputs carried 30.74 and 32.16 fF
+against the lane SDC's 30 fF. The fixes since that run, each tried in the
+top's ECO session on that run's routed top (record
+`runs/release_2919f7f.rst`, section 7):
 
 - the lane's repair aims at +10 ps setup (commit 1114564);
 - the top's ECO repairs setup on the extraction, moves the lanes' clock
@@ -56,18 +68,14 @@ section 7):
   (`top_eco_trial`), it brought the four lanes to -6.2, -0.2, -3.3 and
   -3.8 ps from the top in flat timing at SS, with hold +3.4 ps at FF, but
   its own route cost 28 ps of setup (-12.6 ps after it, +15.3 ps in the
-  session), so its setup margin is now 30 ps (not yet through a route);
+  session), so its setup margin is now 30 ps;
 - a route-fix stage after each detailed route reroutes the nets of any
-  violations left, for the lane's detailed route that circles for an hour
-  or more on two or three M6 shorts;
+  violations left (not shown to end clean; record
+  `runs/release_d59ddad.rst`, section 2);
 - the lane's three view corners run side by side.
 
-A second release run (`release_d9e785e`, a clean clone started at the
-session's start) did not get past the lane's detailed route: from about
-17:50 it circled on two or three M6 shorts, and at 21:05 it was still in
-its 60th iteration with 2 left, so the session's end stopped it with no
-top stage run. Nothing of it is signed off. The figures below name their
-runs.
+The second release run (`release_d9e785e`) stopped in the lane's detailed
+route, with no top stage run. The figures below name their runs.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -106,13 +114,13 @@ head:
   top-power` estimates the workload's power at any stage.
 
 The targets of release 2.0 against the figures so far are given below,
-from run `release_2919f7f` (commit 2919f7f): lane figures from its
-sign-off, top figures from its routed and ECO'd top, whose sign-off
-stopped after `lvs`.
+each naming its run: `release_2919f7f` (commit 2919f7f; lane sign-off, and
+the routed and ECO'd top, whose sign-off stopped after `lvs`) and
+`release_d59ddad` (commit d59ddad; lane sign-off).
 
 | Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
-| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.36 mW at sign-off (`release_2919f7f`; banks 5.91 mW against 19.95 mW) |
+| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_d59ddad`); 16.36 mW in `release_2919f7f` (banks 5.91 mW against 19.95 mW) |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.17 mW from sign-off's power check alone on the routed top that missed setup (`release_2919f7f`); not signed off |
 | Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed) |
 | Top hold buffers | at most 4,412 | 8,825 at global route | 2,503 after the ECO (`release_2919f7f`, `scripts/check_targets.tcl`) |
@@ -121,7 +129,7 @@ stopped after `lvs`.
 | Lane utilization | 53% within a point | 53.5% | 52.5% (`release_2919f7f`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
-| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane -1.8 / +5.6 ps, top -20.8 / +3.2 ps at sign-off (`release_2919f7f`) |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +15.3 / +6.8 ps at sign-off (`release_d59ddad`, which failed on two slews); top -20.8 / +3.2 ps at sign-off (`release_2919f7f`) |
 | Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%), each quadrant a tenth or more (`release_2919f7f`) |
 
 ### ECO 1 at the head
@@ -185,33 +193,24 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 
 Release 2.0 is open. What it still needs:
 
-- **A release run that ends.** One `make signoff` takes longer than a
-  session's six hours: in run `release_2919f7f` the lane's detailed route
-  took 2 h 8 min (31 of its 39 iterations on the last 1 to 11
-  violations; a second lane route circled on two or three from about
-  17:50 to past 19:50), its views 22 min (now run side by side), the top's
-  detailed route 3 h 8 min from 14,626 violations after its first
-  iteration, and the top's ECO 54 min. The build of a run is kept between
-  sessions, and make redoes only the stages whose inputs' content
-  changed, so a run can be continued, but a detailed route writes nothing
-  until it ends. The lane's route in run `release_d9e785e` circled from
-  about 17:50 to past 21:05 on two or three M6 shorts whose nets and
-  places are not known, since the router reports them only at its end:
-  the next step is a route that ends early, to locate them and cure their
-  cause. The route-fix stage was tried once, on a lane with one net's
-  wire removed by hand: its route found 139 M1 and M2 spacing violations
-  in its first iteration and still 139 after its second (2 threads, 81
-  min), so it is not shown to end clean. The top's slow first iterations
-  have no cure yet.
-- **Lane setup.** -1.8 ps at SS in run `release_2919f7f`, and the output
-  `cmp_result` 0.3 ps short (rows `setup/func/SS` and
-  `output_setup/func/SS` of the slack check in `tb/pending`); the lane's
-  repair now aims at +10 ps (commit 1114564), not yet signed off.
+- **A release run that ends.** The stages of one `make signoff` now fit
+  a session on an idle machine: in run `release_d59ddad` the lane took 28
+  minutes from synthesis to its routed database, its views 3 minutes, the
+  top 45 minutes from scan to global route and 71 minutes in detailed
+  route, and the lane's sign-off 81 minutes (3 jobs, beside the top). No
+  such run has yet reached the top's sign-off, since the lane changed
+  during the run (commit f093784).
 - **The top's floorplan targets** have been checked on placed tops during
-  development (aspect, pin sides, channels, sensor place and halo, SRAM
-  sides, layers, chains), but on no release build: `make signoff` runs the
-  check on the top it builds from commit 3f283bf on, and no release run
-  has reached it yet.
+  development, and `make signoff` runs the check on the top that it builds
+  from commit 3f283bf on, where a missing top database fails. On run
+  `release_d59ddad`'s placed top every target was met (aspect 2.47, pins,
+  channels, sensor and halo, SRAM sides, layers, 20 chains), run by hand,
+  since that run has not reached the step. `tests/checks/run.sh` has two
+  new bad inputs for it (no top database, the sensor moved 120 um west);
+  both were run by hand on that build and failed as they should, but the
+  whole script has not run on a release-2.0 build with an ECO'd top.
+- **Lane slew.** Two scan links over 0.32 ns in run `release_d59ddad`;
+  commit f093784 repairs them on the global route, not yet signed off.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
   outputs over 30 fF). The ECO's full trial on that run's top met the
@@ -234,8 +233,9 @@ Release 2.0 is open. What it still needs:
   buffers 4 to 5.5 times higher than sign-off on the same database, so
   only its SRAM, clock and hold classes are quoted. The block's 89.17 mW
   is sign-off's figure on a layout that missed setup.
-- **Pictures.** The routed lane and top and the assembled GDS pictures are
-  still release 1.0's.
+- **Pictures.** The routed lane and top and the assembled GDS pictures at
+  the head of this file are still release 1.0's; the routed lane of run
+  `release_d59ddad` is in `runs/images/release_d59ddad_lane.png`.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
