@@ -127,15 +127,38 @@ Lane sign-off              09:10-10:31  SIGNOFF FAIL (slack, electrical), beside
 Top clock tree             09:13-09:18  mean register arrival 463.7 ps at SS
 Top global route           09:18-09:24  overflow 3 after the full reroute; setup +3.0 ps,
                                         hold -3.4 ps; 516 hold buffers; 28,518 cells
-Top detailed route         09:24-10:35  71 min at 12 threads: 13957, 3010, 2401, 334, 115,
-                                        31, 6, 6, then 0 in the 9th iteration
-Top ECO                    10:35-       with the 30 ps setup margin
+Top detailed route         09:24-10:31  67 min at 12 threads: 13957, 3010, 2401, 334, 115,
+                                        31, 6, 6, then 0 in the 9th iteration; the route
+                                        fix had nothing to do
+Top ECO                    10:31-11:05  34 min: setup -33.8 ps before repair and +30.0 ps
+                                        after it in the session; lane outputs over 27 fF
+                                        buffered (three); lanes 0 to 2 given one delay cell
+                                        each at their clock pins; 75 hold buffers; its
+                                        route 2252, 273, 14, then 0 violations; setup -1.8
+                                        ps, hold +9.5 ps on the stage's own extraction
+Top views                  11:05-11:07
 =========================  ===========  ===================================================
 
 The top's violations after its second iteration lay mostly in the middle
 of the strip (x 130 to 180 um, y 0 to 50 um), where 12,000 of the strip's
 cells stand between x = 120 and 200 um; the lane's move of cells to the
 bank pins does not touch the top.
+
+After the ECO's route one endpoint failed setup, on the stage's own
+extraction at SS:
+
+.. code-block:: text
+
+   u_store_engine.u_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1339.85 1341.66   -1.81 (VIOLATED)
+   u_dispatch.entry[157]_reg/D (SDFHx1_ASAP7_75t_L)          1473.15 1443.09   30.06 (MET)
+
+It is the clock gate's enable that failed in run ``release_2919f7f``
+(-20.8 ps at sign-off) and in trial ``top_eco_trial`` (-12.6 ps). Every
+other endpoint kept at least the 30 ps margin through the route, so the
+ECO's route costs this one path about 32 ps: a further margin would not
+address it. The gate is clocked about 178 ps before the top's registers
+(run ``release_2919f7f``, section 6), so its enable has the shortest
+setup window in the block; that path needs a fix of its own.
 
 5 Lane Sign-Off
 ---------------

@@ -47,8 +47,11 @@ Commit f093784 removes the rows and repairs the lane's design again on its
 global route (12 buffers on six nets); that lane was being routed again at
 the time of this text, and is not signed off. The run's top, built on the
 d59ddad lane, routed clean in 71 minutes (from 13,957 violations after the
-first iteration) and was in its ECO; it will be built again on the new
-lane's views, and nothing of it is signed off.
+first iteration), and its ECO (34 minutes, 30 ps setup margin) ended
+with one endpoint at -1.8 ps on its own extraction, the store engine's
+clock-gate enable that failed in the runs before it, every other endpoint
+keeping the margin. The top is to be built again on the new lane's views,
+and nothing of it is signed off.
 
 The first release run (commit 2919f7f, run `release_2919f7f`) signed its
 lane off with SIGNOFF FAIL on `slack` alone (setup -1.8 ps) and its top
@@ -213,10 +216,12 @@ Release 2.0 is open. What it still needs:
   commit f093784 repairs them on the global route, not yet signed off.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
-  outputs over 30 fF). The ECO's full trial on that run's top met the
-  lanes' target in flat timing but ended at -12.6 ps setup after its own
-  route; the 30 ps setup margin that answers it has not been through a
-  route, and none of the fixes has been through sign-off.
+  outputs over 30 fF). With the 30 ps margin, run `release_d59ddad`'s ECO
+  left one endpoint at -1.8 ps after its route
+  (`u_store_engine.u_head_gate.u_icg/ENA`, a clock gate clocked about
+  178 ps before the top's registers), which the route costs about 32 ps;
+  that path needs a fix of its own. None of the fixes has been through
+  sign-off.
 - **Flat timing after the ECO** has not run on a release-2.0 top, so its
   setup and hold, the lanes' mean arrival after the move and the lane
   outputs' 278 ps are not measured on a final layout. `tests/checks/run.sh`
