@@ -198,5 +198,51 @@ Stage                      Time (UTC)   Result
 =========================  ===========  ===================================================
 Lane synthesis to global   10:06-10:12  6 slew repairs (12 buffers) on the global route;
 route                                   setup +11.4 ps, hold +10.1 ps, 17,458 cells
-Lane detailed route        10:12-       6270, 1098, ...
+Lane detailed route        10:11-11:20  69 min at 6 threads beside the top's detailed route
+                                        and ECO: 6270, 1098, 975, 72, 24, 19, 19, 5, 5,
+                                        then 0 in the 10th iteration; no antenna violation
+Lane route fix, GDS,       11:20        the route fix had nothing to do
+netlist
+Lane views                 11:20-11:24
 =========================  ===========  ===================================================
+
+From the 6th iteration to the 9th, the violations left again lay at bank
+1's pin edge (M4 within spacing of the macro's obstruction, and M6 jogs
+over its edge), on nets other than the write data whose drivers were
+moved, so that edge stays the lane route's weak place even with no cell
+behind the bank; this route cleared it in the 10th iteration, run
+``release_d59ddad``'s lane in the 9th.
+
+Sign-off's two failed checks alone were run on this lane (its own output
+folder, 4 jobs); the full sign-off was not run in this session:
+
+.. code-block:: text
+
+   signoff run signoff/vpu_lane.toml --only electrical,slack -j 4
+   PASS  electrical   13 of 13 items passed, 85 s
+   PASS  slack        36 of 36 items passed, 85 s
+   figures: period_ns=1.111 setup_slack_ns=0.014398 hold_slack_ns=0.004397
+   SIGNOFF PARTIAL vpu_lane (not signed off): 2 passed
+
+Setup is +14.4 ps at SS and hold +4.4 ps, 0.5 ps under release 1.1's
++4.9 ps, which release 2.0 is to keep.
+
+7 Top Sign-Off, Partial
+-----------------------
+
+The run's ``make signoff`` went on with the top's views and sign-off on the
+d59ddad lane. By 11:30 the top's sign-off had given:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 116 s
+   PASS  corners      11 of 11 items passed, 117 s
+   FAIL  slack        35 of 36 items passed, 118 s
+     fail setup/func/SS: -0.001809 ns (at least 0), stop_top_reg/QN to
+          u_store_engine.u_head_gate.u_icg/ENA; 1 of 12539 endpoints miss, by 0.001809 ns in all
+   PASS  lvs          7 of 7 items passed, 409 s
+
+Sign-off agrees with the ECO stage's own extraction on the one miss. The
+session's end stops the run before the rest of the top's checks, flat
+timing and the project's own checks; this top is built on the d59ddad
+lane and is to be built again.

@@ -80,7 +80,7 @@ lane_route_strap       2026-12-25  74476d1 + strap   detail route  +10.3     0  
 release_d59ddad lane   2026-12-25  d59ddad           sign-off      +15.3     0         +6.8     0         0     2,460.5     17,446
 release_d59ddad top    2026-12-25  d59ddad           detail route  +3.0      0         -3.4     3         0     .           28,518
 release_d59ddad top2   2026-12-25  d59ddad           top ECO       -1.8      -1.8      +9.5     .         0     .           .
-release_f093784 lane   2026-12-25  f093784           global route  +11.4     0         +10.1    0         .     .           17,458
+release_f093784 lane   2026-12-25  f093784           sign-off (4)  +14.4     0         +4.4     0         0     .           17,458
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -173,4 +173,5 @@ links' slew and on two pending rows with nothing under them), the top with
 its global route's timing and its detailed route's violations, and
 ``top2`` the top after its ECO with the ECO stage's own extraction. The
 ``release_f093784 lane`` row is the lane built again with design repair
-on its global route.
+on its global route: (4) sign-off's ``electrical`` and ``slack`` checks
+alone, both passing.

@@ -44,8 +44,10 @@ lane's sign-off gave setup +15.3 ps and hold +6.8 ps, power 16.38 mW and
 utilization 52.5%, and failed on two scan links' slew (0.3268 and 0.3231
 ns against 0.32 ns) and on two pending rows with nothing left under them.
 Commit f093784 removes the rows and repairs the lane's design again on its
-global route (12 buffers on six nets); that lane was being routed again at
-the time of this text, and is not signed off. The run's top, built on the
+global route (12 buffers on six nets). That lane routed clean in its 10th
+iteration, and sign-off's `electrical` and `slack` checks, run alone on
+it, pass (setup +14.4 ps, hold +4.4 ps); its full sign-off has not run, so
+it is not signed off. The run's top, built on the
 d59ddad lane, routed clean in 71 minutes (from 13,957 violations after the
 first iteration), and its ECO (34 minutes, 30 ps setup margin) ended
 with one endpoint at -1.8 ps on its own extraction, the store engine's
@@ -212,8 +214,15 @@ Release 2.0 is open. What it still needs:
   new bad inputs for it (no top database, the sensor moved 120 um west);
   both were run by hand on that build and failed as they should, but the
   whole script has not run on a release-2.0 build with an ECO'd top.
-- **Lane slew.** Two scan links over 0.32 ns in run `release_d59ddad`;
-  commit f093784 repairs them on the global route, not yet signed off.
+- **Lane slew and hold.** Two scan links over 0.32 ns in run
+  `release_d59ddad`; commit f093784 repairs them on the global route, and
+  `electrical` passes on that lane, whose full sign-off has not run. Its
+  hold, +4.4 ps, is 0.5 ps under release 1.1's +4.9 ps, which release 2.0
+  is to keep.
+- **The top's clock-gate enable.** Sign-off of run `release_d59ddad`'s top
+  (partial: stopped at the session's end) fails `slack` on one endpoint,
+  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; `electrical`,
+  `corners` and `lvs` passed.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
   outputs over 30 fF). With the 30 ps margin, run `release_d59ddad`'s ECO
