@@ -48,7 +48,7 @@ global route (12 buffers on six nets). That lane routed clean in its 10th
 iteration, and sign-off's `electrical` and `slack` checks, run alone on
 it, pass (setup +14.4 ps, hold +4.4 ps); its full sign-off has not run, so
 it is not signed off. The run's top, built on the
-d59ddad lane, routed clean in 71 minutes (from 13,957 violations after the
+d59ddad lane, routed clean in 67 minutes (from 13,957 violations after the
 first iteration), and its ECO (34 minutes, 30 ps setup margin) ended
 with one endpoint at -1.8 ps on its own extraction, the store engine's
 clock-gate enable that failed in the runs before it, every other endpoint
@@ -201,7 +201,7 @@ Release 2.0 is open. What it still needs:
 - **A release run that ends.** The stages of one `make signoff` now fit
   a session on an idle machine: in run `release_d59ddad` the lane took 28
   minutes from synthesis to its routed database, its views 3 minutes, the
-  top 45 minutes from scan to global route and 71 minutes in detailed
+  top 14 minutes from scan to global route and 67 minutes in detailed
   route, and the lane's sign-off 81 minutes (3 jobs, beside the top). No
   such run has yet reached the top's sign-off, since the lane changed
   during the run (commit f093784).
