@@ -231,7 +231,7 @@ Setup is +14.4 ps at SS and hold +4.4 ps, 0.5 ps under release 1.1's
 -----------------------
 
 The run's ``make signoff`` went on with the top's views and sign-off on the
-d59ddad lane. By 11:30 the top's sign-off had given:
+d59ddad lane. By 11:45 the top's sign-off had given:
 
 .. code-block:: text
 
@@ -241,8 +241,14 @@ d59ddad lane. By 11:30 the top's sign-off had given:
      fail setup/func/SS: -0.001809 ns (at least 0), stop_top_reg/QN to
           u_store_engine.u_head_gate.u_icg/ENA; 1 of 12539 endpoints miss, by 0.001809 ns in all
    PASS  lvs          7 of 7 items passed, 409 s
+   PASS  clocks       16 of 16 items passed, 1004 s
+   PASS  constrained  19 of 19 items passed, 1004 s
+   PASS  exceptions   3 of 3 items passed, 1004 s
+   PASS  sdc          21 of 21 items passed, 1005 s
 
-Sign-off agrees with the ECO stage's own extraction on the one miss. The
+The checks before these (lock, size, structure, placement, equiv, grid,
+crossings, design, parasitics) passed as well: 16 checks passed and one
+failed by 11:45. Sign-off agrees with the ECO stage's own extraction on the one miss. The
 session's end stops the run before the rest of the top's checks, flat
 timing and the project's own checks; this top is built on the d59ddad
 lane and is to be built again.

@@ -221,8 +221,9 @@ Release 2.0 is open. What it still needs:
   is to keep.
 - **The top's clock-gate enable.** Sign-off of run `release_d59ddad`'s top
   (partial: stopped at the session's end) fails `slack` on one endpoint,
-  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; `electrical`,
-  `corners` and `lvs` passed.
+  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; the 16 checks that
+  had ended besides it passed, `electrical`, `clocks`, `lvs` and `sdc`
+  among them.
 - **Top setup, lane clock pins and lane output loads.** Missed in run
   `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
   outputs over 30 fF). With the 30 ps margin, run `release_d59ddad`'s ECO
