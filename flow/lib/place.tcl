@@ -97,6 +97,71 @@ if {[info exists pin_side_macros]} {
   }
   utl::report "Macro port logic: $moved cells moved to their macro's pin side"
 }
+
+# ----------------------------------------------------------------------------
+# Broadcast registers
+# ----------------------------------------------------------------------------
+
+# A register named in broadcast_flops goes to the centroid of the pins that
+# it drives, reached through buffers and inverters, and is legalized with
+# the rest. Global placement leaves such a register beside the few cells
+# of its own net, which may lie far from the logic that the broadcast
+# reaches.
+proc broadcast_loads {inst depth} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] && $depth < 8} {
+        lappend loads {*}[broadcast_loads $cell [expr {$depth + 1}]]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+if {[info exists broadcast_flops]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach name $broadcast_flops {
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      utl::error FLW 94 "Broadcast register $name not found"
+    }
+    set loads [broadcast_loads $flop 0]
+    if {![llength $loads]} {
+      utl::error FLW 95 "Broadcast register $name drives no pins"
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        set box [[$load getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [$flop getLocation] old_x old_y
+    set box [$flop getBBox]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2.0)}]
+    $flop setLocation $x $y
+    utl::report [format "Broadcast register %s: %d loads, moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      $name [llength $loads] [expr {$old_x / double($units)}] [expr {$old_y / double($units)}] \
+      [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+}
 write_db $out_dir/global.odb
 
 # ----------------------------------------------------------------------------
