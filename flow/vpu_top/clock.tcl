@@ -29,27 +29,11 @@ set sensor_clock_pins [detach_clock_pins droop_thermal_sensor clk]
 # Trees
 # ----------------------------------------------------------------------------
 
-# The builder moves each clock gate to the root of its branch, beside its
-# registers: it took the store engine's head gate 40 um east of its enable
-# logic, on the top's worst path. The gates are held where placement put
-# them, beside their enable logic, and the builder starts each branch there.
-set held_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held_gates $inst
-  }
-}
-
 # Dummy loads are left out: with two corners loaded the builder finds no
 # master for the inverter that it picks (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-foreach inst $held_gates {
-  $inst setPlacementStatus PLACED
-}
-utl::report "Clock gates held through the tree build: [llength $held_gates]"
 
 # Flops in the SRAMs' pin gaps and beside the sensor's halo sat at the ends
 # of long leaf nets, with up to 115 ps of slew at TT, so long clock nets are

@@ -105,13 +105,6 @@ set place_density      0.60
 set place_routability  1
 set setup_margin       0
 
-# The top's stop flop drives about 70 cells of the strip, centred near
-# x = 150 um, and global placement put it beside its own few cells at
-# x = 47 um, next to the sensor interface. Its path to the store engine's
-# clock-gate enable ran 250 um and was the top's worst path in release run
-# d59ddad (-1.8 ps after the ECO). It goes to the centroid of its loads.
-set broadcast_flops    {stop_top_reg}
-
 # The load data trunks to lanes 2 and 3 run about 300 um from the load
 # queue, and from single inverters they reached 515 ps of slew at SS once
 # routed. Long nets are buffered at placement, and design repair runs again
