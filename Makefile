@@ -295,11 +295,12 @@ top-fix: top-detail
 # The ECO first extracts the detailed route and times it flat with the
 # lanes' netlists in each mode at SS and FF; eco.tcl repairs hold to those
 # figures. Flat timing fails on the detailed route by design, so only its
-# hold lists are required.
+# hold lists are required. eco_vt.tcl then meets the setup that the ECO's
+# route leaves short by swapping cells to SLVT, with no wire changed.
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
 top-eco: top-fix lane-netlist lane-views
-	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
+	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
 	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
 	    NETLIST_DB=final.odb NETLIST_OUT=$(TOP)/detail.v $(OPENROAD) flow/lib/netlist.tcl && \
 	    rm -rf $(TOP)/flat_detail && mkdir -p $(TOP)/flat_detail && \
@@ -311,8 +312,9 @@ top-eco: top-fix lane-netlist lane-views
 	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_detail/$$run.log 2>&1 & \
 	    done; wait; \
 	    grep -h "worst hold" $(TOP)/flat_detail/*.log; \
-	    $(OPENROAD) flow/lib/eco.tcl'
-	@grep -hE "Number of violations|RSZ-0032|worst slack" $(TOP)/eco.log | tail -n 6
+	    $(OPENROAD) flow/lib/eco.tcl && \
+	    $(OPENROAD) flow/lib/eco_vt.tcl'
+	@grep -hE "Number of violations|RSZ-0032|worst slack|VT swaps" $(TOP)/eco.log | tail -n 9
 
 # The top's GDS and netlist come from the hold ECO's database. The lanes'
 # layout comes from their own GDS, and the sensor is a black box with no

@@ -185,6 +185,13 @@ set eco_hold_margin    10
 # session inserts 4 buffers and resizes 6 cells, to +33.1 ps.
 set eco_setup_margin   30
 
+# Setup that the ECO's route leaves short of this margin, in ps, is met by
+# swapping cells of the worst paths to SLVT on the routed database, at most
+# this many, while hold stays above the floor (flow/lib/eco_vt.tcl).
+set eco_vt_margin      5
+set eco_vt_hold_floor  5
+set eco_vt_max_swaps   50
+
 # The lanes' clock pins are moved on the extracted route by the amount that
 # the stage's flat timing puts each lane's registers before the top's, with
 # these delay cells (the first one chained, the last one sized from the
