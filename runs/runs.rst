@@ -81,6 +81,9 @@ release_d59ddad lane   2026-12-25  d59ddad           sign-off      +15.3     0  
 release_d59ddad top    2026-12-25  d59ddad           detail route  +3.0      0         -3.4     3         0     .           28,518
 release_d59ddad top2   2026-12-25  d59ddad           top ECO       -1.8      -1.8      +9.5     .         0     .           .
 release_f093784 lane   2026-12-25  f093784           sign-off (4)  +14.4     0         +4.4     0         0     .           17,458
+top_enable_trials A    2026-12-25  f33e31a           global route  -9.2      -31.0     -7.4     2         .     .           29,847
+top_enable_trials B    2026-12-25  f33e31a - gates   global route  -25.0     -127.2    -5.5     2         .     .           28,680
+top_enable_trials C    2026-12-25  40d5ce9           top ECO       +30.1     0         +9.5     .         .     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -175,3 +178,11 @@ its global route's timing and its detailed route's violations, and
 ``release_f093784 lane`` row is the lane built again with design repair
 on its global route: (4) sign-off's ``electrical`` and ``slack`` checks
 alone, both passing.
+
+The ``top_enable_trials`` rows are the trials on the store engine's
+clock-gate enable (record ``top_enable_trials.rst``), each on run
+``release_d59ddad``'s databases with that run's lane: A, the stop flop
+moved to its loads and the clock gates held through the tree build; B,
+the move alone (the tree of f33e31a without the held gates); C, the SLVT
+swap of ``flow/lib/eco_vt.tcl`` on that run's ECO database, with slack on
+a fresh extraction of the written database.
