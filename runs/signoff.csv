@@ -1,17 +1,17 @@
 name,figure,value
 vpu_lane,bench_lane_result_pct,100
-vpu_lane,cell_area_um2,2500.27
-vpu_lane,core_area_um2,6500.93
-vpu_lane,die_area_um2,6676.47
+vpu_lane,cell_area_um2,2461.83
+vpu_lane,core_area_um2,6542.34
+vpu_lane,die_area_um2,6718.46
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,1
-vpu_lane,hold_slack_ns,0.004901
+vpu_lane,hold_slack_ns,0.004397
 vpu_lane,period_ns,1.111
-vpu_lane,power_mw,30.5973
-vpu_lane,setup_slack_ns,0.002998
-vpu_lane,synth_cells,14411
-vpu_lane,timed_endpoints,12886
-vpu_lane,wire_length_um,127018
+vpu_lane,power_mw,16.3822
+vpu_lane,setup_slack_ns,0.014398
+vpu_lane,synth_cells,14466
+vpu_lane,timed_endpoints,12898
+vpu_lane,wire_length_um,125864
 vpu_top,bench_lane_result_pct,100
 vpu_top,cell_area_um2,4549.12
 vpu_top,core_area_um2,47458.9

@@ -18,13 +18,14 @@ is seen at the ports and registers (both in `doc/`).
 
 The picture shows the assembled top level from its merged GDS, with the
 power mesh on M7 to M9 hidden (`make top-gds-picture`, run
-`release_580ccfd`): the four lanes in a row along the north edge, each with
-its four register-file banks at its north edge, and the strip along the
-south with the load-queue SRAMs at its west end, the store-queue SRAMs at
-its east end and the sensor on its south edge. The top's own
-routed picture is in `doc/images/vpu_top_routed.png` (`make top-picture`)
-and the routed lane in `doc/images/vpu_lane_routed.png` (`make
-lane-picture`), both from the same run.
+`release_580ccfd`, release 1.0): the four lanes in a row along the north
+edge, each with its four register-file banks at its north edge, and the
+strip along the south with the load-queue SRAMs at its west end, the
+store-queue SRAMs at its east end and the sensor on its south edge. The
+top's own routed picture, `doc/images/vpu_top_routed.png` (`make
+top-picture`), is from the same run. The routed lane,
+`doc/images/vpu_lane_routed.png` (`make lane-picture`), is release 2.0's
+signed-off lane of run `release_40d5ce9`.
 
 ## Status: release 2.0 in development, not signed off
 
@@ -32,55 +33,33 @@ The head of the main branch is the base-layer rebuild for release 2.0:
 ECO 1 merged into the RTL, and both levels rebuilt to win back power and
 hold buffers, to balance the top's clock into the lanes and to add spare
 cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
-**Nothing at the head is signed off.**
+**The lane is signed off at commit 40d5ce9; the top and so the block are
+not.**
 
-The third release run, a clean clone of commit d59ddad (run
-`release_d59ddad`, record `runs/release_d59ddad.rst`), is the newest. Its
-lane's detailed route ended clean in 24 minutes: the runs before it had
-circled for hours on a few violations at bank 1's pins, because global
-placement had put 25 of bank 1's write-data drivers behind the bank, and
-the lane's placement now moves such cells to the bank's pin side. The
-lane's sign-off gave setup +15.3 ps and hold +6.8 ps, power 16.38 mW and
-utilization 52.5%, and failed on two scan links' slew (0.3268 and 0.3231
-ns against 0.32 ns) and on two pending rows with nothing left under them.
-Commit f093784 removes the rows and repairs the lane's design again on its
-global route (12 buffers on six nets). That lane routed clean in its 10th
-iteration, and sign-off's `electrical` and `slack` checks, run alone on
-it, pass (setup +14.4 ps, hold +4.4 ps); its full sign-off has not run, so
-it is not signed off. The run's top, built on the
-d59ddad lane, routed clean in 67 minutes (from 13,957 violations after the
-first iteration), and its ECO (34 minutes, 30 ps setup margin) ended
-with one endpoint at -1.8 ps on its own extraction, the store engine's
-clock-gate enable that failed in the runs before it, every other endpoint
-keeping the margin. The top is to be built again on the new lane's views,
-and nothing of it is signed off.
+The newest run is the fourth release run, a clean clone of commit 40d5ce9
+built by `make signoff NUM_THREADS=12 SIGNOFF_JOBS=3` (run
+`release_40d5ce9`, record `runs/release_40d5ce9.rst`):
 
-The first release run (commit 2919f7f, run `release_2919f7f`) signed its
-lane off with SIGNOFF FAIL on `slack` alone (setup -1.8 ps) and its top
-with `slack` failing on setup (-20.8 ps at SS on a clock gate's enable),
-every check before it passing. Sign-off's power check alone gave 89.17 mW
-for the block (goal 164.0 mW; an estimate, since the layout missed setup).
-Flat timing put the four lanes' registers 19.3 to 41.0 ps before the top's
-(target: within 10 ps), and two lane outputs carried 30.74 and 32.16 fF
-against the lane SDC's 30 fF. The fixes since that run, each tried in the
-top's ECO session on that run's routed top (record
-`runs/release_2919f7f.rst`, section 7):
+- **`vpu_lane`: SIGNOFF PASS**, setup +14.4 ps, hold +4.4 ps, power
+  16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells. Its
+  detailed route ended clean in its 10th iteration.
+- **`vpu_top`: not signed off.** At global route setup was -8.1 ps (two
+  store-queue SRAM clock-gate enables) and hold -9.1 ps (lane 3's capture
+  registers), which the ECO repairs on the extraction. The detailed route
+  circled from its 12th iteration on one M2 violation, where a scoreboard
+  clock gate's root net meets a signal pin, and had not ended when the
+  session landed, so the ECO, the top's sign-off, flat timing and the
+  checks after them did not run. The floorplan check, run by hand on the
+  run's placed top, met every target.
 
-- the lane's repair aims at +10 ps setup (commit 1114564);
-- the top's ECO repairs setup on the extraction, moves the lanes' clock
-  pins by the offsets that the stage's flat timing measures, and buffers
-  each lane output over 27 fF at its pin. Run in full on that run's top
-  (`top_eco_trial`), it brought the four lanes to -6.2, -0.2, -3.3 and
-  -3.8 ps from the top in flat timing at SS, with hold +3.4 ps at FF, but
-  its own route cost 28 ps of setup (-12.6 ps after it, +15.3 ps in the
-  session), so its setup margin is now 30 ps;
-- a route-fix stage after each detailed route reroutes the nets of any
-  violations left (not shown to end clean; record
-  `runs/release_d59ddad.rst`, section 2);
-- the lane's three view corners run side by side.
-
-The second release run (`release_d9e785e`) stopped in the lane's detailed
-route, with no top stage run. The figures below name their runs.
+The store engine's clock-gate enable, the one endpoint that failed the
+top's sign-off in the previous release run (-1.8 ps, run
+`release_d59ddad`), is now met at the end of the ECO stage by swapping
+cells of the worst paths to SLVT on the routed database
+(`flow/lib/eco_vt.tcl`). Tried on that run's ECO database, one swap took
+the enable from -1.81 to +30.06 ps with hold staying +9.45 ps, on a fresh
+extraction of the written database (record
+`runs/top_enable_trials.rst`). It has not yet run in a release run.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -119,22 +98,23 @@ head:
   top-power` estimates the workload's power at any stage.
 
 The targets of release 2.0 against the figures so far are given below,
-each naming its run: `release_2919f7f` (commit 2919f7f; lane sign-off, and
-the routed and ECO'd top, whose sign-off stopped after `lvs`) and
-`release_d59ddad` (commit d59ddad; lane sign-off).
+each naming its run: `release_40d5ce9` (commit 40d5ce9; lane sign-off,
+SIGNOFF PASS), `release_2919f7f` (commit 2919f7f; the routed and ECO'd
+top, whose sign-off stopped after `lvs`) and `release_d59ddad` (commit
+d59ddad; the top's ECO and partial sign-off).
 
 | Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
-| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_d59ddad`); 16.36 mW in `release_2919f7f` (banks 5.91 mW against 19.95 mW) |
+| Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_40d5ce9`) |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.17 mW from sign-off's power check alone on the routed top that missed setup (`release_2919f7f`); not signed off |
-| Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed) |
+| Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed); not counted in `release_40d5ce9` |
 | Top hold buffers | at most 4,412 | 8,825 at global route | 2,503 after the ECO (`release_2919f7f`, `scripts/check_targets.tcl`) |
 | Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -28.7, -41.0, -23.0, -19.3 ps after the detailed route (`release_2919f7f`): missed; -6.2, -0.2, -3.3, -3.8 ps after the ECO's move in trial `top_eco_trial`, whose setup missed |
 | Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
-| Lane utilization | 53% within a point | 53.5% | 52.5% (`release_2919f7f`) |
+| Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
-| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +15.3 / +6.8 ps at sign-off (`release_d59ddad`, which failed on two slews); top -20.8 / +3.2 ps at sign-off (`release_2919f7f`) |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +14.4 / +4.4 ps at sign-off (`release_40d5ce9`): hold 0.5 ps short; top -1.8 / +9.5 ps at sign-off of `release_d59ddad` (partial), whose one setup miss the SLVT swap now meets in trial |
 | Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%), each quadrant a tenth or more (`release_2919f7f`) |
 
 ### ECO 1 at the head
@@ -172,7 +152,7 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 | Port budgets | dispatch in 500 ps, load in 555 ps, store out 555 ps, completion out 500 ps | met at sign-off (slack); port skew 72.6 ps at the top and 25.1 ps in the lane, within the clocks check |
 | Outline | rectangle near 2.5:1, lanes north, strip south | die 345.06 x 139.05 um (2.48:1) |
 | Lane channels | at most 10 um | 9.89 um |
-| Lane utilization | 53% | 53.5% routed |
+| Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
 | Layers | lanes M1 to M6 with a third of M6 for the top; top to M7; M8, M9 power | 35.0% of the lane's M6 tracks free; top routed on M2 to M7 |
 | Sustained workload | each lane delivers a result in at least 90% of cycles | 100.00% in every lane |
 | Fixed latencies | bank read to write within 10 cycles; droop stop within 4 cycles | both held by RTL assertions in every bench run |
@@ -192,52 +172,45 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 - Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
 - ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (on release 1.1's commit).
 - Hand-off views of release 1.1 (`make eco1-views eco1-hold-views` on its commit): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
+- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9 (run `release_40d5ce9`).
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
 Release 2.0 is open. What it still needs:
 
-- **A release run that ends.** The stages of one `make signoff` now fit
-  a session on an idle machine: in run `release_d59ddad` the lane took 28
-  minutes from synthesis to its routed database, its views 3 minutes, the
-  top 14 minutes from scan to global route and 67 minutes in detailed
-  route, and the lane's sign-off 81 minutes (3 jobs, beside the top). No
-  such run has yet reached the top's sign-off, since the lane changed
-  during the run (commit f093784).
-- **The top's floorplan targets** have been checked on placed tops during
-  development, and `make signoff` runs the check on the top that it builds
-  from commit 3f283bf on, where a missing top database fails. On run
-  `release_d59ddad`'s placed top every target was met (aspect 2.47, pins,
-  channels, sensor and halo, SRAM sides, layers, 20 chains), run by hand,
-  since that run has not reached the step. `tests/checks/run.sh` has two
-  new bad inputs for it (no top database, the sensor moved 120 um west);
-  both were run by hand on that build and failed as they should, but the
-  whole script has not run on a release-2.0 build with an ECO'd top.
-- **Lane slew and hold.** Two scan links over 0.32 ns in run
-  `release_d59ddad`; commit f093784 repairs them on the global route, and
-  `electrical` passes on that lane, whose full sign-off has not run. Its
-  hold, +4.4 ps, is 0.5 ps under release 1.1's +4.9 ps, which release 2.0
-  is to keep.
-- **The top's clock-gate enable.** Sign-off of run `release_d59ddad`'s top
-  (partial: stopped at the session's end) fails `slack` on one endpoint,
-  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; the 16 checks that
-  had ended besides it passed, `electrical`, `clocks`, `lvs` and `sdc`
-  among them.
-- **Top setup, lane clock pins and lane output loads.** Missed in run
-  `release_2919f7f` (setup -20.8 ps; lanes 19.3 to 41.0 ps early; two
-  outputs over 30 fF). With the 30 ps margin, run `release_d59ddad`'s ECO
-  left one endpoint at -1.8 ps after its route
-  (`u_store_engine.u_head_gate.u_icg/ENA`, a clock gate clocked about
-  178 ps before the top's registers), which the route costs about 32 ps;
-  that path needs a fix of its own. None of the fixes has been through
-  sign-off.
-- **Flat timing after the ECO** has not run on a release-2.0 top, so its
-  setup and hold, the lanes' mean arrival after the move and the lane
-  outputs' 278 ps are not measured on a final layout. `tests/checks/run.sh`
-  ran on run `release_2919f7f`'s build, and every bad input failed as it
-  should, the new flat-timing one (a lane clocked from a leaf net)
-  included.
+- **A release run whose top ends.** In run `release_40d5ce9` the lane
+  took 4 minutes from synthesis to global route, 36 minutes in detailed
+  route and 85 minutes in sign-off (3 jobs, beside the top); the top took
+  13 minutes from scan to global route, and its detailed route circled on
+  one M2 violation from its 12th iteration (section 3 of the record). The
+  top's setup gives the router no last iteration, so the route-fix stage
+  after it, which reroutes the nets of any violations left, is reached only
+  after the router's default 64 iterations.
+- **The top's sign-off.** Not run on a release-2.0 top with its ECO. The
+  last partial one (run `release_d59ddad`) failed `slack` on one endpoint,
+  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; the SLVT swap of
+  commit 40d5ce9 met it in trial, and has not run in a release run. The
+  enable's cone itself still crosses the strip from x = 47 to 300 um; two
+  changes tried at global route (the stop flop moved to its loads, the
+  clock gates held through the tree build) made the top worse and were
+  reverted (record `runs/top_enable_trials.rst`).
+- **Lane hold.** +4.4 ps at sign-off (run `release_40d5ce9`), 0.5 ps under
+  release 1.1's +4.9 ps, which release 2.0 is to keep.
+- **The top's floorplan targets as a step of the release run.** `make
+  signoff` runs the floorplan check on the top that it built, after the
+  top's sign-off, where a missing top database fails (from commit
+  3f283bf). No release run has reached that step; on run
+  `release_40d5ce9`'s placed top the check, run by hand, met every target.
+  `tests/checks/run.sh` has two bad inputs for it (no top database, the
+  sensor moved 120 um west); both failed as they should when run by hand
+  on run `release_d59ddad`'s build.
+- **Flat timing and the project's checks after the ECO** have not run on
+  a release-2.0 top, so the setup and hold in flat timing, the lanes' mean
+  arrival after the move and the lane outputs' 278 ps are not measured on
+  a final layout, and `tests/checks/run.sh` has not run as a whole on a
+  release-2.0 build (it last ran on run `release_2919f7f`'s build, where
+  every bad input failed as it should).
 - **The lane's outline** follows its synthesized area and grew by one row
   pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
@@ -247,10 +220,10 @@ Release 2.0 is open. What it still needs:
 - **Power estimates.** The project's own estimate reads logic and repair
   buffers 4 to 5.5 times higher than sign-off on the same database, so
   only its SRAM, clock and hold classes are quoted. The block's 89.17 mW
-  is sign-off's figure on a layout that missed setup.
-- **Pictures.** The routed lane and top and the assembled GDS pictures at
-  the head of this file are still release 1.0's; the routed lane of run
-  `release_d59ddad` is in `runs/images/release_d59ddad_lane.png`.
+  is sign-off's figure on a layout that missed setup (run
+  `release_2919f7f`).
+- **Pictures.** The routed top and the assembled GDS at the head of this
+  file are release 1.0's.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
