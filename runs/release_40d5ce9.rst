@@ -8,9 +8,11 @@ Release Run at Commit 40d5ce9
 
 The fourth release run of release 2.0: a clean clone of commit 40d5ce9 in
 an empty build folder, ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=3``,
-started at 13:37 UTC. Its lane signed off; its top's detailed route was
-still circling on one violation when the session had to land, so the top
-has no sign-off from this run.
+started at 13:37 UTC. Its lane signed off, with the release bars too. Its
+top's detailed route circled on one violation from the 12th to the 41st
+iteration and ended clean at 17:15; the top's ECO left 342 routing
+violations after its route, and the top's sign-off had not run when the
+session landed.
 
 1 Stage Times
 -------------
@@ -42,9 +44,23 @@ Top global route           14:27-14:32  overflow 3 after the full reroute; setup
                                         -9.1 ps (lane 3's capture registers
                                         ``g_capture[3].sl_word``); 206 hold buffers;
                                         28,324 cells
-Top detailed route         14:32-       14407, 3162, 2545, 382, 94, 25, 18, 18, 2, 2, 2,
-                                        then 1 from the 12th iteration on (16:08); not
-                                        ended when the session landed
+Top detailed route         14:32-17:15  2 h 42 min at 12 threads: 14407, 3162, 2545, 382,
+                                        94, 25, 18, 18, 2, 2, 2, then 1 from the 12th to
+                                        the 41st iteration, and 0 in the 42nd; no antenna
+                                        violation
+Top route fix, GDS,        17:15        the route fix had nothing to do
+netlist
+Top ECO                    17:15-18:08  on the extraction before any edit: setup +19.4 ps,
+                                        hold +2.5 ps; lanes 1 to 3 given one delay cell
+                                        each at their clock pins (lane 0 none);
+                                        ``u_lane1/scan_out[2]`` (31.05 fF) buffered; setup
+                                        repair to +17.2 ps in the session; 2 hold buffers;
+                                        56 cells resized. Its route: attempt 1 stopped on
+                                        DRT-1231 at two pins, whose nets' wires were
+                                        removed; attempt 2 went 2863, 696, 647, 358, 343,
+                                        then 342 to its 64th iteration. Setup +27.7 ps and
+                                        hold +9.7 ps on the stage's own extraction, with
+                                        342 routing violations left
 =========================  ===========  ===================================================
 
 2 Lane Sign-Off
@@ -58,6 +74,15 @@ Top detailed route         14:32-       14407, 3162, 2545, 382, 94, 25, 18, 18, 
             setup_slack_ns=0.014398 hold_slack_ns=0.004397 timed_endpoints=12898 exceptions=1
             excepted_endpoints=0
    SIGNOFF PASS vpu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the release bars, in a folder of its own beside the top (15:45 to
+17:51, 3 jobs):
+
+.. code-block:: text
+
+   signoff run signoff/vpu_lane.toml --release -j 3 --out build/signoff/vpu_lane_release
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Utilization 52.6%, IR drop 0.19%, 17,458 placed cells. ``runs/signoff.csv``
 holds these figures. Hold, +4.4 ps, is 0.5 ps under release 1.1's lane
@@ -76,15 +101,43 @@ the root net of one scoreboard clock gate meets a signal pin:
      bbox = (158.6650, 18.5400) - (158.7110, 18.5580) on Layer M2
 
 The signal net alternates between ``_01206_`` and ``_14738_`` from one
-iteration to the next. The top's setup gives the router no last
-iteration, so it runs to the router's default of 64, at about 2.6
-minutes an iteration single-threaded: about two hours more, with the ECO
-(about 35 minutes) and the top's sign-off (about an hour) still to come.
-Run ``release_d59ddad``'s top, on the previous lane's views, ended clean
-in its 9th iteration; its violations lay in the same part of the strip
+iteration to the next. Both are inputs of the OA22 cell ``_19821_``
+(x 158.38 to 158.92 um, y 18.36 to 18.63 um), in a cluster of the
+scoreboard's five clock gates, their branch root buffers (``BUFx12f``,
+whose nets carry the tree's double-spacing rule ``CTS_NDR_19``) and a
+dozen branch delay buffers, within 3 um of each other. From the 12th
+iteration on each iteration took about 2.6 minutes on one thread. The
+top's setup gives the router no last iteration, and the router ended
+clean in its 42nd, after about 1 h 17 min on the one violation. Run
+``release_d59ddad``'s top, on the previous lane's views, ended clean in
+its 9th iteration; its violations lay in the same part of the strip
 (x 130 to 180 um, y 0 to 50 um).
 
-4 Floorplan Check on the Run's Top
+A trial beside the run (not committed) gave the router a last iteration
+of 12 in a snapshot of the working tree, from this run's global route at
+12 threads: the same counts to the 12th iteration, ending on the one
+violation at 17:50, and then the route-fix stage, which removed the wires
+of its nets (``_01206_`` and the clock root net) and routed again. That
+route's first iteration covered the whole die again and had 138
+violations at 30% of it when the trial was stopped at 18:01 so that the
+run's ECO had the cores; it did not show whether the route fix ends
+clean. In a trial on the lane (record ``release_d59ddad.rst``, section
+2) the same kind of route went from 145 violations to two that stayed.
+
+4 The Top's ECO Route
+---------------------
+
+The ECO's route ended with 342 violations: 272 metal spacing, 34 shorts,
+17 end-of-line keep-out, 8 cut spacing, 4 end-of-line spacing and 7
+rechecks. 206 of them name VDD or VSS, and nearly all lie at the die's
+south-west corner (x 0 to 50 um, y 0 to 10 um). ``route_eco`` in
+``flow/lib/eco.tcl`` counts a route that ends without an error as
+finished, so the stage went on to its extraction with them; the stage
+does not fail on violations left, and the top's sign-off checks
+(``routing``, ``drc``) are what would catch them. Their cause was not
+looked into before the session landed.
+
+5 Floorplan Check on the Run's Top
 ----------------------------------
 
 ``make signoff`` runs the floorplan check after the top's sign-off, which
@@ -107,10 +160,14 @@ TOP_REQUIRED=1``, was run by hand on this run's placed top and lane:
 The lane's lines (utilization, pins, bank orientation, M6 reservation,
 layers, chains) all read ``ok`` as well.
 
-5 Not Run
+6 Not Run
 ---------
 
-Because the top did not finish: the top's ECO (with the new SLVT swaps),
-GDS, views, sign-off and ``--release``; flat timing in both modes; scan
-shift and four-state reset on the final netlists; ``check_targets`` and
-``check_lane_loads``; ``tests/checks/run.sh`` on this build.
+The run went on after the ECO (the top's views and sign-off) when the
+session landed, and was stopped with it. The SLVT swaps of
+``flow/lib/eco_vt.tcl`` ran at the end of the ECO stage and made none
+(setup +27.65 ps, hold +9.70 ps). Not run or not ended: the top's GDS,
+views, sign-off and ``--release``; flat
+timing in both modes; scan shift and four-state reset on the final
+netlists; ``check_targets`` and ``check_lane_loads``;
+``tests/checks/run.sh`` on this build.

@@ -85,7 +85,8 @@ top_enable_trials A    2026-12-25  f33e31a           global route  -9.2      -31
 top_enable_trials B    2026-12-25  f33e31a - gates   global route  -25.0     -127.2    -5.5     2         .     .           28,680
 top_enable_trials C    2026-12-25  40d5ce9           top ECO       +30.1     0         +9.5     .         .     .           .
 release_40d5ce9 lane   2026-12-25  40d5ce9           sign-off      +14.4     0         +4.4     0         0     2,461.8     17,458
-release_40d5ce9 top    2026-12-25  40d5ce9           global route  -8.1      -10.5     -9.1     3         1     .           28,324
+release_40d5ce9 top    2026-12-25  40d5ce9           detail route  -8.1      -10.5     -9.1     3         0     .           28,324
+release_40d5ce9 top2   2026-12-25  40d5ce9           top ECO       +27.7     0         +9.7     .         342   .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -191,5 +192,7 @@ a fresh extraction of the written database.
 
 The ``release_40d5ce9`` rows are the fourth release run (record
 ``release_40d5ce9.rst``): the lane with sign-off's figures (SIGNOFF PASS),
-and the top with its global route's timing and the one violation that its
-detailed route still held from the 12th iteration on.
+the top with its global route's timing and its detailed route's
+violations (clean in the 42nd iteration), and ``top2`` the top after its
+ECO with the ECO stage's own extraction and the violations that its
+route left.

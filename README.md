@@ -40,17 +40,20 @@ The newest run is the fourth release run, a clean clone of commit 40d5ce9
 built by `make signoff NUM_THREADS=12 SIGNOFF_JOBS=3` (run
 `release_40d5ce9`, record `runs/release_40d5ce9.rst`):
 
-- **`vpu_lane`: SIGNOFF PASS**, setup +14.4 ps, hold +4.4 ps, power
+- **`vpu_lane`: SIGNOFF PASS**, and `signoff run --release` gives
+  **SIGNOFF PASS vpu_lane**: setup +14.4 ps, hold +4.4 ps, power
   16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells. Its
   detailed route ended clean in its 10th iteration.
-- **`vpu_top`: not signed off.** At global route setup was -8.1 ps (two
-  store-queue SRAM clock-gate enables) and hold -9.1 ps (lane 3's capture
-  registers), which the ECO repairs on the extraction. The detailed route
-  circled from its 12th iteration on one M2 violation, where a scoreboard
-  clock gate's root net meets a signal pin, and had not ended when the
-  session landed, so the ECO, the top's sign-off, flat timing and the
-  checks after them did not run. The floorplan check, run by hand on the
-  run's placed top, met every target.
+- **`vpu_top`: not signed off.** At global route setup was -8.1 ps and
+  hold -9.1 ps. The detailed route circled on one M2 violation from its
+  12th to its 41st iteration, in a cluster of the scoreboard's clock gates
+  and their branch root buffers, and ended clean after 2 h 42 min. The
+  ECO found setup +19.4 ps and hold +2.5 ps on the extraction and ended
+  with setup +27.7 ps and hold +9.7 ps, but its route left 342 violations
+  (mostly spacing to VDD and VSS at the die's south-west corner), which
+  the stage does not fail on. The top's sign-off, flat timing and the
+  checks after them had not run when the session landed. The floorplan
+  check, run by hand on the run's placed top, met every target.
 
 The store engine's clock-gate enable, the one endpoint that failed the
 top's sign-off in the previous release run (-1.8 ps, run
@@ -172,21 +175,27 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 - Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
 - ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (on release 1.1's commit).
 - Hand-off views of release 1.1 (`make eco1-views eco1-hold-views` on its commit): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
-- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9 (run `release_40d5ce9`).
+- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9, and SIGNOFF PASS with `--release` (run `release_40d5ce9`).
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
 Release 2.0 is open. What it still needs:
 
-- **A release run whose top ends.** In run `release_40d5ce9` the lane
-  took 4 minutes from synthesis to global route, 36 minutes in detailed
-  route and 85 minutes in sign-off (3 jobs, beside the top); the top took
-  13 minutes from scan to global route, and its detailed route circled on
-  one M2 violation from its 12th iteration (section 3 of the record). The
-  top's setup gives the router no last iteration, so the route-fix stage
-  after it, which reroutes the nets of any violations left, is reached only
-  after the router's default 64 iterations.
+- **A release run whose top ends clean in a session.** In run
+  `release_40d5ce9` the lane took 4 minutes from synthesis to global
+  route, 36 minutes in detailed route and 85 minutes in sign-off (3 jobs,
+  beside the top); the top took 13 minutes from scan to global route and
+  2 h 42 min in detailed route, 1 h 17 min of it on one violation (section
+  3 of the record). The top's setup gives the router no last iteration, so
+  the route-fix stage after it is reached only after the router's default
+  64 iterations; a trial with a last iteration of 12 was stopped before its
+  route fix ended.
+- **The top's ECO route.** In the same run it ended after 64 iterations
+  with 342 violations, mostly spacing to VDD and VSS at x 0 to 50 um,
+  y 0 to 10 um; their cause is not known. `route_eco` in
+  `flow/lib/eco.tcl` takes a route that ends without an error as
+  finished, so the ECO stage passes with violations left.
 - **The top's sign-off.** Not run on a release-2.0 top with its ECO. The
   last partial one (run `release_d59ddad`) failed `slack` on one endpoint,
   -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; the SLVT swap of
