@@ -130,7 +130,7 @@ lane-detail: lane-route
 lane-fix: export BLOCK := vpu_lane
 lane-fix: export BLOCK_DIR := $(LANE)
 lane-fix: lane-detail
-	@$(STAGE) $(LANE) fix "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/vpu_lane/setup.tcl" \
+	@$(STAGE) $(LANE) fix "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/lib/drc_fix.tcl flow/vpu_lane/setup.tcl" \
 	  $(OPENROAD) flow/lib/route_fix.tcl
 	@grep -hE "Route fix" $(LANE)/fix.log | tail -n 3
 
@@ -288,7 +288,7 @@ top-detail: top-route
 top-fix: export BLOCK := vpu_top
 top-fix: export BLOCK_DIR := $(TOP)
 top-fix: top-detail
-	@$(STAGE) $(TOP) fix "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/vpu_top/setup.tcl" \
+	@$(STAGE) $(TOP) fix "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/lib/drc_fix.tcl flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/route_fix.tcl
 	@grep -hE "Route fix" $(TOP)/fix.log | tail -n 3
 
@@ -300,7 +300,7 @@ top-fix: top-detail
 top-eco: export BLOCK := vpu_top
 top-eco: export BLOCK_DIR := $(TOP)
 top-eco: top-fix lane-netlist lane-views
-	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
+	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl flow/lib/drc_fix.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
 	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
 	    NETLIST_DB=final.odb NETLIST_OUT=$(TOP)/detail.v $(OPENROAD) flow/lib/netlist.tcl && \
 	    rm -rf $(TOP)/flat_detail && mkdir -p $(TOP)/flat_detail && \

@@ -5,6 +5,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/clock.tcl
+source flow/lib/drc_fix.tcl
 open_corners final.odb {SS FF}
 
 set ::clock_tree_built 1
@@ -459,7 +460,7 @@ proc route_eco {route_args} {
     set failed [catch {detailed_route {*}$route_args} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      utl::report "ECO route finished in attempt $attempt"
+      puts "ECO route finished in attempt $attempt"
       return
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
@@ -477,16 +478,34 @@ proc route_eco {route_args} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      utl::report "ECO route attempt $attempt: $pin has no access point, wire of [$net getName] removed"
+      puts "ECO route attempt $attempt: $pin has no access point, wire of [$net getName] removed"
     }
   }
 }
 
-set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
-route_eco $route_args
+# The route ends after eco_route_end_iteration iterations. The nets that
+# its leftover violations name are then routed again, in up to three
+# rounds (flow/lib/drc_fix.tcl), and a violation left after them fails the
+# stage: the router finishes without an error whatever it leaves.
+proc route_eco_clean {route_args report} {
+  route_eco $route_args
+  set block [ord::get_db_block]
+  set violations [route_violations $report]
+  for {set round 1} {[llength $violations] && $round <= 3} {incr round} {
+    if {![llength [reroute_violations $block $violations $round]]} {
+      utl::error FLW 95 "ECO route: [llength $violations] violations name no signal net to reroute"
+    }
+    route_eco $route_args
+    set violations [route_violations $report]
+  }
+  require_clean_route $report "ECO route after [expr {$round - 1}] rounds of rerouting"
+}
+
+set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_end_iteration]
+route_eco_clean $route_args $out_dir/eco_drc.rpt
 if {[check_antennas -report_file $out_dir/eco_antenna.rpt]} {
   repair_antennas
-  route_eco $route_args
+  route_eco_clean $route_args $out_dir/eco_drc.rpt
   check_antennas -report_file $out_dir/eco_antenna.rpt
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -14,44 +14,14 @@
 # stage.
 
 source flow/lib/open.tcl
+source flow/lib/drc_fix.tcl
 
 set report   $out_dir/route_drc.rpt
 set fix_report $out_dir/route_fix_drc.rpt
 
-# Violations in a detailed route's report, each as the list of its nets
-proc route_violations {report} {
-  if {![file exists $report]} {
-    utl::error FLW 90 "no detailed route report $report"
-  }
-  set violations {}
-  set channel [open $report]
-  set nets {}
-  set open 0
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      if {$open} {
-        lappend violations $nets
-      }
-      set nets {}
-      set open 1
-    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[string match net:* $source]} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    }
-  }
-  if {$open} {
-    lappend violations $nets
-  }
-  close $channel
-  return $violations
-}
-
 set violations [route_violations $report]
 if {![llength $violations]} {
-  utl::report "Route fix: the detailed route ended without violations"
+  puts "Route fix: the detailed route ended without violations"
   exit
 }
 
@@ -60,27 +30,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 remove_fillers
 
-set route_args [list -output_drc $fix_report -verbose 1]
+# Each round's route ends after route_fix_end_iteration iterations, so that
+# a round cannot circle as the detailed route did.
+set route_args [list -output_drc $fix_report -verbose 1 -droute_end_iter $route_fix_end_iteration]
 for {set round 1} {$round <= 3} {incr round} {
-  set destroyed {}
-  foreach name [lsort -unique [concat {*}$violations]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 91 "route fix: no net $name in the database"
-    }
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      lappend destroyed [$net getName]
-    }
-  }
-  utl::report "Route fix round $round: [llength $violations] violations, wires of [llength $destroyed] nets removed: $destroyed"
+  set destroyed [reroute_violations $block $violations $round]
   if {![llength $destroyed]} {
     utl::error FLW 92 "route fix: the violations name no signal net to reroute"
   }
@@ -90,9 +44,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
-if {[llength $violations]} {
-  utl::error FLW 93 "route fix: [llength $violations] violations left after three rounds"
-}
+require_clean_route $fix_report "Route fix after [expr {min($round, 3)}] rounds"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -100,4 +52,4 @@ check_placement -verbose
 global_connect
 write_db  $out_dir/final.odb
 write_def $out_dir/final.def
-utl::report "Route fix: no violation left after round $round"
+puts "Route fix: no violation left after round $round"

@@ -60,6 +60,10 @@ set max_utilization    55
 set min_route_layer    M2
 set max_route_layer    M6
 
+# Each round of the route fix stage (flow/lib/route_fix.tcl) ends after
+# this many detailed-route iterations.
+set route_fix_end_iteration 10
+
 # Design repair keeps a margin on the Liberty slew and load limits, since
 # the routed parasitics exceed the placement's estimate: without one, two
 # pins of lane trial lane3 reached 0.3202 ns against 0.32 ns at sign-off.
