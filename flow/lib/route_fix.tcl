@@ -5,13 +5,17 @@
 
 # The router's last iterations can circle on a few violations for hours:
 # in the lane's release runs of commits 2919f7f and d37ea08, two or three
-# M6 shorts stood from about the 12th iteration to past the 40th, each
-# stubborn-tile pass taking up to 18 minutes. When the detailed route ends
-# with violations, the nets that they name lose their wires and are routed
-# again on their guides, fillers taken out first and put back after, in up
-# to three rounds. With no violation left in the route's report, the stage
-# changes nothing. A violation still there after the rounds fails the
-# stage.
+# M6 shorts stood from about the 12th iteration to past the 40th, and the
+# top's of commit 40d5ce9 stood on one M2 short from its 12th to its 42nd.
+# When the detailed route ends with violations, the nets that they name
+# lose their wires and are routed again on their guides, fillers taken out
+# first and put back after, in route_fix_rounds rounds of at most
+# route_fix_end_iteration iterations each. With no violation left in the
+# route's report, the stage changes nothing.
+#
+# What the router's report names after the rounds is reported and does
+# not fail the stage; the sign-off's routing and drc checks judge the
+# layout (flow/lib/drc_fix.tcl).
 
 source flow/lib/open.tcl
 source flow/lib/drc_fix.tcl
@@ -30,21 +34,19 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 remove_fillers
 
-# Each round's route ends after route_fix_end_iteration iterations, so that
-# a round cannot circle as the detailed route did.
 set route_args [list -output_drc $fix_report -verbose 1 -droute_end_iter $route_fix_end_iteration]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $route_fix_rounds} {incr round} {
   set destroyed [reroute_violations $block $violations $round]
   if {![llength $destroyed]} {
     utl::error FLW 92 "route fix: the violations name no signal net to reroute"
   }
-  detailed_route {*}$route_args
+  route_retrying $route_args
   set violations [route_violations $fix_report]
   if {![llength $violations]} {
     break
   }
 }
-require_clean_route $fix_report "Route fix after [expr {min($round, 3)}] rounds"
+report_route_left $fix_report "Route fix after [expr {min($round, $route_fix_rounds)}] rounds"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -52,4 +54,3 @@ check_placement -verbose
 global_connect
 write_db  $out_dir/final.odb
 write_def $out_dir/final.def
-puts "Route fix: no violation left after round $round"

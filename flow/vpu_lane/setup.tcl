@@ -60,8 +60,9 @@ set max_utilization    55
 set min_route_layer    M2
 set max_route_layer    M6
 
-# Each round of the route fix stage (flow/lib/route_fix.tcl) ends after
-# this many detailed-route iterations.
+# The route fix stage (flow/lib/route_fix.tcl) runs up to this many rounds,
+# each of at most this many detailed-route iterations.
+set route_fix_rounds        3
 set route_fix_end_iteration 10
 
 # Design repair keeps a margin on the Liberty slew and load limits, since

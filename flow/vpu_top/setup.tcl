@@ -171,20 +171,19 @@ set spare_regions      {4 2}
 # ----------------------------------------------------------------------------
 
 # The detailed route ends after this many iterations, and the route fix
-# stage routes the nets of what is left again (flow/lib/route_fix.tcl),
-# each of its rounds ending after route_fix_end_iteration iterations. In
+# stage routes the nets of what is left again (flow/lib/route_fix.tcl), in
+# route_fix_rounds rounds of at most route_fix_end_iteration iterations. In
 # release run 40d5ce9 the route was down to one violation in its 12th
 # iteration (an M2 short between an OA22 input and the root net of a
 # scoreboard clock gate) and stood on it to its 42nd, 2 h 42 min in all.
 set detail_end_iteration    12
-set route_fix_end_iteration 10
+set route_fix_rounds        1
+set route_fix_end_iteration 6
 
-# The ECO's own route ends after this many iterations, and the nets of
-# what is left are routed again in up to three rounds of the same length;
-# a violation left after them fails the stage. In release run 40d5ce9 the
-# ECO's route stood on 342 violations from its fourth iteration to its
-# 64th, and the stage did not fail.
-set eco_route_end_iteration 12
+# The ECO's own route ends after this many iterations, and so does each of
+# its rounds of rerouting (flow/lib/eco.tcl).
+set eco_route_end_iteration 8
+set eco_route_fix_rounds    1
 
 # Each global route gives the clock nets other routes, and hold moved by
 # up to 60 ps between the repaired route and the next one, so hold is

@@ -1,7 +1,7 @@
 # ============================================================================
 # route_report.tcl
-# Applies the route fix stage's and the ECO's final rule to a router report
+# Reads a router report as the route fix stage and the ECO do
 # ============================================================================
 
 source flow/lib/drc_fix.tcl
-require_clean_route $::env(REPORT) "Route report"
+report_route_left $::env(REPORT) "Route report"

@@ -156,20 +156,20 @@ expect_failure check_floorplan_sensor "FAIL sensor is outside the middle third" 
   make --no-print-directory check-floorplan BUILD="$out/sensor_moved" TOP_REQUIRED=1 NUM_THREADS=1
 
 # ----------------------------------------------------------------------------
-# Detailed route that leaves a violation, router report with a damaged line
+# Router report damaged or missing
 # ----------------------------------------------------------------------------
 
 printf 'violation type: Short\n\tsrcs: net:n1 net:n2\n\tbbox = (158.6650, 18.5400) - (158.7110, 18.5580) on Layer M2\n' \
   > "$out/route_left.rpt"
-expect_failure route_violation_left "1 routing violations left" \
-  env REPORT="$out/route_left.rpt" openroad -no_init -no_splash -threads 1 -exit tests/checks/route_report.tcl
 sed '2s/.*/\tthis line is damaged/' "$out/route_left.rpt" > "$out/route_damaged.rpt"
 expect_failure route_report_damaged "unparsed line .*this line is damaged" \
   env REPORT="$out/route_damaged.rpt" openroad -no_init -no_splash -threads 1 -exit tests/checks/route_report.tcl
-: > "$out/route_clean.rpt"
-if ! REPORT="$out/route_clean.rpt" openroad -no_init -no_splash -threads 1 -exit tests/checks/route_report.tcl \
-    > "$out/route_clean.log" 2>&1; then
-  echo "route_report_clean: an empty report failed ($out/route_clean.log)"
+rm -f "$out/route_missing.rpt"
+expect_failure route_report_missing "no detailed route report" \
+  env REPORT="$out/route_missing.rpt" openroad -no_init -no_splash -threads 1 -exit tests/checks/route_report.tcl
+if ! REPORT="$out/route_left.rpt" openroad -no_init -no_splash -threads 1 -exit tests/checks/route_report.tcl \
+    > "$out/route_left.log" 2>&1 || ! grep -q "names 1 violations (1 Short)" "$out/route_left.log"; then
+  echo "route_report_left: a report with one short was not read as one ($out/route_left.log)"
   status=1
 fi
 
