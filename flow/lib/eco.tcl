@@ -45,26 +45,50 @@ report_worst_slack -min -digits 1
 # Port registers clocked early
 # ----------------------------------------------------------------------------
 
-# A register on a core port's path must be clocked near the mean arrival,
-# and the SRAMs' neighbours share the SRAMs' early leaf nets. Each register
+# A register on a port's path must be clocked near the mean arrival, and
+# the SRAMs' neighbours share the SRAMs' early leaf nets. Each register
 # clocked more than the window before the mean gets delay buffers at its
 # clock pin, one for each 20 ps or so, three at most.
+#
+# The registers are every one that a core or scan input reaches, and every
+# one that reaches a core or scan output. A register's arrival is taken as
+# the sign-off's clocks check takes it, the mean of its earliest and latest
+# rising arrival at SS, against the mean of all registers. In release run
+# 40d5ce9 the check failed on ld_word_data[218]_reg, the first register of
+# a scan chain (from scan_in[16]), at 62.1 ps before the mean against
+# 55.6 ps: this procedure had searched only the core ports, kept one
+# startpoint for each output, and read each register's latest arrival of
+# either edge (447.8 ps for that register, its falling edge; 390.7 ps
+# rising as the check reads it).
+proc rising_arrival {pin clock corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
 proc delay_early_port_registers {clock window buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inputs [get_ports -filter "direction == input" {disp_* ld_* st_* cmp_*}]
-  set outputs [get_ports -filter "direction == output" {disp_* ld_* st_* cmp_*}]
+  set inputs [get_ports -filter "direction == input" {disp_* ld_* st_* cmp_* scan_in*}]
+  set outputs [get_ports -filter "direction == output" {disp_* ld_* st_* cmp_* scan_out*}]
   set registers {}
-  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-    lappend registers [get_cells -of_objects [$path_end pin]]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    lappend registers [get_cells -quiet -of_objects $pin]
   }
-  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-    lappend registers [get_cells -of_objects [lindex [[$path_end path] pins] 0]]
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    lappend registers [get_cells -quiet -of_objects $pin]
   }
+  # Every arrival is read before the first buffer goes in.
   set mean [mean_clock_arrival $clock SS]
-  set delayed 0
+  set early {}
+  set counted 0
   set seen [dict create]
   foreach inst $registers {
+    if {$inst eq ""} {
+      continue
+    }
     set db_inst [sta::sta_to_db_inst $inst]
     set iterm [$db_inst findITerm CLK]
     if {$iterm eq "NULL" || [dict exists $seen [$db_inst getName]]} {
@@ -78,19 +102,28 @@ proc delay_early_port_registers {clock window buffer} {
       continue
     }
     dict set seen [$db_inst getName] 1
-    set arrival [pin_arrival [get_pins [$iterm getName]] $clock]
-    if {$arrival eq "" || $arrival >= $mean - $window} {
+    set arrival [rising_arrival [get_pins [$iterm getName]] $clock SS]
+    if {$arrival eq ""} {
       continue
     }
+    incr counted
+    if {$arrival < $mean - $window} {
+      lappend early [list $db_inst $iterm $arrival]
+    }
+  }
+  foreach entry $early {
+    lassign $entry db_inst iterm arrival
     set count [expr {min(3, int(ceil(($mean - $window - $arrival) / 20.0)))}]
     set location [lmap value [$db_inst getLocation] {expr {$value / double($dbu)}}]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $buffer -load_pins [list [$iterm getName]] -location $location \
         -buffer_name port_delay_buffer -net_name port_delay_net
     }
-    incr delayed
+    puts [format "Port register %s: %.1f ps, %.1f ps before the mean, %d delay cells" \
+      [$db_inst getName] $arrival [expr {$mean - $arrival}] $count]
   }
-  utl::report [format "Port registers delayed: %d, mean arrival %.1f ps" $delayed $mean]
+  set delayed [llength $early]
+  utl::report [format "Port registers on %s: %d, delayed: %d, mean arrival %.1f ps" $clock $counted $delayed $mean]
 }
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,8 @@
 # enable went from +30.0 ps in the session to -1.8 ps on the extraction
 # after the route. A cell of another threshold voltage has the same
 # footprint and pins, so a swap needs no wire and the extraction stays
-# valid. Cells on the worst setup path are swapped to SLVT one at a time,
+# valid. The drivers of pins over their slew limit are swapped first.
+# Then cells on the worst setup path are swapped to SLVT one at a time,
 # the slowest stage first, until the path meets eco_vt_margin, and a swap
 # that takes hold below eco_vt_hold_floor is undone.
 #
@@ -74,6 +75,78 @@ proc worst_hold {} {
 set hold_floor [expr {min([worst_hold], $eco_vt_hold_floor)}]
 set barred [dict create]
 set swapped {}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Pins over their slew limit on the extraction, from the timer's report.
+# A count that the report's lines do not account for fails.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count != [llength [lsort -unique $pins]]} {
+    utl::error FLW 97 "slew: the timer counts $count pins over their limit, its report names [llength [lsort -unique $pins]]"
+  }
+  return [lsort -unique $pins]
+}
+
+# The driver of a pin's net, as an odb instance, or "" for a port or a
+# block's pin
+proc net_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $pin_name]]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 98 "slew: no pin $pin_name"
+  }
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $other]]
+    if {![[$inst getMaster] isBlock]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# A scan link's slew can pass its limit only on the extraction after the
+# ECO's route: in release run 40d5ce9, u_slide_engine.read_head[190]_reg/SI
+# reached 323.2 ps against 320 ps at SS, in both modes, with the wire as
+# routed. The driver of each pin over its limit is swapped to SLVT, which
+# drives harder from the same footprint, and the swap is undone when hold
+# falls below the floor.
+set slew_left {}
+foreach pin [slew_violators] {
+  set driver [net_driver $pin]
+  if {$driver eq "" || [dict exists $barred [$driver getName]] || [slvt_twin [[$driver getMaster] getName]] eq ""} {
+    lappend slew_left $pin
+    continue
+  }
+  set old [$driver getMaster]
+  $driver swapMaster [slvt_twin [$old getName]]
+  if {[worst_hold] < $hold_floor} {
+    $driver swapMaster $old
+    dict set barred [$driver getName] 1
+    lappend slew_left $pin
+    continue
+  }
+  lappend swapped [list [$driver getName] [$old getName] [[$driver getMaster] getName]]
+}
+set slew_after [slew_violators]
+puts "Slew: [llength $slew_after] pins over their limit after the swaps: [join $slew_after { }]"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
 for {set round 0} {$round < $eco_vt_max_swaps} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set slack [get_property $path_end slack]

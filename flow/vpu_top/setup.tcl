@@ -222,8 +222,12 @@ set eco_block_output_load   27.0
 set eco_block_output_buffer BUFx4f_ASAP7_75t_L
 
 # Port registers are delayed toward the mean clock arrival when they are
-# clocked more than this before it, in ps. Sign-off allows 55.6 ps.
-set eco_port_window    35
+# clocked more than this before it, in ps, read as the sign-off reads it
+# (flow/lib/eco.tcl). Sign-off allows 55.6 ps. On release run 40d5ce9's
+# ECO database 100 port registers, all but one of them next to the
+# load-queue SRAMs and within 37 to 47 ps of the mean, lay more than 35 ps
+# before it, and one (62.1 ps) more than 50.
+set eco_port_window    50
 
 # ----------------------------------------------------------------------------
 # Reports
