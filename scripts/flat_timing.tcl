@@ -360,9 +360,14 @@ foreach lane $lanes {
     set side [expr {$label eq "input" ? "top's side" : "lane's side"}]
     puts $boundary_report [format "%s $group %s pins: latest arrival %.1f ps at %s, %.1f ps after the mean register arrival, %s budget %.0f ps, margin %.1f ps" \
       $lane $label $worst $worst_pin $used $side $budget [expr {$budget - $used}]]
-    # Finding F2 of the design review: at SS every lane pin, the chain's
-    # scan_out included, keeps within its side of the budget.
-    if {$corner eq "SS" && $used > $budget} {
+    # At SS every lane pin, the chain's scan_out included, keeps within its
+    # side of the budget. The split is of the functional cycle (1,111 ps =
+    # 800 + 278 + 33 ps); in shift the lane ports have 2 ns each way, the
+    # top's scan inputs themselves arrive 2 ns after the clock, and the
+    # flat paths' setup and hold below are the check. Run release_40d5ce9's
+    # ECO layout reached the lanes' scan_in pins 2,055 to 2,253 ps after
+    # the mean in shift, against a setup slack of 3,584 ps.
+    if {$corner eq "SS" && $mode eq "func" && $used > $budget} {
       fail [format "%s %s %s pin %s arrives %.1f ps after the mean register arrival, over the %s budget of %.0f ps" \
         $lane $group $label $worst_pin $used $side $budget]
     }

@@ -139,10 +139,10 @@ proc delay_early_port_registers {clock window buffer} {
 # so the amount that each pin is moved is taken from the stage's flat timing
 # (flat_detail/func_SS/lane_boundary.rpt), and only the result is read here.
 # Delay cells go between each pin's buffer and the pin, so that only that
-# short net is estimated again and the trunk keeps its extracted wire. A
-# cell that leaves the pin further from its arrival is taken out again, and
-# the last one is sized for the nearest arrival. A late pin is reported as
-# it is.
+# short net is estimated again and the trunk keeps its extracted wire.
+# Each cell is sized for the nearest arrival, and one that still leaves
+# the pin further from its arrival is taken out again. A late pin is
+# reported as it is.
 proc flat_block_offsets {report} {
   if {![file exists $report]} {
     utl::error FLW 86 "no flat timing lane report $report"
@@ -195,6 +195,22 @@ proc trim_block_pins_routed {names pin clock offsets delay_cells step} {
       set source [$iterm getNet]
       insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$source getName] -load_pins [list $name/$pin] \
         -location $location -buffer_name block_pin_delay -net_name block_pin_delay_net
+      # Each new cell is sized for the nearest arrival before it is judged:
+      # in release run 40d5ce9 lane 0 was 13.0 ps early, the first cell of
+      # the list overshot by as much, and the lane was left without one
+      # (-14.3 ps in the sign-off's flat timing, against 10 ps).
+      set cell [[[block_pin_driver $name $pin] getInst] getName]
+      set best [lindex $delay_cells 0]
+      set best_gap [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
+      foreach master [lrange $delay_cells 1 end] {
+        replace_cell $cell $master
+        set trial [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
+        if {$trial < $best_gap} {
+          set best $master
+          set best_gap $trial
+        }
+      }
+      replace_cell $cell $best
       if {abs($target - [block_pin_arrival $name $pin $clock]) >= $gap} {
         set net [$iterm getNet]
         set cell [[block_pin_driver $name $pin] getInst]
@@ -205,20 +221,6 @@ proc trim_block_pins_routed {names pin clock offsets delay_cells step} {
         break
       }
       incr count
-    }
-    if {$count} {
-      set cell [[[block_pin_driver $name $pin] getInst] getName]
-      set best [[[$block findInst $cell] getMaster] getName]
-      set best_gap [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
-      foreach master $delay_cells {
-        replace_cell $cell $master
-        set gap [expr {abs($target - [block_pin_arrival $name $pin $clock])}]
-        if {$gap < $best_gap} {
-          set best $master
-          set best_gap $gap
-        }
-      }
-      replace_cell $cell $best
     }
     set arrival [block_pin_arrival $name $pin $clock]
     set largest [expr {max($largest, abs($target - $arrival))}]
