@@ -129,13 +129,14 @@ clean. In a trial on the lane (record ``release_d59ddad.rst``, section
 
 The ECO's route ended with 342 violations: 272 metal spacing, 34 shorts,
 17 end-of-line keep-out, 8 cut spacing, 4 end-of-line spacing and 7
-rechecks. 206 of them name VDD or VSS, and nearly all lie at the die's
-south-west corner (x 0 to 50 um, y 0 to 10 um). ``route_eco`` in
-``flow/lib/eco.tcl`` counts a route that ends without an error as
-finished, so the stage went on to its extraction with them; the stage
+rechecks. 206 of them name VDD or VSS; they lie along the whole strip
+(x 0 to 345 um, y 0 to 52 um), 251 of them at x 100 to 200 um.
+``route_eco`` in ``flow/lib/eco.tcl`` counts a route that ends without
+an error as finished, so the stage went on to its extraction with them; the stage
 does not fail on violations left, and the top's sign-off checks
-(``routing``, ``drc``) are what would catch them. Their cause was not
-looked into before the session landed.
+(``routing``, ``drc``) are what would catch them. Trials on this run's
+databases, made in the next session, are in record ``release_868e02b.rst``,
+section 2.
 
 5 Floorplan Check on the Run's Top
 ----------------------------------
