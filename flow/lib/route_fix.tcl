@@ -11,7 +11,7 @@
 # lose their wires and are routed again on their guides, fillers taken out
 # first and put back after, in route_fix_rounds rounds of at most
 # route_fix_end_iteration iterations each. With no violation left in the
-# route's report, the stage changes nothing.
+# route's report, or no rounds set, the stage changes nothing.
 #
 # What the router's report names after the rounds is reported and does
 # not fail the stage; the sign-off's routing and drc checks judge the
@@ -26,6 +26,10 @@ set fix_report $out_dir/route_fix_drc.rpt
 set violations [route_violations $report]
 if {![llength $violations]} {
   puts "Route fix: the detailed route ended without violations"
+  exit
+}
+if {$route_fix_rounds == 0} {
+  report_route_left $report "Route fix: no rounds set; the detailed route"
   exit
 }
 

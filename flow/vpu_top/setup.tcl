@@ -170,19 +170,23 @@ set spare_regions      {4 2}
 # Detailed route and hold ECO
 # ----------------------------------------------------------------------------
 
-# The detailed route ends after this many iterations, and the route fix
-# stage routes the nets of what is left again (flow/lib/route_fix.tcl), in
-# route_fix_rounds rounds of at most route_fix_end_iteration iterations. In
-# release run 40d5ce9 the route was down to one violation in its 12th
-# iteration (an M2 short between an OA22 input and the root net of a
-# scoreboard clock gate) and stood on it to its 42nd, 2 h 42 min in all.
+# The detailed route ends after this many iterations. In release run
+# 40d5ce9 it was down to one violation in its 12th iteration (an M2 short
+# between an OA22 input and the root net of a scoreboard clock gate) and
+# stood on it to its 42nd, 2 h 42 min in all. What is left is routed again
+# by the ECO's round (below), and the route fix stage makes no round of its
+# own at the top: on that run's 12-iteration route, a route fix round went
+# 1, 327, 265 violations and stopped in its third iteration on DRT-1231
+# after 25 minutes (trials on that run's databases, in the run records).
 set detail_end_iteration    12
-set route_fix_rounds        1
+set route_fix_rounds        0
 set route_fix_end_iteration 6
 
 # The ECO's own route ends after this many iterations, and so does each of
-# its rounds of rerouting (flow/lib/eco.tcl).
-set eco_route_end_iteration 8
+# its rounds of rerouting (flow/lib/eco.tcl). In release run 40d5ce9 the
+# ECO's route stood from its fourth iteration on, and a round of rerouting
+# on its database went 3366, 224, 144, 28, 9 and stood.
+set eco_route_end_iteration 5
 set eco_route_fix_rounds    1
 
 # Each global route gives the clock nets other routes, and hold moved by
