@@ -17,13 +17,14 @@ is seen at the ports and registers (both in `doc/`).
 ![Assembled top level](doc/images/vpu_top_assembled.png)
 
 The picture shows the assembled top level from its merged GDS, with the
-power mesh on M7 to M9 hidden (`make top-gds-picture`, run
-`release_580ccfd`, release 1.0): the four lanes in a row along the north
+power mesh on M7 to M9 hidden (the command of `make top-gds-picture`, run
+by hand on run `release_0f82240`, whose top is not signed off): the four
+lanes in a row along the north
 edge, each with its four register-file banks at its north edge, and the
 strip along the south with the load-queue SRAMs at its west end, the
 store-queue SRAMs at its east end and the sensor on its south edge. The
-top's own routed picture, `doc/images/vpu_top_routed.png` (`make
-top-picture`), is from the same run. The routed lane,
+top's own routed picture, `doc/images/vpu_top_routed.png` (the command
+of `make top-picture`), is from the same run. The routed lane,
 `doc/images/vpu_lane_routed.png` (`make lane-picture`), is release 2.0's
 signed-off lane of run `release_40d5ce9`.
 
@@ -33,36 +34,56 @@ The head of the main branch is the base-layer rebuild for release 2.0:
 ECO 1 merged into the RTL, and both levels rebuilt to win back power and
 hold buffers, to balance the top's clock into the lanes and to add spare
 cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
-**The lane is signed off at commit 40d5ce9; the top and so the block are
-not.**
+**The lane is signed off at commit 0f82240 (and at 40d5ce9, with the same
+result); the top and so the block are not: one short that the top's
+detailed route left fails its sign-off.**
 
-The newest run is the fourth release run, a clean clone of commit 40d5ce9
-built by `make signoff NUM_THREADS=12 SIGNOFF_JOBS=3` (run
-`release_40d5ce9`, record `runs/release_40d5ce9.rst`):
+The newest run is the fifth release run, a clean clone built by `make
+signoff NUM_THREADS=12 SIGNOFF_JOBS=3` (run `release_0f82240`, record
+`runs/release_0f82240.rst`). It started from commit 89d278b and was
+fast-forwarded to commit 0f82240 while it ran, each time before the
+stages that read the changed lines; the stamps of finished stages then no
+longer matched, so `make signoff` was stopped before it rebuilt the top,
+and its last steps ran by hand as the Makefile's recipe gives them
+(record, section 3). It is not a single invocation from one commit.
 
 - **`vpu_lane`: SIGNOFF PASS**, and `signoff run --release` gives
   **SIGNOFF PASS vpu_lane**: setup +14.4 ps, hold +4.4 ps, power
-  16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells. Its
-  detailed route ended clean in its 10th iteration.
-- **`vpu_top`: not signed off.** At global route setup was -8.1 ps and
-  hold -9.1 ps. The detailed route circled on one M2 violation from its
-  12th to its 41st iteration, in a cluster of the scoreboard's clock gates
-  and their branch root buffers, and ended clean after 2 h 42 min. The
-  ECO found setup +19.4 ps and hold +2.5 ps on the extraction and ended
-  with setup +27.7 ps and hold +9.7 ps, but its route left 342 violations
-  (mostly spacing to VDD and VSS at the die's south-west corner), which
-  the stage does not fail on. The top's sign-off, flat timing and the
-  checks after them had not run when the session landed. The floorplan
-  check, run by hand on the run's placed top, met every target.
+  16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells; the
+  same build as run `release_40d5ce9`'s lane.
+- **`vpu_top`: SIGNOFF FAIL** (26 passed; failed `routing`, `lvs`,
+  `levels`). `lvs` and `routing` find one short, `_01206_` (an OA22
+  input) to the root net of the scoreboard clock gate
+  `u_scoreboard.g_fma_slot[3]`, and `routing` three end-of-line keep-out
+  violations on M3 beside it, all in the cluster of the scoreboard's
+  clock gates and root buffers (x 157 to 160 um, y 17 to 20 um). The
+  detailed route, which now ends after 12 iterations, left the short, and
+  the ECO's round of rerouting routed both nets again without clearing it.
+  `levels` failed because the lane's GDS was streamed again, equal but for
+  its date, after the lane's sign-off had judged it (record, section 3).
+  Everything else passes: setup +32.1 ps, hold +7.2 ps, `clocks` and
+  `electrical` (both failed in a trial on run `release_40d5ce9`'s ECO
+  layout, and the ECO now meets them), `drc`, power 23.62 mW (a trial
+  sign-off without the bench read 89.14 mW on the previous run's layout;
+  not looked into).
+- **The floorplan check** ran in the release run on the top that it
+  built: every target met (aspect 2.47, pin edges, lanes
+  in a row with channels of at most 10 um, the sensor and its halo, the
+  SRAMs' sides, layers, chains).
+- **Flat timing and the project's checks** on the final netlists and
+  sign-off's parasitics: scan shift on both netlists and the four-state
+  reset simulation pass; flat timing at FF in the functional mode passes
+  (hold +4.4 ps); at SS it fails, setup -11.4 ps from the port
+  `scan_in[14]` to `u_lane3/op_limit0_pin[0]_reg/SI` through a 187 ps hold
+  buffer in the lane (+10.3 ps on the previous run's ECO layout). The
+  lanes' mean register arrivals are within 4.4 ps of the top's. Flat
+  timing in shift, `check_targets` and `check_lane_loads` ran, but were
+  not read before the session landed.
 
 The store engine's clock-gate enable, the one endpoint that failed the
-top's sign-off in the previous release run (-1.8 ps, run
-`release_d59ddad`), is now met at the end of the ECO stage by swapping
-cells of the worst paths to SLVT on the routed database
-(`flow/lib/eco_vt.tcl`). Tried on that run's ECO database, one swap took
-the enable from -1.81 to +30.06 ps with hold staying +9.45 ps, on a fresh
-extraction of the written database (record
-`runs/top_enable_trials.rst`). It has not yet run in a release run.
+top's sign-off in run `release_d59ddad` (-1.8 ps), has +164.9 ps at SS in
+this run's sign-off timing; `flow/lib/eco_vt.tcl` found no path under its
+5 ps margin and no pin over its slew limit, and swapped nothing.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -101,23 +122,25 @@ head:
   top-power` estimates the workload's power at any stage.
 
 The targets of release 2.0 against the figures so far are given below,
-each naming its run: `release_40d5ce9` (commit 40d5ce9; lane sign-off,
-SIGNOFF PASS), `release_2919f7f` (commit 2919f7f; the routed and ECO'd
+each naming its run: `release_0f82240` (commit 0f82240; lane SIGNOFF
+PASS, top SIGNOFF FAIL on `routing`, `lvs` and `levels`),
+`release_40d5ce9` (commit 40d5ce9; lane sign-off, SIGNOFF PASS),
+`release_2919f7f` (commit 2919f7f; the routed and ECO'd
 top, whose sign-off stopped after `lvs`) and `release_d59ddad` (commit
 d59ddad; the top's ECO and partial sign-off).
 
 | Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_40d5ce9`) |
-| Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.17 mW from sign-off's power check alone on the routed top that missed setup (`release_2919f7f`); not signed off |
+| Block power | at most 164.0 mW | 182.31 mW (sign-off) | 23.62 mW at the top's sign-off of `release_0f82240` (`goals` passed; the top failed elsewhere), against 89.14 mW in a trial sign-off without the bench on `release_40d5ce9`'s layout: not looked into; not signed off |
 | Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed); not counted in `release_40d5ce9` |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 2,503 after the ECO (`release_2919f7f`, `scripts/check_targets.tcl`) |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -28.7, -41.0, -23.0, -19.3 ps after the detailed route (`release_2919f7f`): missed; -6.2, -0.2, -3.3, -3.8 ps after the ECO's move in trial `top_eco_trial`, whose setup missed |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,835 after the ECO on `release_40d5ce9`'s layout, in a trial (`scripts/check_targets.tcl`); not read in `release_0f82240` |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -0.2, -0.3, -1.1, -4.4 ps after the ECO (`release_0f82240`, flat timing, func SS) |
 | Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
 | Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
-| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +14.4 / +4.4 ps at sign-off (`release_40d5ce9`): hold 0.5 ps short; top -1.8 / +9.5 ps at sign-off of `release_d59ddad` (partial), whose one setup miss the SLVT swap now meets in trial |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +14.4 / +4.4 ps at sign-off (`release_40d5ce9`, `release_0f82240`): hold 0.5 ps short; top +32.1 / +7.2 ps at sign-off of `release_0f82240` (setup 0.9 ps under release 1.1's), whose top failed `routing`, `lvs` and `levels` |
 | Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%), each quadrant a tenth or more (`release_2919f7f`) |
 
 ### ECO 1 at the head
@@ -175,51 +198,43 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 - Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
 - ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (on release 1.1's commit).
 - Hand-off views of release 1.1 (`make eco1-views eco1-hold-views` on its commit): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
-- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9, and SIGNOFF PASS with `--release` (run `release_40d5ce9`).
+- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9, and SIGNOFF PASS with `--release` (run `release_40d5ce9`); the same again in run `release_0f82240`.
+- The top's floorplan targets are a step of `make signoff` (a missing top database fails), and run `release_0f82240` met every one of them on the top that it built.
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
 Release 2.0 is open. What it still needs:
 
-- **A release run whose top ends clean in a session.** In run
-  `release_40d5ce9` the lane took 4 minutes from synthesis to global
-  route, 36 minutes in detailed route and 85 minutes in sign-off (3 jobs,
-  beside the top); the top took 13 minutes from scan to global route and
-  2 h 42 min in detailed route, 1 h 17 min of it on one violation (section
-  3 of the record). The top's setup gives the router no last iteration, so
-  the route-fix stage after it is reached only after the router's default
-  64 iterations; a trial with a last iteration of 12 was stopped before its
-  route fix ended.
-- **The top's ECO route.** In the same run it ended after 64 iterations
-  with 342 violations, mostly spacing to VDD and VSS at x 0 to 50 um,
-  y 0 to 10 um; their cause is not known. `route_eco` in
-  `flow/lib/eco.tcl` takes a route that ends without an error as
-  finished, so the ECO stage passes with violations left.
-- **The top's sign-off.** Not run on a release-2.0 top with its ECO. The
-  last partial one (run `release_d59ddad`) failed `slack` on one endpoint,
-  -1.8 ps at `u_store_engine.u_head_gate.u_icg/ENA`; the SLVT swap of
-  commit 40d5ce9 met it in trial, and has not run in a release run. The
-  enable's cone itself still crosses the strip from x = 47 to 300 um; two
-  changes tried at global route (the stop flop moved to its loads, the
-  clock gates held through the tree build) made the top worse and were
-  reverted (record `runs/top_enable_trials.rst`).
+- **The scoreboard's clock-gate cluster.** In both recent release runs
+  the top's detailed route circled in the cluster of the scoreboard's
+  five clock gates, their root buffers (whose nets carry the tree's
+  double-spacing rule) and a dozen delay buffers, within 3 um of each
+  other at x 157 to 160 um, y 17 to 20 um. Run `release_0f82240` ends the
+  route after 12 iterations and leaves the one short there to the ECO's
+  round of rerouting, which did not clear it: the top's sign-off fails
+  `routing` and `lvs` on it (record, section 4). The cure is not yet
+  chosen (room around the cluster at placement, or the root nets without
+  the rule); a trial routing the two nets again without the rule had not
+  ended when the session landed.
+- **A release run from one invocation.** Run `release_0f82240` was
+  fast-forwarded three times; the stamps then made `make signoff` rebuild
+  the lane's last stages, which it was stopped from carrying on into the
+  top, and its last steps ran by hand. The lane's GDS was written again
+  after its sign-off, so the top's `levels` check failed.
+- **Flat timing at SS.** -11.4 ps in the functional mode from `scan_in[14]`
+  to `u_lane3/op_limit0_pin[0]_reg/SI`, through a 187 ps hold buffer in
+  the lane; +10.3 ps on run `release_40d5ce9`'s ECO layout.
+- **The router's report after an ECO.** In a session that reads the
+  routed database back, the router names about 340 violations that the
+  sign-off's `drc` does not find (run `release_40d5ce9`'s ECO layout
+  passed `drc` and `routing` with 342 named); the ECO reports them and
+  does not fail on them.
+- **Power.** 23.62 mW at the top's sign-off of run `release_0f82240`
+  against 89.14 mW in a trial sign-off on the previous run's layout; the
+  difference (in the macros) has not been looked into.
 - **Lane hold.** +4.4 ps at sign-off (run `release_40d5ce9`), 0.5 ps under
   release 1.1's +4.9 ps, which release 2.0 is to keep.
-- **The top's floorplan targets as a step of the release run.** `make
-  signoff` runs the floorplan check on the top that it built, after the
-  top's sign-off, where a missing top database fails (from commit
-  3f283bf). No release run has reached that step; on run
-  `release_40d5ce9`'s placed top the check, run by hand, met every target.
-  `tests/checks/run.sh` has two bad inputs for it (no top database, the
-  sensor moved 120 um west); both failed as they should when run by hand
-  on run `release_d59ddad`'s build.
-- **Flat timing and the project's checks after the ECO** have not run on
-  a release-2.0 top, so the setup and hold in flat timing, the lanes' mean
-  arrival after the move and the lane outputs' 278 ps are not measured on
-  a final layout, and `tests/checks/run.sh` has not run as a whole on a
-  release-2.0 build (it last ran on run `release_2919f7f`'s build, where
-  every bad input failed as it should).
 - **The lane's outline** follows its synthesized area and grew by one row
   pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
@@ -232,7 +247,10 @@ Release 2.0 is open. What it still needs:
   is sign-off's figure on a layout that missed setup (run
   `release_2919f7f`).
 - **Pictures.** The routed top and the assembled GDS at the head of this
-  file are release 1.0's.
+  file are of run `release_0f82240`, whose top is not signed off.
+- **`tests/checks/run.sh`** has not run as a whole on a release-2.0 build
+  (it last ran on run `release_2919f7f`'s build, where every bad input
+  failed as it should); its new router-report cases were run on their own.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
