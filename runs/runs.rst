@@ -87,13 +87,13 @@ top_enable_trials C    2026-12-25  40d5ce9           top ECO       +30.1     0  
 release_40d5ce9 lane   2026-12-25  40d5ce9           sign-off      +14.4     0         +4.4     0         0     2,461.8     17,458
 release_40d5ce9 top    2026-12-25  40d5ce9           detail route  -8.1      -10.5     -9.1     3         0     .           28,324
 release_40d5ce9 top2   2026-12-25  40d5ce9           top ECO       +27.7     0         +9.7     .         342   .           .
-trials_40d5ce9 A      2026-12-25  40d5ce9           route fix     .         .         .        .         265   .           .
-trials_40d5ce9 B      2026-12-25  40d5ce9           top ECO       .         .         .        .         9     .           .
-trials_40d5ce9 C      2026-12-25  40d5ce9           sign-off part +32.1     0         +9.7     .         0     4,317.9     28,399
-release_0f82240 lane  2026-12-25  0f82240           sign-off      +14.4     0         +4.4     0         0     2,461.8     17,458
-release_0f82240 top   2026-12-25  0f82240           detail route  -8.1      -10.5     -9.1     3         1     .           28,324
-release_0f82240 top2  2026-12-25  0f82240           top ECO       +28.6     0         +9.5     .         341   .           .
-release_0f82240 top3  2026-12-25  0f82240           sign-off      +32.1     0         +7.2     .         4     4,318.2     28,401
+trials_40d5ce9 A       2026-12-25  40d5ce9           route fix     .         .         .        .         265   .           .
+trials_40d5ce9 B       2026-12-25  40d5ce9           top ECO       .         .         .        .         9     .           .
+trials_40d5ce9 C       2026-12-25  40d5ce9           sign-off      +32.1     0         +9.7     .         0     4,317.9     28,399
+release_0f82240 lane   2026-12-25  0f82240           sign-off      +14.4     0         +4.4     0         0     2,461.8     17,458
+release_0f82240 top    2026-12-25  0f82240           detail route  -8.1      -10.5     -9.1     3         1     .           28,324
+release_0f82240 top2   2026-12-25  0f82240           top ECO       +28.6     0         +9.5     .         341   .           .
+release_0f82240 top3   2026-12-25  0f82240           sign-off      +32.1     0         +7.2     .         4     4,318.2     28,401
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
