@@ -77,8 +77,9 @@ and its last steps ran by hand as the Makefile's recipe gives them
   `scan_in[14]` to `u_lane3/op_limit0_pin[0]_reg/SI` through a 187 ps hold
   buffer in the lane (+10.3 ps on the previous run's ECO layout). The
   lanes' mean register arrivals are within 4.4 ps of the top's. Flat
-  timing in shift, `check_targets` and `check_lane_loads` ran, but were
-  not read before the session landed.
+  timing in shift, `check_targets` (top hold buffers 2,835, lane 508;
+  spare cells 368 and 192) and `check_lane_loads` (heaviest lane output
+  load 26.55 fF) pass.
 
 The store engine's clock-gate enable, the one endpoint that failed the
 top's sign-off in run `release_d59ddad` (-1.8 ps), has +164.9 ps at SS in
@@ -133,8 +134,8 @@ d59ddad; the top's ECO and partial sign-off).
 |---|---|---|---|
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_40d5ce9`) |
 | Block power | at most 164.0 mW | 182.31 mW (sign-off) | 23.62 mW at the top's sign-off of `release_0f82240` (`goals` passed; the top failed elsewhere), against 89.14 mW in a trial sign-off without the bench on `release_40d5ce9`'s layout: not looked into; not signed off |
-| Lane hold buffers | at most 739 | 1,478 | 509 (`release_2919f7f`, routed); not counted in `release_40d5ce9` |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 2,835 after the ECO on `release_40d5ce9`'s layout, in a trial (`scripts/check_targets.tcl`); not read in `release_0f82240` |
+| Lane hold buffers | at most 739 | 1,478 | 508 (`release_0f82240`, `scripts/check_targets.tcl`) |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,835 after the ECO (`release_0f82240`, `scripts/check_targets.tcl`) |
 | Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -0.2, -0.3, -1.1, -4.4 ps after the ECO (`release_0f82240`, flat timing, func SS) |
 | Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
 | Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
