@@ -137,7 +137,7 @@ d59ddad; the top's ECO and partial sign-off).
 | Lane hold buffers | at most 739 | 1,478 | 508 (`release_0f82240`, `scripts/check_targets.tcl`) |
 | Top hold buffers | at most 4,412 | 8,825 at global route | 2,835 after the ECO (`release_0f82240`, `scripts/check_targets.tcl`) |
 | Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -0.2, -0.3, -1.1, -4.4 ps after the ECO (`release_0f82240`, flat timing, func SS) |
-| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 212.9 ps after the detailed route, before the pins are moved; loads: two over, 30.74 and 32.16 fF on `u_lane1/scan_out[2:3]` (`release_2919f7f`); the ECO now buffers them |
+| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 241.4 ps (`u_lane0/cmp_valid`), scan_out at most 228.6 ps; loads at most 26.55 fF (`release_0f82240`, flat timing func SS and `check_lane_loads`) |
 | Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
