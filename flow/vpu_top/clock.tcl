@@ -31,8 +31,15 @@ set sensor_clock_pins [detach_clock_pins droop_thermal_sensor clk]
 
 # Dummy loads are left out: with two corners loaded the builder finds no
 # master for the inverter that it picks (CTS-0118).
+#
+# The tree's nets are routed to the technology LEF's rules, which are the
+# ones that sign-off judges, with no non-default rule. The builder's
+# default gives the upper half of each tree's levels double spacing, and
+# the gated branches start at clock gates that stand among the logic they
+# gate. At the scoreboard's slot gates the detailed route left a short and
+# end-of-line keep-outs between such double-spaced nets and signal nets.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Flops in the SRAMs' pin gaps and beside the sensor's halo sat at the ends

@@ -130,8 +130,8 @@ set route_repair_hold  1
 set route_incremental  0
 
 # Hold moved by up to 60 ps between the repaired global route and the
-# final one, when congestion took the clock nets' non-default rules away
-# and gave them other routes, so hold at global route keeps a margin. At
+# final one, which gave the clock nets other routes, so hold at global
+# route keeps a margin. At
 # 20 ps it took 4,918 hold buffers, at 10 ps the full reroute after repair
 # left -7.0 ps, and 15 ps gave 2,767 with +1.6 ps left.
 set route_hold_margin  15
