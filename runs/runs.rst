@@ -94,6 +94,10 @@ release_0f82240 lane   2026-12-25  0f82240           sign-off      +14.4     0  
 release_0f82240 top    2026-12-25  0f82240           detail route  -8.1      -10.5     -9.1     3         1     .           28,324
 release_0f82240 top2   2026-12-25  0f82240           top ECO       +28.6     0         +9.5     .         341   .           .
 release_0f82240 top3   2026-12-25  0f82240           sign-off      +32.1     0         +7.2     .         4     4,318.2     28,401
+release_0c70636 lane   2026-12-27  0c70636           sign-off      +14.4     0         +4.4     0         0     2,461.8     17,458
+release_0c70636 top    2026-12-27  0c70636           detail route  -6.3      -6.9      -8.0     3         0     .           28,172
+release_0c70636 top2   2026-12-27  0c70636           top ECO       +22.4     0         +10.4    .         0     .           .
+release_0c70636 top3   2026-12-27  0c70636           sign-off      +35.2     0         +10.4    .         0     4,305.6     28,275
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -218,4 +222,7 @@ The ``release_0f82240`` rows are the fifth release run (record
 the top with its global route's timing and the violation left by its
 detailed route, ``top2`` the top after its ECO with the ECO stage's own
 extraction and the violations that the router's report names, and
-``top3`` the top's sign-off.
+``top3`` the top's sign-off. The ``release_0c70636`` rows are the same
+for one ``make signoff`` of commit 0c70636, whose top's clock tree carries
+no non-default rule (record ``release_0c70636.rst``); both levels give
+SIGNOFF PASS.

@@ -13,19 +13,19 @@ vpu_lane,synth_cells,14466
 vpu_lane,timed_endpoints,12898
 vpu_lane,wire_length_um,125864
 vpu_top,bench_lane_result_pct,100
-vpu_top,cell_area_um2,4318.25
+vpu_top,cell_area_um2,4305.56
 vpu_top,core_area_um2,47644.7
 vpu_top,die_area_um2,48166.9
 vpu_top,excepted_endpoints,1432
 vpu_top,exceptions,14
-vpu_top,hold_slack_ns,0.007166
+vpu_top,hold_slack_ns,0.010355
 vpu_top,max_delays_ns,14.222
 vpu_top,period_ns,1.111
-vpu_top,power_mw,23.6219
-vpu_top,setup_slack_ns,0.032138
+vpu_top,power_mw,89.1486
+vpu_top,setup_slack_ns,0.035159
 vpu_top,synth_cells,21373
 vpu_top,timed_endpoints,31254
-vpu_top,wire_length_um,368192
+vpu_top,wire_length_um,368251
 vpu_top_eco1,bench_lane_result_pct,100
 vpu_top_eco1,cell_area_um2,4562.81
 vpu_top_eco1,core_area_um2,47458.9
