@@ -18,7 +18,7 @@ is seen at the ports and registers (both in `doc/`).
 
 The picture shows the assembled top level from its merged GDS, with the
 power mesh on M7 to M9 hidden (the command of `make top-gds-picture`, run
-by hand on run `release_0f82240`, whose top is not signed off): the four
+by hand on run `release_0c70636`, whose lane and top are signed off): the four
 lanes in a row along the north
 edge, each with its four register-file banks at its north edge, and the
 strip along the south with the load-queue SRAMs at its west end, the
@@ -28,63 +28,49 @@ of `make top-picture`), is from the same run. The routed lane,
 `doc/images/vpu_lane_routed.png` (`make lane-picture`), is release 2.0's
 signed-off lane of run `release_40d5ce9`.
 
-## Status: release 2.0 in development, not signed off
+## Status: release 2.0 in development, both levels signed off
 
 The head of the main branch is the base-layer rebuild for release 2.0:
 ECO 1 merged into the RTL, and both levels rebuilt to win back power and
 hold buffers, to balance the top's clock into the lanes and to add spare
 cells (Bakewell-VPU Specification, section 13, reviewed as Y1 to Y10).
-**The lane is signed off at commit 0f82240 (and at 40d5ce9, with the same
-result); the top and so the block are not: one short that the top's
-detailed route left fails its sign-off.**
+**Both levels are signed off at commit 0c70636: SIGNOFF PASS vpu_lane and
+SIGNOFF PASS vpu_top.** Release 2.0 is not released: `make signoff` exits
+1 on the project's flat timing at SS (below), the lane's hold is 0.5 ps
+under release 1.1's, and `signoff run --release` has not run on the top.
 
-The newest run is the fifth release run, a clean clone built by `make
-signoff NUM_THREADS=12 SIGNOFF_JOBS=3` (run `release_0f82240`, record
-`runs/release_0f82240.rst`). It started from commit 89d278b and was
-fast-forwarded to commit 0f82240 while it ran, each time before the
-stages that read the changed lines; the stamps of finished stages then no
-longer matched, so `make signoff` was stopped before it rebuilt the top,
-and its last steps ran by hand as the Makefile's recipe gives them
-(record, section 3). It is not a single invocation from one commit.
+The newest run is the sixth release run, a clean clone of commit 0c70636
+built by one `make signoff NUM_THREADS=12 SIGNOFF_JOBS=3` with nothing
+changed while it ran (run `release_0c70636`, record
+`runs/release_0c70636.rst`). The top's clock tree carries no non-default
+rule (`flow/vpu_top/clock.tcl`); its detailed route ended without
+violations after six iterations, and the ECO's route after four.
 
-- **`vpu_lane`: SIGNOFF PASS**, and `signoff run --release` gives
-  **SIGNOFF PASS vpu_lane**: setup +14.4 ps, hold +4.4 ps, power
+- **`vpu_lane`: SIGNOFF PASS**: setup +14.4 ps, hold +4.4 ps, power
   16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells; the
-  same build as run `release_40d5ce9`'s lane.
-- **`vpu_top`: SIGNOFF FAIL** (26 passed; failed `routing`, `lvs`,
-  `levels`). `lvs` and `routing` find one short, `_01206_` (an OA22
-  input) to the root net of the scoreboard clock gate
-  `u_scoreboard.g_fma_slot[3]`, and `routing` three end-of-line keep-out
-  violations on M3 beside it, all in the cluster of the scoreboard's
-  clock gates and root buffers (x 157 to 160 um, y 17 to 20 um). The
-  detailed route, which now ends after 12 iterations, left the short, and
-  the ECO's round of rerouting routed both nets again without clearing it.
-  `levels` failed because the lane's GDS was streamed again, equal but for
-  its date, after the lane's sign-off had judged it (record, section 3).
-  Everything else passes: setup +32.1 ps, hold +7.2 ps, `clocks` and
-  `electrical` (both failed in a trial on run `release_40d5ce9`'s ECO
-  layout, and the ECO now meets them), `drc`, power 23.62 mW (a trial
-  sign-off without the bench read 89.14 mW on the previous run's layout;
-  not looked into).
+  same build as runs `release_40d5ce9` and `release_0f82240`, where
+  `signoff run --release` also gave **SIGNOFF PASS vpu_lane**.
+- **`vpu_top`: SIGNOFF PASS** (29 passed): setup +35.2 ps at SS, hold
+  +10.4 ps at FF, power 89.15 mW, IR drop 0.55%, 28,275 placed cells,
+  `routing`, `lvs`, `drc` and `levels` passing with no router or DRC
+  violation.
 - **The floorplan check** ran in the release run on the top that it
-  built: every target met (aspect 2.47, pin edges, lanes
-  in a row with channels of at most 10 um, the sensor and its halo, the
-  SRAMs' sides, layers, chains).
+  built: every target met (aspect, pin edges, lanes in a row with
+  channels of at most 10 um, the sensor and its halo, the SRAMs' sides,
+  layers, chains).
 - **Flat timing and the project's checks** on the final netlists and
   sign-off's parasitics: scan shift on both netlists and the four-state
   reset simulation pass; flat timing at FF in the functional mode passes
-  (hold +4.4 ps); at SS it fails, setup -11.4 ps from the port
-  `scan_in[14]` to `u_lane3/op_limit0_pin[0]_reg/SI` through a 187 ps hold
-  buffer in the lane (+10.3 ps on the previous run's ECO layout). The
-  lanes' mean register arrivals are within 4.4 ps of the top's. Flat
-  timing in shift, `check_targets` (top hold buffers 2,835, lane 508;
-  spare cells 368 and 192) and `check_lane_loads` (heaviest lane output
-  load 26.55 fF) pass.
+  (hold +4.4 ps); **at SS it fails**, setup -7.4 ps from the port
+  `scan_in[14]` to `u_lane3/op_limit0_pin[0]_reg/SI` through a 184.6 ps
+  hold buffer in the lane (-11.4 ps in run `release_0f82240`), so `make
+  signoff` ends with `signoff: base failed`. The lanes' mean register
+  arrivals are within 6.5 ps of the top's. Flat timing in shift,
+  `check_targets` (top hold buffers 2,698, lane 508; spare cells 368 and
+  192) and `check_lane_loads` (heaviest lane output load 26.39 fF) pass.
 
-The store engine's clock-gate enable, the one endpoint that failed the
-top's sign-off in run `release_d59ddad` (-1.8 ps), has +164.9 ps at SS in
-this run's sign-off timing; `flow/lib/eco_vt.tcl` found no path under its
-5 ps margin and no pin over its slew limit, and swapped nothing.
+The ECO's `flow/lib/eco_vt.tcl` found no path under its 5 ps margin and
+no pin over its slew limit in run `release_0c70636`, and swapped nothing.
 
 **Release 1.1 stands on commit b3a3407** (layout from commit cb744c9, run
 `release_cb744c9`): release 1.0 with ECO 1. `vpu_top_eco1`, the changed
@@ -123,7 +109,8 @@ head:
   top-power` estimates the workload's power at any stage.
 
 The targets of release 2.0 against the figures so far are given below,
-each naming its run: `release_0f82240` (commit 0f82240; lane SIGNOFF
+each naming its run: `release_0c70636` (commit 0c70636; lane and top
+SIGNOFF PASS), `release_0f82240` (commit 0f82240; lane SIGNOFF
 PASS, top SIGNOFF FAIL on `routing`, `lvs` and `levels`),
 `release_40d5ce9` (commit 40d5ce9; lane sign-off, SIGNOFF PASS),
 `release_2919f7f` (commit 2919f7f; the routed and ECO'd
@@ -133,15 +120,15 @@ d59ddad; the top's ECO and partial sign-off).
 | Target | Bound | Release 1.1 | Release 2.0 so far |
 |---|---|---|---|
 | Lane power | at most 27.5 mW | 30.60 mW (sign-off) | 16.38 mW at sign-off (`release_40d5ce9`) |
-| Block power | at most 164.0 mW | 182.31 mW (sign-off) | 23.62 mW at the top's sign-off of `release_0f82240` (`goals` passed; the top failed elsewhere), against 89.14 mW in a trial sign-off without the bench on `release_40d5ce9`'s layout: not looked into; not signed off |
-| Lane hold buffers | at most 739 | 1,478 | 508 (`release_0f82240`, `scripts/check_targets.tcl`) |
-| Top hold buffers | at most 4,412 | 8,825 at global route | 2,835 after the ECO (`release_0f82240`, `scripts/check_targets.tcl`) |
-| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | -0.2, -0.3, -1.1, -4.4 ps after the ECO (`release_0f82240`, flat timing, func SS) |
-| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 241.4 ps (`u_lane0/cmp_valid`), scan_out at most 228.6 ps; loads at most 26.55 fF (`release_0f82240`, flat timing func SS and `check_lane_loads`) |
-| Lane utilization | 53% within a point | 53.5% | 52.6% (`release_40d5ce9`) |
+| Block power | at most 164.0 mW | 182.31 mW (sign-off) | 89.15 mW at the top's sign-off (`release_0c70636`); `release_0f82240`'s sign-off read 23.62 mW, not explained |
+| Lane hold buffers | at most 739 | 1,478 | 508 (`release_0c70636`, `scripts/check_targets.tcl`) |
+| Top hold buffers | at most 4,412 | 8,825 at global route | 2,698 after the ECO (`release_0c70636`, `scripts/check_targets.tcl`) |
+| Lanes' clock | mean register arrival within 10 ps of the top's, flat, SS | +21.1, -26.7, -49.6, +36.7 ps | +6.5, +4.2, +2.8, +5.4 ps after the ECO (`release_0c70636`, flat timing, func SS) |
+| Lane outputs | within 278 ps in flat timing; load at most the lane SDC's 30 fF | scan_out up to 371.5 ps; loads up to 29.6 fF | at most 247.7 ps (`u_lane0/cmp_valid`), scan_out at most 224.9 ps; loads at most 26.39 fF (`release_0c70636`, flat timing func SS and `check_lane_loads`) |
+| Lane utilization | 53% within a point | 53.5% | 52.6% (`release_0c70636`) |
 | Lane outline | at most 6,750 um2 | 77.76 x 85.86 um | 77.76 x 86.40 um (6,718.5 um2), following synthesis by one row pair |
 | Die | 345.06 x 139.05 um, at most 48,600 um2 | 345.06 x 139.05 um | 345.06 x 139.59 um (48,166.9 um2), following the lane |
-| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +14.4 / +4.4 ps at sign-off (`release_40d5ce9`, `release_0f82240`): hold 0.5 ps short; top +32.1 / +7.2 ps at sign-off of `release_0f82240` (setup 0.9 ps under release 1.1's), whose top failed `routing`, `lvs` and `levels` |
+| Setup / hold | at least release 1.1's | lane +3.0 / +4.9, top +33.0 / +2.7 ps (sign-off) | lane +14.4 / +4.4 ps at sign-off (`release_0c70636`): hold 0.5 ps short; top +35.2 / +10.4 ps at sign-off (`release_0c70636`) |
 | Spare cells | about 1% of each level | none | lane 192 (1.10%), top 368 (1.31%), each quadrant a tenth or more (`release_2919f7f`) |
 
 ### ECO 1 at the head
@@ -199,43 +186,32 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 - Release 1.1: ECO 1's layout (run `release_cb744c9`, commit cb744c9) with SIGNOFF PASS for `vpu_top_eco1`, its `[frozen]` table and goals met, and `signoff run --release` gives SIGNOFF PASS vpu_top_eco1.
 - ECO 1 as a scripted stage on release 1.0's final database, with its own sign-off configuration (on release 1.1's commit).
 - Hand-off views of release 1.1 (`make eco1-views eco1-hold-views` on its commit): GDS, LEF, early and late Liberty at SS, TT and FF, netlist, SPEF and SDC per mode for both levels, and the sensor's views; all read back, and every Liberty arc checked against its routed database.
-- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9, and SIGNOFF PASS with `--release` (run `release_40d5ce9`); the same again in run `release_0f82240`.
-- The top's floorplan targets are a step of `make signoff` (a missing top database fails), and run `release_0f82240` met every one of them on the top that it built.
+- Release 2.0's lane: SIGNOFF PASS from the clean-checkout `make signoff` of commit 40d5ce9, and SIGNOFF PASS with `--release` (run `release_40d5ce9`); the same again in runs `release_0f82240` and `release_0c70636`.
+- Release 2.0's top: SIGNOFF PASS from one clean-checkout `make signoff` of commit 0c70636 (run `release_0c70636`), with no router violation after the detailed route or the ECO.
+- The top's floorplan targets are a step of `make signoff` (a missing top database fails), and runs `release_0f82240` and `release_0c70636` met every one of them on the tops that they built.
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
 
 ## Open
 
 Release 2.0 is open. What it still needs:
 
-- **The scoreboard's clock-gate cluster.** In both recent release runs
-  the top's detailed route circled in the cluster of the scoreboard's
-  five clock gates, their root buffers (whose nets carry the tree's
-  double-spacing rule) and a dozen delay buffers, within 3 um of each
-  other at x 157 to 160 um, y 17 to 20 um. Run `release_0f82240` ends the
-  route after 12 iterations and leaves the one short there to the ECO's
-  round of rerouting, which did not clear it: the top's sign-off fails
-  `routing` and `lvs` on it (record, section 4). The cure is not yet
-  chosen (room around the cluster at placement, or the root nets without
-  the rule); a trial routing the two nets again without the rule had not
-  ended when the session landed.
-- **A release run from one invocation.** Run `release_0f82240` was
-  fast-forwarded three times; the stamps then made `make signoff` rebuild
-  the lane's last stages, which it was stopped from carrying on into the
-  top, and its last steps ran by hand. The lane's GDS was written again
-  after its sign-off, so the top's `levels` check failed.
-- **Flat timing at SS.** -11.4 ps in the functional mode from `scan_in[14]`
-  to `u_lane3/op_limit0_pin[0]_reg/SI`, through a 187 ps hold buffer in
-  the lane; +10.3 ps on run `release_40d5ce9`'s ECO layout.
-- **The router's report after an ECO.** In a session that reads the
-  routed database back, the router names about 340 violations that the
-  sign-off's `drc` does not find (run `release_40d5ce9`'s ECO layout
-  passed `drc` and `routing` with 342 named); the ECO reports them and
-  does not fail on them.
-- **Power.** 23.62 mW at the top's sign-off of run `release_0f82240`
-  against 89.14 mW in a trial sign-off on the previous run's layout; the
-  difference (in the macros) has not been looked into.
-- **Lane hold.** +4.4 ps at sign-off (run `release_40d5ce9`), 0.5 ps under
-  release 1.1's +4.9 ps, which release 2.0 is to keep.
+- **Flat timing at SS.** -7.4 ps in the functional mode from `scan_in[14]`
+  to `u_lane3/op_limit0_pin[0]_reg/SI`, through a 184.6 ps hold buffer in
+  the lane (run `release_0c70636`; -11.4 ps in run `release_0f82240`).
+  It is the one step of `make signoff` that fails, so the target exits 1.
+- **`signoff run --release`** has not run on the top of release 2.0.
+- **The router's report after an ECO.** On run `release_40d5ce9`'s ECO
+  layout the router named 342 violations in a session that read the
+  routed database back, which the sign-off's `drc` and `routing` did not
+  find; that layout's clock tree carried non-default rules. In run
+  `release_0c70636` the ECO's route ended with none named. The ECO
+  reports what the router names and does not fail on it.
+- **Power.** 89.15 mW at the top's sign-off of run `release_0c70636`,
+  against 23.62 mW at that of run `release_0f82240`; the lower figure has
+  not been explained.
+- **Lane hold.** +4.4 ps at sign-off (runs `release_40d5ce9` to
+  `release_0c70636`), 0.5 ps under release 1.1's +4.9 ps, which release
+  2.0 is to keep.
 - **The lane's outline** follows its synthesized area and grew by one row
   pair (77.76 x 86.40 um); the top's die follows it (345.06 x 139.59 um).
 - **Sign-off reads one Liberty a corner** for a hardened block, so the
@@ -247,8 +223,9 @@ Release 2.0 is open. What it still needs:
   only its SRAM, clock and hold classes are quoted. The block's 89.17 mW
   is sign-off's figure on a layout that missed setup (run
   `release_2919f7f`).
-- **Pictures.** The routed top and the assembled GDS at the head of this
-  file are of run `release_0f82240`, whose top is not signed off.
+- **Pictures.** The routed lane is of run `release_40d5ce9`, whose lane
+  sign-off figures runs `release_0f82240` and `release_0c70636` repeat;
+  the routed top and the assembled GDS are of run `release_0c70636`.
 - **`tests/checks/run.sh`** has not run as a whole on a release-2.0 build
   (it last ran on run `release_2919f7f`'s build, where every bad input
   failed as it should); its new router-report cases were run on their own.
