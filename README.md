@@ -48,8 +48,9 @@ violations after six iterations, and the ECO's route after four.
 
 - **`vpu_lane`: SIGNOFF PASS**: setup +14.4 ps, hold +4.4 ps, power
   16.38 mW, utilization 52.6%, IR drop 0.19%, 17,458 placed cells; the
-  same build as runs `release_40d5ce9` and `release_0f82240`, where
-  `signoff run --release` also gave **SIGNOFF PASS vpu_lane**.
+  same sign-off figures as runs `release_40d5ce9` and `release_0f82240`,
+  where `signoff run --release` also gave **SIGNOFF PASS vpu_lane** (not
+  run on this build).
 - **`vpu_top`: SIGNOFF PASS** (29 passed): setup +35.2 ps at SS, hold
   +10.4 ps at FF, power 89.15 mW, IR drop 0.55%, 28,275 placed cells,
   `routing`, `lvs`, `drc` and `levels` passing with no router or DRC
