@@ -13,6 +13,10 @@ STAGE    := flow/lib/stage.sh
 LANE     := $(BUILD)/vpu_lane
 TOP      := $(BUILD)/vpu_top
 
+# Every target-specific variable is private: it reaches its own target's
+# recipe and no prerequisite's, so a stage gets the same variables whichever
+# target reaches it first (tests/flow/check_stage_vars.py).
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -43,34 +47,34 @@ flow: lane-report lane-final top-report top-final
 # vpu_lane
 # ----------------------------------------------------------------------------
 
-lane-synth: export BLOCK := vpu_lane
-lane-synth: export BLOCK_DIR := $(LANE)
+lane-synth: private export BLOCK := vpu_lane
+lane-synth: private export BLOCK_DIR := $(LANE)
 lane-synth:
 	@$(STAGE) $(LANE) synth "$(COMMON_RTL) $(LANE_RTL) $(SYNTH_FLOW) flow/vpu_lane/setup.tcl" \
 	  $(YOSYS) flow/lib/synth.tcl
 	@grep -E " cells$$|Chip area" $(LANE)/synth_stat.rpt
 
-lane-scan: export BLOCK := vpu_lane
-lane-scan: export BLOCK_DIR := $(LANE)
+lane-scan: private export BLOCK := vpu_lane
+lane-scan: private export BLOCK_DIR := $(LANE)
 lane-scan: lane-synth
 	@$(STAGE) $(LANE) scan "$(LANE)/synth.stamp $(SCAN_FLOW) flow/vpu_lane/setup.tcl" \
 	  $(OPENROAD) flow/lib/scan.tcl
 
-lane-floorplan: export BLOCK := vpu_lane
-lane-floorplan: export BLOCK_DIR := $(LANE)
+lane-floorplan: private export BLOCK := vpu_lane
+lane-floorplan: private export BLOCK_DIR := $(LANE)
 lane-floorplan: lane-scan
 	@$(STAGE) $(LANE) floorplan "$(LANE)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/floorplan.tcl flow/vpu_lane/pdn.tcl" \
 	  $(OPENROAD) flow/lib/floorplan.tcl
 
-lane-place: export BLOCK := vpu_lane
-lane-place: export BLOCK_DIR := $(LANE)
+lane-place: private export BLOCK := vpu_lane
+lane-place: private export BLOCK_DIR := $(LANE)
 lane-place: lane-floorplan
 	@$(STAGE) $(LANE) place "$(LANE)/floorplan.stamp $(PLACE_FLOW) flow/vpu_lane/setup.tcl flow/vpu_lane/func.sdc" \
 	  $(OPENROAD) flow/lib/place.tcl
 
-lane-report: export BLOCK := vpu_lane
-lane-report: export BLOCK_DIR := $(LANE)
-lane-report: export QT_QPA_PLATFORM := offscreen
+lane-report: private export BLOCK := vpu_lane
+lane-report: private export BLOCK_DIR := $(LANE)
+lane-report: private export QT_QPA_PLATFORM := offscreen
 lane-report: lane-place
 	@MODE=func  $(STAGE) $(LANE) report_func  "$(LANE)/place.stamp $(REPORT_FLOW) flow/vpu_lane/func.sdc" \
 	  $(OPENROAD) flow/lib/report.tcl
@@ -81,22 +85,23 @@ lane-report: lane-place
 # Workload power at TT of a stage from the clock tree on (POWER_DB, by
 # default the level's latest), by class. The activity is the bench's
 # sustained workload run on the RTL, renamed to each level's netlist.
+# ACTIVITY_STAGE is expanded in the recipe that runs it.
 ACTIVITY        := $(BUILD)/power
 ACTIVITY_INPUTS := $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) tb/vpu_tb.sv tb/vpu_sensor_stim_pkg.sv \
   $(sort $(wildcard views/sram/*.v tests/cases/workload.*)) views/sensor/droop_thermal_sensor_model.sv \
   tests/models/icg_cell.v tests/power/activity.sh tests/power/flatten_saif tests/power/power_trace.sv
-ACTIVITY_STAGE  := BUILD=$(BUILD) $(STAGE) $(ACTIVITY) activity "$(ACTIVITY_INPUTS)" sh tests/power/activity.sh
+ACTIVITY_STAGE   = BUILD=$(BUILD) $(STAGE) $(ACTIVITY) activity "$(ACTIVITY_INPUTS)" sh tests/power/activity.sh
 
 POWER_STAGES  := clock.odb:clock route.odb:route final.odb:detail eco.odb:eco
 power_stage    = $(patsubst $(1):%,%,$(filter $(1):%,$(POWER_STAGES)))
 LANE_POWER_DB := $(or $(POWER_DB),$(notdir $(lastword $(LANE)/clock.odb $(wildcard $(LANE)/route.odb $(LANE)/final.odb))))
 LANE_POWER    := $(LANE)/power_$(basename $(LANE_POWER_DB))
 
-lane-power: export BLOCK := vpu_lane
-lane-power: export BLOCK_DIR := $(LANE)
-lane-power: export POWER_DB := $(LANE_POWER_DB)
-lane-power: export POWER_SCOPE := vpu_tb/dut/u_lane0
-lane-power: export POWER_ACTIVITY := $(ACTIVITY)/lane.saif
+lane-power: private export BLOCK := vpu_lane
+lane-power: private export BLOCK_DIR := $(LANE)
+lane-power: private export POWER_DB := $(LANE_POWER_DB)
+lane-power: private export POWER_SCOPE := vpu_tb/dut/u_lane0
+lane-power: private export POWER_ACTIVITY := $(ACTIVITY)/lane.saif
 lane-power: lane-$(call power_stage,$(LANE_POWER_DB))
 	@$(ACTIVITY_STAGE)
 	@$(STAGE) $(LANE) $(notdir $(LANE_POWER)) "$(LANE)/$(call power_stage,$(LANE_POWER_DB)).stamp $(ACTIVITY)/activity.stamp $(OPEN_FLOW) flow/lib/power.tcl flow/vpu_lane/func.sdc" \
@@ -104,22 +109,22 @@ lane-power: lane-$(call power_stage,$(LANE_POWER_DB))
 	@grep -hE "^Parasitics|^Annotated|^Total" $(LANE_POWER).log
 	@scripts/power_classes $(LANE_POWER)/instances.tsv $(LANE_POWER)/netlist.v
 
-lane-clock: export BLOCK := vpu_lane
-lane-clock: export BLOCK_DIR := $(LANE)
+lane-clock: private export BLOCK := vpu_lane
+lane-clock: private export BLOCK_DIR := $(LANE)
 lane-clock: lane-place
 	@$(STAGE) $(LANE) clock "$(LANE)/place.stamp $(CLOCK_FLOW) flow/vpu_lane/setup.tcl flow/vpu_lane/clock.tcl flow/vpu_lane/func.sdc" \
 	  $(OPENROAD) flow/vpu_lane/clock.tcl
 	@grep -hE "^worst slack|^tns|^SLVT|^Mean register|^Hung" $(LANE)/clock.log
 
-lane-route: export BLOCK := vpu_lane
-lane-route: export BLOCK_DIR := $(LANE)
+lane-route: private export BLOCK := vpu_lane
+lane-route: private export BLOCK_DIR := $(LANE)
 lane-route: lane-clock
 	@$(STAGE) $(LANE) route "$(LANE)/clock.stamp $(CLOCK_FLOW) flow/lib/route.tcl flow/vpu_lane/setup.tcl flow/vpu_lane/func.sdc" \
 	  $(OPENROAD) flow/lib/route.tcl
 	@grep -hE "^worst slack|^tns|^Total |^SLVT" $(LANE)/route.log
 
-lane-detail: export BLOCK := vpu_lane
-lane-detail: export BLOCK_DIR := $(LANE)
+lane-detail: private export BLOCK := vpu_lane
+lane-detail: private export BLOCK_DIR := $(LANE)
 lane-detail: lane-route
 	@$(STAGE) $(LANE) detail "$(LANE)/route.stamp $(OPEN_FLOW) flow/lib/detail.tcl flow/vpu_lane/setup.tcl" \
 	  $(OPENROAD) flow/lib/detail.tcl
@@ -127,8 +132,8 @@ lane-detail: lane-route
 
 # The nets of any violation that the detailed route leaves are routed
 # again (flow/lib/route_fix.tcl); with none, the stage changes nothing.
-lane-fix: export BLOCK := vpu_lane
-lane-fix: export BLOCK_DIR := $(LANE)
+lane-fix: private export BLOCK := vpu_lane
+lane-fix: private export BLOCK_DIR := $(LANE)
 lane-fix: lane-detail
 	@$(STAGE) $(LANE) fix "$(LANE)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/lib/drc_fix.tcl flow/vpu_lane/setup.tcl" \
 	  $(OPENROAD) flow/lib/route_fix.tcl
@@ -138,8 +143,8 @@ lane-gds: lane-fix
 	@$(STAGE) $(LANE) gds "$(LANE)/fix.stamp flow/lib/stream.sh" \
 	  sh flow/lib/stream.sh $(LANE) vpu_lane
 
-lane-views: export BLOCK := vpu_lane
-lane-views: export BLOCK_DIR := $(LANE)
+lane-views: private export BLOCK := vpu_lane
+lane-views: private export BLOCK_DIR := $(LANE)
 # The abstract, parasitics and insertion come first, then the early and
 # late Liberty that the top reads, one session a corner for each. The
 # three corners run side by side, each in its own log: only SS writes the
@@ -157,8 +162,8 @@ lane-views: lane-fix
 	@cp flow/vpu_lane/func.sdc  $(LANE)/views/vpu_lane_func.sdc
 	@cp flow/vpu_lane/shift.sdc $(LANE)/views/vpu_lane_shift.sdc
 
-lane-netlist: export BLOCK := vpu_lane
-lane-netlist: export BLOCK_DIR := $(LANE)
+lane-netlist: private export BLOCK := vpu_lane
+lane-netlist: private export BLOCK_DIR := $(LANE)
 lane-netlist: lane-fix
 	@$(STAGE) $(LANE) netlist "$(LANE)/fix.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
 	  $(OPENROAD) flow/lib/netlist.tcl
@@ -166,30 +171,30 @@ lane-netlist: lane-fix
 lane-final: lane-gds lane-views lane-netlist
 
 # The routed lane's picture for the documents
-lane-picture: export BLOCK := vpu_lane
-lane-picture: export BLOCK_DIR := $(LANE)
-lane-picture: export QT_QPA_PLATFORM := offscreen
+lane-picture: private export BLOCK := vpu_lane
+lane-picture: private export BLOCK_DIR := $(LANE)
+lane-picture: private export QT_QPA_PLATFORM := offscreen
 lane-picture: lane-fix
 	PICTURE_DB=final.odb PICTURE_WIDTH=800 PICTURE_OUT=doc/images/vpu_lane_routed.png $(OPENROAD) flow/lib/picture.tcl
 
 # The placed lane's spare cells for the integration notes
-lane-spares-picture: export BLOCK := vpu_lane
-lane-spares-picture: export BLOCK_DIR := $(LANE)
-lane-spares-picture: export QT_QPA_PLATFORM := offscreen
+lane-spares-picture: private export BLOCK := vpu_lane
+lane-spares-picture: private export BLOCK_DIR := $(LANE)
+lane-spares-picture: private export QT_QPA_PLATFORM := offscreen
 lane-spares-picture: lane-place
 	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_lane_spares.png openroad -gui -no_init -threads $(NUM_THREADS) -exit flow/lib/spares_picture.tcl
 
 # The placed top's spare cells for the integration notes
-top-spares-picture: export BLOCK := vpu_top
-top-spares-picture: export BLOCK_DIR := $(TOP)
-top-spares-picture: export QT_QPA_PLATFORM := offscreen
+top-spares-picture: private export BLOCK := vpu_top
+top-spares-picture: private export BLOCK_DIR := $(TOP)
+top-spares-picture: private export QT_QPA_PLATFORM := offscreen
 top-spares-picture: top-place
 	PICTURE_DB=placed.odb PICTURE_OUT=doc/images/vpu_top_spares.png openroad -gui -no_init -threads $(NUM_THREADS) -exit flow/lib/spares_picture.tcl
 
 # The routed top's picture for the documents
-top-picture: export BLOCK := vpu_top
-top-picture: export BLOCK_DIR := $(TOP)
-top-picture: export QT_QPA_PLATFORM := offscreen
+top-picture: private export BLOCK := vpu_top
+top-picture: private export BLOCK_DIR := $(TOP)
+top-picture: private export QT_QPA_PLATFORM := offscreen
 top-picture: top-eco
 	PICTURE_DB=eco.odb PICTURE_OUT=doc/images/vpu_top_routed.png $(OPENROAD) flow/lib/picture.tcl
 
@@ -197,14 +202,14 @@ top-picture: top-eco
 top-gds-picture: top-gds
 	klayout -b -r flow/lib/gds_picture.py -rd gds=$(TOP)/eco.gds -rd out=doc/images/vpu_top_assembled.png -rd width=1600
 
-lane-checks: export BLOCK := vpu_lane
-lane-checks: export BLOCK_DIR := $(LANE)
+lane-checks: private export BLOCK := vpu_lane
+lane-checks: private export BLOCK_DIR := $(LANE)
 lane-checks: lane-place
 	MODE=func  $(OPENROAD) flow/lib/checks.tcl
 	MODE=shift $(OPENROAD) flow/lib/checks.tcl
 
-lane-abstract: export BLOCK := vpu_lane
-lane-abstract: export BLOCK_DIR := $(LANE)
+lane-abstract: private export BLOCK := vpu_lane
+lane-abstract: private export BLOCK_DIR := $(LANE)
 lane-abstract: lane-clock
 	@$(STAGE) $(LANE) abstract "$(LANE)/clock.stamp $(OPEN_FLOW) flow/lib/abstract.tcl flow/lib/model.tcl flow/vpu_lane/func.sdc" \
 	  sh -c 'for corner in SS TT FF; do CORNER=$$corner VIEW_DB=clock.odb VIEW_DIR=$(LANE) $(OPENROAD) flow/lib/abstract.tcl || exit 1; done'
@@ -213,34 +218,34 @@ lane-abstract: lane-clock
 # vpu_top
 # ----------------------------------------------------------------------------
 
-top-synth: export BLOCK := vpu_top
-top-synth: export BLOCK_DIR := $(TOP)
+top-synth: private export BLOCK := vpu_top
+top-synth: private export BLOCK_DIR := $(TOP)
 top-synth:
 	@$(STAGE) $(TOP) synth "$(COMMON_RTL) $(TOP_RTL) rtl/lane/vpu_lane.sv $(SENSOR_VIEWS) $(SYNTH_FLOW) flow/vpu_top/setup.tcl" \
 	  $(YOSYS) flow/lib/synth.tcl
 	@grep -E " cells$$|Chip area" $(TOP)/synth_stat.rpt
 
-top-scan: export BLOCK := vpu_top
-top-scan: export BLOCK_DIR := $(TOP)
+top-scan: private export BLOCK := vpu_top
+top-scan: private export BLOCK_DIR := $(TOP)
 top-scan: top-synth lane-views
 	@$(STAGE) $(TOP) scan "$(TOP)/synth.stamp $(LANE)/views.stamp $(SCAN_FLOW) flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/scan.tcl
 
-top-floorplan: export BLOCK := vpu_top
-top-floorplan: export BLOCK_DIR := $(TOP)
+top-floorplan: private export BLOCK := vpu_top
+top-floorplan: private export BLOCK_DIR := $(TOP)
 top-floorplan: top-scan
 	@$(STAGE) $(TOP) floorplan "$(TOP)/scan.stamp $(OPEN_FLOW) flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl" \
 	  $(OPENROAD) flow/lib/floorplan.tcl
 
-top-place: export BLOCK := vpu_top
-top-place: export BLOCK_DIR := $(TOP)
+top-place: private export BLOCK := vpu_top
+top-place: private export BLOCK_DIR := $(TOP)
 top-place: top-floorplan
 	@$(STAGE) $(TOP) place "$(TOP)/floorplan.stamp $(PLACE_FLOW) flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
 	  $(OPENROAD) flow/lib/place.tcl
 
-top-report: export BLOCK := vpu_top
-top-report: export BLOCK_DIR := $(TOP)
-top-report: export QT_QPA_PLATFORM := offscreen
+top-report: private export BLOCK := vpu_top
+top-report: private export BLOCK_DIR := $(TOP)
+top-report: private export QT_QPA_PLATFORM := offscreen
 top-report: top-place
 	@MODE=func  $(STAGE) $(TOP) report_func  "$(TOP)/place.stamp $(REPORT_FLOW) flow/vpu_top/func.sdc" \
 	  $(OPENROAD) flow/lib/report.tcl
@@ -252,11 +257,11 @@ top-report: top-place
 TOP_POWER_DB := $(or $(POWER_DB),$(notdir $(lastword $(TOP)/clock.odb $(wildcard $(TOP)/route.odb $(TOP)/final.odb $(TOP)/eco.odb))))
 TOP_POWER    := $(TOP)/power_$(basename $(TOP_POWER_DB))
 
-top-power: export BLOCK := vpu_top
-top-power: export BLOCK_DIR := $(TOP)
-top-power: export POWER_DB := $(TOP_POWER_DB)
-top-power: export POWER_SCOPE := vpu_tb/dut
-top-power: export POWER_ACTIVITY := $(ACTIVITY)/top.saif
+top-power: private export BLOCK := vpu_top
+top-power: private export BLOCK_DIR := $(TOP)
+top-power: private export POWER_DB := $(TOP_POWER_DB)
+top-power: private export POWER_SCOPE := vpu_tb/dut
+top-power: private export POWER_ACTIVITY := $(ACTIVITY)/top.saif
 top-power: top-$(call power_stage,$(TOP_POWER_DB))
 	@$(ACTIVITY_STAGE)
 	@$(STAGE) $(TOP) $(notdir $(TOP_POWER)) "$(TOP)/$(call power_stage,$(TOP_POWER_DB)).stamp $(LANE)/views.stamp $(ACTIVITY)/activity.stamp $(OPEN_FLOW) flow/lib/power.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
@@ -264,29 +269,29 @@ top-power: top-$(call power_stage,$(TOP_POWER_DB))
 	@grep -hE "^Parasitics|^Annotated|^Total" $(TOP_POWER).log
 	@scripts/power_classes $(TOP_POWER)/instances.tsv $(TOP_POWER)/netlist.v
 
-top-clock: export BLOCK := vpu_top
-top-clock: export BLOCK_DIR := $(TOP)
+top-clock: private export BLOCK := vpu_top
+top-clock: private export BLOCK_DIR := $(TOP)
 top-clock: top-place
 	@$(STAGE) $(TOP) clock "$(TOP)/place.stamp $(CLOCK_FLOW) flow/vpu_top/setup.tcl flow/vpu_top/clock.tcl flow/vpu_top/func.sdc" \
 	  $(OPENROAD) flow/vpu_top/clock.tcl
 	@grep -hE "^worst slack|^tns|^SLVT|^Mean register|^Hung| on .*driver arrival" $(TOP)/clock.log
 
-top-route: export BLOCK := vpu_top
-top-route: export BLOCK_DIR := $(TOP)
+top-route: private export BLOCK := vpu_top
+top-route: private export BLOCK_DIR := $(TOP)
 top-route: top-clock
 	@$(STAGE) $(TOP) route "$(TOP)/clock.stamp $(CLOCK_FLOW) flow/lib/route.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc" \
 	  $(OPENROAD) flow/lib/route.tcl
 	@grep -hE "^worst slack|^tns|^Total |^SLVT" $(TOP)/route.log
 
-top-detail: export BLOCK := vpu_top
-top-detail: export BLOCK_DIR := $(TOP)
+top-detail: private export BLOCK := vpu_top
+top-detail: private export BLOCK_DIR := $(TOP)
 top-detail: top-route
 	@$(STAGE) $(TOP) detail "$(TOP)/route.stamp $(OPEN_FLOW) flow/lib/detail.tcl flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/detail.tcl
 	@grep -hE "Number of violations|ANT-0002|DPL-0001" $(TOP)/detail.log | tail -n 3
 
-top-fix: export BLOCK := vpu_top
-top-fix: export BLOCK_DIR := $(TOP)
+top-fix: private export BLOCK := vpu_top
+top-fix: private export BLOCK_DIR := $(TOP)
 top-fix: top-detail
 	@$(STAGE) $(TOP) fix "$(TOP)/detail.stamp $(OPEN_FLOW) flow/lib/route_fix.tcl flow/lib/drc_fix.tcl flow/vpu_top/setup.tcl" \
 	  $(OPENROAD) flow/lib/route_fix.tcl
@@ -297,8 +302,8 @@ top-fix: top-detail
 # figures. Flat timing fails on the detailed route by design, so only its
 # hold lists are required. eco_vt.tcl then meets the setup that the ECO's
 # route leaves short by swapping cells to SLVT, with no wire changed.
-top-eco: export BLOCK := vpu_top
-top-eco: export BLOCK_DIR := $(TOP)
+top-eco: private export BLOCK := vpu_top
+top-eco: private export BLOCK_DIR := $(TOP)
 top-eco: top-fix lane-netlist lane-views
 	@$(STAGE) $(TOP) eco "$(TOP)/fix.stamp $(LANE)/netlist.stamp $(LANE)/views.stamp $(OPEN_FLOW) flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/netlist.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl flow/lib/drc_fix.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc scripts/flat_timing.tcl scripts/merge_boundary_spef" \
 	  sh -c '$(OPENROAD) flow/lib/extract.tcl && \
@@ -319,24 +324,24 @@ top-eco: top-fix lane-netlist lane-views
 # The top's GDS and netlist come from the hold ECO's database. The lanes'
 # layout comes from their own GDS, and the sensor is a black box with no
 # layout.
-top-gds: export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
-top-gds: export STREAM_GDS := $(LANE)/final.gds
-top-gds: export STREAM_EMPTY := droop_thermal_sensor
+top-gds: private export STREAM_LEFS := $(LANE)/views/vpu_lane.lef views/sensor/droop_thermal_sensor.lef
+top-gds: private export STREAM_GDS := $(LANE)/final.gds
+top-gds: private export STREAM_EMPTY := droop_thermal_sensor
 top-gds: top-eco lane-gds
 	@$(STAGE) $(TOP) gds "$(TOP)/eco.stamp $(LANE)/gds.stamp flow/lib/stream.sh" \
 	  sh flow/lib/stream.sh $(TOP) vpu_top eco
 
-top-netlist: export BLOCK := vpu_top
-top-netlist: export BLOCK_DIR := $(TOP)
-top-netlist: export NETLIST_DB := eco.odb
+top-netlist: private export BLOCK := vpu_top
+top-netlist: private export BLOCK_DIR := $(TOP)
+top-netlist: private export NETLIST_DB := eco.odb
 top-netlist: top-eco
 	@$(STAGE) $(TOP) netlist "$(TOP)/eco.stamp $(OPEN_FLOW) flow/lib/netlist.tcl" \
 	  $(OPENROAD) flow/lib/netlist.tcl
 
 top-final: top-gds top-netlist
 
-top-checks: export BLOCK := vpu_top
-top-checks: export BLOCK_DIR := $(TOP)
+top-checks: private export BLOCK := vpu_top
+top-checks: private export BLOCK_DIR := $(TOP)
 top-checks: top-place
 	MODE=func  $(OPENROAD) flow/lib/checks.tcl
 	MODE=shift $(OPENROAD) flow/lib/checks.tcl
@@ -365,8 +370,8 @@ lane-handoff: lane-views lane-netlist lane-gds
 # one corner per session. Its GDS already holds the lanes' layout. The SRAMs
 # have no layout in the kit and the sensor has none from its team, so the
 # GDS files hold them as empty cells.
-top-handoff: export BLOCK := vpu_top
-top-handoff: export BLOCK_DIR := $(TOP)
+top-handoff: private export BLOCK := vpu_top
+top-handoff: private export BLOCK_DIR := $(TOP)
 top-handoff: top-final lane-views
 	@$(STAGE) $(TOP) views "$(TOP)/eco.stamp $(LANE)/views.stamp $(SENSOR_VIEWS) $(OPEN_FLOW) flow/lib/views.tcl flow/lib/model.tcl flow/vpu_top/setup.tcl flow/vpu_top/func.sdc flow/vpu_top/shift.sdc" \
 	  sh -c 'for corner in SS TT FF; do CORNER=$$corner MODE=func VIEW_DB=eco.odb VIEW_DIR=$(TOP_VIEWS) $(OPENROAD) flow/lib/views.tcl || exit 1; done; \

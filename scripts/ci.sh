@@ -43,6 +43,7 @@ step model_fp        python3 model/test_vpu_fp.py
 step model_ops       python3 model/test_vpu_model.py
 step cases_current   bash -c 'python3 model/gen_cases.py && git diff --exit-code -- tests/cases'
 step xprop_reset     scripts/xprop_sim
+step stage_vars      python3 tests/flow/check_stage_vars.py
 
 # Function at both levels, beside the lane's flow through global placement
 step_bg() {

@@ -37,6 +37,14 @@ expect_failure() {
 }
 
 # ----------------------------------------------------------------------------
+# Target-specific variables that reach the prerequisites' stages
+# ----------------------------------------------------------------------------
+
+sed 's/: private export /: export /' Makefile > "$out/Makefile.shared_vars"
+expect_failure check_stage_vars "lane gds (target lane-gds) gets STREAM_GDS" \
+  python3 tests/flow/check_stage_vars.py --makefile "$out/Makefile.shared_vars" top-final top-netlist
+
+# ----------------------------------------------------------------------------
 # Scan chain cut
 # ----------------------------------------------------------------------------
 

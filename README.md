@@ -256,7 +256,10 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs the model's own tests, checks that the generated cases are current,
-the four-state reset simulation, `signoff run --only
+the four-state reset simulation, the check that every flow stage gets
+only its own target's variables (`tests/flow/check_stage_vars.py`, which
+runs make with a stand-in stage command from an empty build folder),
+`signoff run --only
 lock,design,bench,mutants` at both levels (with coverage for the top), the
 lane's flow through global placement with its constraint, macro and supply
 checks and the floorplan check, and `signoff run --early` at both levels.
@@ -290,7 +293,7 @@ Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11,
 | `views/sram`, `views/sensor` | macro models; the sensor's LEF, Liberty and model |
 | `model/` | bit-exact reference model and case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated cases and unit benches |
+| `tests/` | generated cases, unit benches and the checks of the flow and of the project's scripts |
 | `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and SDC |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks |
