@@ -98,6 +98,7 @@ release_0c70636 lane   2026-12-27  0c70636           sign-off      +14.4     0  
 release_0c70636 top    2026-12-27  0c70636           detail route  -6.3      -6.9      -8.0     3         0     .           28,172
 release_0c70636 top2   2026-12-27  0c70636           top ECO       +22.4     0         +10.4    .         0     .           .
 release_0c70636 top3   2026-12-27  0c70636           sign-off      +35.2     0         +10.4    .         0     4,305.6     28,275
+top_final_41626e8      2026-12-27  41626e8           top ECO       +22.4     0         +10.4    .         0     .           .
 =====================  ==========  ================  ============  ========  ========  =======  ========  ====  ==========  ======
 
 A dot marks a figure that the stage does not produce, or that a stopped run
@@ -226,3 +227,9 @@ extraction and the violations that the router's report names, and
 for one ``make signoff`` of commit 0c70636, whose top's clock tree carries
 no non-default rule (record ``release_0c70636.rst``); both levels give
 SIGNOFF PASS.
+
+The ``top_final_41626e8`` row is one ``make -j 2 top-final`` of commit
+41626e8 from an empty build folder, with the top after its ECO (record
+``top_final_41626e8.rst``): every stage's inputs equal run
+``release_0c70636``'s, and so do its DEF, netlists, views and GDS (the
+SPEF files but for their date line).

@@ -39,10 +39,15 @@ SIGNOFF PASS vpu_top.** Release 2.0 is not released: `make signoff` exits
 1 on the project's flat timing at SS (below), the lane's hold is 0.5 ps
 under release 1.1's, and `signoff run --release` has not run on the top.
 
-The newest run is the sixth release run, a clean clone of commit 0c70636
-built by one `make signoff NUM_THREADS=12 SIGNOFF_JOBS=3` with nothing
-changed while it ran (run `release_0c70636`, record
-`runs/release_0c70636.rst`). The top's clock tree carries no non-default
+The sign-off figures below come from the sixth release run, a clean
+clone of commit 0c70636 built by one `make signoff NUM_THREADS=12
+SIGNOFF_JOBS=3` with nothing changed while it ran (run `release_0c70636`,
+record `runs/release_0c70636.rst`). The head builds the same layout: one
+`make -j 2 top-final NUM_THREADS=12` of commit 41626e8 from an empty
+build folder (run `top_final_41626e8`, record
+`runs/top_final_41626e8.rst`) gave every stage the inputs of that run and
+the same DEF, netlists, views and GDS; `make signoff` has not run at the
+head. The top's clock tree carries no non-default
 rule (`flow/vpu_top/clock.tcl`); its detailed route ended without
 violations after six iterations, and the ECO's route after four.
 
@@ -191,6 +196,7 @@ of figures are estimates. All figures are from run `release_580ccfd` (release 1.
 - Release 2.0's top: SIGNOFF PASS from one clean-checkout `make signoff` of commit 0c70636 (run `release_0c70636`), with no router violation after the detailed route or the ECO.
 - The top's floorplan targets are a step of `make signoff` (a missing top database fails), and runs `release_0f82240` and `release_0c70636` met every one of them on the tops that they built.
 - The project's own checks (`scripts/`), run on the final netlists and parasitics, and each shown failing on a damaged input (`tests/checks/run.sh`).
+- Each stage gets only its own target's variables: every target-specific variable of the Makefile is private to its recipe, so `make top-final` and `make top-netlist` build the lane's GDS and netlist from an empty build folder (run `top_final_41626e8`). `tests/flow/check_stage_vars.py`, a step of `make ci`, checks eight goals with a stand-in stage command, and fails on the Makefile with `private` removed (`tests/checks/run.sh`).
 
 ## Open
 
@@ -229,7 +235,8 @@ Release 2.0 is open. What it still needs:
   the routed top and the assembled GDS are of run `release_0c70636`.
 - **`tests/checks/run.sh`** has not run as a whole on a release-2.0 build
   (it last ran on run `release_2919f7f`'s build, where every bad input
-  failed as it should); its new router-report cases were run on their own.
+  failed as it should); its router-report cases and its case of the
+  stage-variables check were run on their own.
 
 Release 1.0 and release 1.1: nothing failed at sign-off or in the
 project's own checks. The following weaknesses of those releases stay
